@@ -1,0 +1,377 @@
+Killinite-CLU floorplan, clocking and power
+===========================================
+
+The die holds four copies of the partition ``clu_part``, two on each side of
+a north-south spine that contains the top's own logic. The west pair
+(``u_part_nw``, ``u_part_sw``) is placed as drawn and the east pair
+(``u_part_ne``, ``u_part_se``) is mirrored about the vertical axis (MY), so
+every partition has its ports on the edge that faces the spine. Events enter
+at the north end of the spine and clusters leave at the south end. Link pads
+take the north and south sides of the pad ring, so the supply enters only from
+the west and east, where a 30 um ring runs along each edge.
+
+Sizes are in micrometres. Where a size depends on the standard-cell area, it
+is planned here from the estimates of 29,000 cells a partition and 20,000 at
+the top, and we compute it again from the first synthesis, whose figures are
+recorded in runs/.
+
+Partition
+---------
+
+Size
+~~~~
+
+Utilisation is counted as standard cells plus macros over the core area, as
+the sign-off placement figure counts it, and is 63% at the floorplan. The
+core area of a partition is then
+
+::
+
+   A_part = (A_cells + A_macros) / 0.63
+
+===============================  =====  ================  ============
+macro                            count  size              area (um2)
+===============================  =====  ================  ============
+RM_IHPSG13_1P_64x64_c2_bm_bist   2      784.48 x 64.36    100,978
+RM_IHPSG13_2P_256x32_c2_bm_bist  2      702.83 x 136.97   192,533
+total                                                     293,511
+===============================  =====  ================  ============
+
+``A_cells`` is the cell area of the first synthesis of ``clu_part``. Until we
+have it, the outline is planned at 1,100 x 1,000 (1.10 mm2), which leaves
+0.63 x 1.10 - 0.294 = 0.40 mm2 for standard cells, or 13.8 um2 for each of
+29,000 cells.
+
+The width is set by the macro column and the strip of port-side logic:
+
+::
+
+   W_part = 784.48 (widest macro) + 5 (keep-out) + 310 (strip) = 1,100
+
+The height then follows from the area, ``H_part = A_part / W_part``. The
+width is rounded up to whole sites (0.48) and the height to whole rows
+(3.78).
+
+Macros and logic
+~~~~~~~~~~~~~~~~
+
+The partition is drawn for the west side. All four macros are flush with the
+outer (west) edge and stacked from north to south. Their pins sit on one long
+edge, which always faces the lane that uses the macro.
+
+==============  ===================  ==================  ===========  ======================
+macro           instance             place               orientation  pins face
+==============  ===================  ==================  ===========  ======================
+input queue     ``u_inq``            north edge          R0           south, lane 0 band
+lane 0 table    ``u_lane0/u_table``  just above middle   MX           north, lane 0 band
+lane 1 table    ``u_lane1/u_table``  just below middle   R0           south, lane 1 band
+output queue    ``u_outq``           south edge          MX           north, lane 1 band
+==============  ===================  ==================  ===========  ======================
+
+The two tables stand back to back. Cells keep 15 um clear of each pin edge,
+where the pins need room to escape, and 5 um clear of the other free edges.
+The macros are 402.66 high together, so the two lane bands get
+(1,000 - 402.66 - 4 x 15) / 2 = 269 each, across the 784 um of the macro
+column. Lane 0 fills the band above the tables and lane 1 the band below. The
+strip of about 310 along the east edge holds the halo caches, ingress,
+egress, configuration and BIST next to the ports.
+
+The macros block Metal1 to Metal4, which are also the partition's only signal
+layers, so no signal can cross a macro. Keeping them flush with the outer
+edge leaves every route free to run east toward the strip and the pins.
+
+Pins
+~~~~
+
+Every signal pin is on the spine-side edge (east in the drawn view), on
+Metal3, the horizontal signal layer. The groups run from north to south:
+
+==================  ===================================================  =====  ===========
+group               ports                                                pins   place
+==================  ===================================================  =====  ===========
+ingress             ``ing_*``                                            36     upper third
+configuration       ``cfg_*``                                            80     upper third
+sequence            ``seq_*``                                            4      upper third
+clock and reset     ``clk_core``, ``rst_n``                              2      middle
+halo                ``halo_out_*``, ``halo_in_*``                        258    middle
+egress              ``egr_*``                                            35     lower third
+test and identity   ``test_mode``, ``scan_*``, ``bist_*``, ``part_id``   15     lower third
+==================  ===================================================  =====  ===========
+
+The north and south partitions of a side are the same block, placed the same
+way up, so the halo and clock pins go in the middle of the edge. There they
+are 520 from the spine centre for both. Pins sit on every fourth Metal3 track
+(1.68), and the spare tracks are shared out between the groups. The 430 pins
+take 722 of the 1,000 um edge. The 558 pins of a LANES = 3 build would take
+937, which leaves almost no room between the groups.
+
+Top
+---
+
+Spine
+~~~~~
+
+The spine holds the top's cells and the two accumulator tables at the same
+63%:
+
+::
+
+   A_spine = (A_cells,top + 2 x 50,489) / 0.63
+   W_spine = A_spine / H_die
+
+The estimate of 0.7 mm2 for the top gives 0.7 mm2 / 2,080 = 337, and we plan
+340. That leaves 0.63 x 0.707 - 0.101 = 0.345 mm2 for cells. The tables are
+turned by 90 degrees so that their 784.48 length runs along the spine. Back
+to back with their keep-outs they take 149 of the width, which leaves a
+column of about 95 on each side for the accumulator logic and the routes to
+the south partitions' pins. The spine should not be narrower than about 340
+even if the top's cells come out smaller, because those columns carry the
+pin routes.
+
+The tables stand in the southern half of the spine. ``u_acc/u_table_pong`` is
+placed R90, which turns its pin edge to the east, and ``u_acc/u_table_ping``
+is its mirror image, with its pin edge to the west.
+
+From north to south the spine contains:
+
+- the ``evt_*`` and ``clk_core`` pins and the distributor at the north end
+- the halo switch, the clock root with its test clock mux, and the core reset
+  synchroniser at the centre
+- the accumulator tables, cache and label map, and the sorter in the southern
+  half
+- the ``clu_*`` pins, the SPI target and its crossing, the registers, the
+  top's BIST, the test pins, ``clk_reg``, ``scan_clk`` and both reset pins at
+  the south end
+
+The north end has 68 pins and the south end 95, on Metal2 and Metal4 across
+the 340 um of each end. At two tracks (0.96) the south end needs 91 um.
+
+Die
+~~~
+
+::
+
+   W_die = 30 (ring) + 1,100 + 340 (spine) + 1,100 + 30 (ring) = 2,600
+   H_die = 20 + 1,000 + 40 (channel) + 1,000 + 20 = 2,080
+
+The die is 5.41 mm2: 4.40 in partitions, 0.71 in the spine and 0.30 in the
+ring, the channels and the edge margins. The 40 um channel between the north
+and south partitions is the widest that the floorplan rules allow, and holds
+no cells. A 20 um margin along the north and south edges keeps the partitions
+off the die edge.
+
+==============  =========  ===========  ====================
+instance        part_id    orientation  lower-left corner
+==============  =========  ===========  ====================
+``u_part_sw``   2          R0           (30, 20)
+``u_part_nw``   0          R0           (30, 1,060)
+``u_part_se``   3          MY           (1,470, 20)
+``u_part_ne``   1          MY           (1,470, 1,060)
+==============  =========  ===========  ====================
+
+Routing layers
+~~~~~~~~~~~~~~
+
+===========  ================  =====================================  ================
+level        signals           supply grid                            supply pins
+===========  ================  =====================================  ================
+partition    Metal1 to Metal4  Metal1 rails, Metal5, TopMetal1        TopMetal1
+top          Metal1 to Metal4  adds TopMetal2 (Metal5 and TopMetal1   the ten taps
+                               only in the spine and the ring)
+===========  ================  =====================================  ================
+
+The top's TopMetal2 straps run east-west over the whole die and cross the
+partitions' TopMetal1 pins, to which they are joined by vias at each
+crossing.
+
+Power
+-----
+
+Taps
+~~~~
+
+VDD and VSS each enter at five taps, three on the west edge and two on the
+east edge. The taps are the top's only supply pins, and the same points are
+the feed points of the top's sign-off IR analysis.
+
+=====  =====  ===================
+tap    edge   y (die height 2,080)
+=====  =====  ===================
+W1     west   347 (1/6)
+W2     west   1,040 (1/2)
+W3     west   1,733 (5/6)
+E1     east   520 (1/4)
+E2     east   1,560 (3/4)
+=====  =====  ===================
+
+W2 lines up with the channel and the spine centre, where the drop is
+expected to be worst.
+
+Grid
+~~~~
+
+=========  ====================  ==========  ==================================  ==================
+level      layer                 direction   use                                 width / pitch
+=========  ====================  ==========  ==================================  ==================
+partition  Metal1                horizontal  row rails                           0.44 / 7.56
+partition  Metal5                horizontal  straps over the SRAMs               2 / 15
+partition  TopMetal1             vertical    straps, also the supply pins        4 / 75.6
+top        TopMetal1, TopMetal2  vertical    ring at west and east, each rail    13
+top        TopMetal2             horizontal  straps across the die               10 / 50
+top        Metal5, TopMetal1     both        spine grid, as in the partition     as in partition
+=========  ====================  ==========  ==================================  ==================
+
+Widths and pitches are for each rail, with VDD and VSS straps alternating.
+The ring is 2 + 13 + 2 + 13 = 30 with the edge gap. The SRAMs' supply pins
+(``VDD!``, ``VDDARRAY!``, ``VSS!``) run north-south on Metal4, and the Metal5
+straps cross them. Turned by 90 degrees, the accumulator tables have these
+pins running east-west, so the spine's TopMetal1 straps cross them instead,
+through stacked vias.
+
+IR budget
+~~~~~~~~~
+
+The specification's limit is 2% of static drop on each rail at 1.25 times
+virus power. The drops of the two levels add, so we share it out as 1.4% for
+the top (taps to the partition pins and the spine cells) and 0.6% inside a
+partition. Static drop is linear in current, and sign-off judges it at virus
+power, so the limits there are the shares divided by 1.25:
+
+================  =================  ===============  ==================
+level             at 1.25 x virus    at virus power   at 1.20 V
+================  =================  ===============  ==================
+top               1.4%               1.12%            13.4 mV
+partition         0.6%               0.48%            5.8 mV
+sum               2.0%               1.6%             19.2 mV
+================  =================  ===============  ==================
+
+The supply of 1.20 V is that of the typical corner, at which power and drop
+are analysed.
+
+We sized the top's grid with a first-order estimate. For a strap fed at both
+ends with a uniform load, the drop in the middle is
+
+::
+
+   dV = j x R_sheet x L^2 / (8 x f)
+
+with ``j`` the current density, ``L`` the strap length (2,540 between the
+rings) and ``f`` the share of the layer that the rail covers (0.2). For every
+100 mW/mm2 of virus power averaged over the die (0.44 A a rail):
+
+==============================================  ==========
+part of the path                                drop (mV)
+==============================================  ==========
+TopMetal2 straps, ring to spine centre          4.9
+east ring, midway between E1 and E2             9.4
+west ring, midway between two west taps         4.2
+==============================================  ==========
+
+At the spine centre the strap term adds to about the mean of the two ring
+terms at mid-height (0 at W2, 9.4 on the east ring), about 9.6 mV in all. The
+top's 13.4 mV then holds up to about 140 mW/mm2, or 0.74 W of virus power for
+the whole die. The estimate leaves out the current that the mesh shifts
+toward the west taps, which lowers the drop, and the vias, which raise it.
+
+Inside a partition the TopMetal1 straps every 75.6 um leave the Metal1 rails
+with about 0.14 mV per 100 mW/mm2 (``j x 7.56 x R_M1 x p^2 / 8``, with
+``R_M1`` = 0.31 ohm/um), so most of the 5.8 mV goes to the via stacks from
+Metal1 to TopMetal1 and to the supply around the SRAMs.
+
+The virus power and the real drops come from the virus run and the sign-off
+IR runs of both levels. The drop at each tap and at the spine centre goes in
+the run record. Hot spots are cleared with straps, vias and spread clock
+buffers, never with a slower clock or a softer virus, and each spot's drop
+before and after the change is recorded, with timing still closed.
+
+Clocking
+--------
+
+Tree
+~~~~
+
+``clk_core`` enters at the north end of the spine and runs down a trunk of
+1,040 to the root at the spine centre, beside the halo switch. The test clock
+mux (``clock_mux``) sits at the root and selects ``scan_clk`` when
+``test_mode`` is 1. From the root, four equal branches of 690 reach the
+partitions' clock pins, and the top's own registers hang on the same root.
+``scan_clk`` enters at the south end and runs to the root's mux and to the
+mux of ``clk_reg``, which sits beside the SPI target at the south end.
+``clk_reg`` clocks only the SPI target and the register side of the crossing.
+
+Clock gates (``clock_gate``) are used at unit level only. A gate near the root
+would add its delay to every register and eat into the insertion limit.
+
+The top's tree is balanced against the partitions' internal clock latency,
+which their timing views carry. The partition's leaves are farther from its
+pin than most of the top's leaves are from the root, so the top's leaves
+take the extra delay.
+
+Insertion delay and skew
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The limits are 6.0 ns of insertion delay, from the ``clk_core`` pin to any
+register clock pin, and 0.7 ns of skew. We allot the slow corner's delay as
+follows:
+
+==========================================  ========  ==========
+segment                                     length    allotted
+==========================================  ========  ==========
+pin to root, along the spine                1,040     1.2 ns
+test clock mux at the root                            0.3 ns
+root to partition clock pin                 690       1.0 ns
+partition pin to registers, unit gates                2.5 ns
+reserve                                               1.0 ns
+total                                                 6.0 ns
+==========================================  ========  ==========
+
+For skew we aim at 0.3 ns within each level and balance the mean arrivals of
+the two levels within 0.2 ns, which keeps the flat skew at or below 0.5 ns.
+Sign-off measures the top's own registers only, so insertion delay and skew
+across both levels are measured flat by the project's insertion-delay script.
+
+Halo path
+~~~~~~~~~
+
+A halo result reaches the neighbour's shadow cache four cycles after its
+write-back. It is registered at the partition's output port, once in the halo
+switch at the spine centre, and again at the neighbour's input port, and the
+fourth cycle writes the shadow cache. Each register-to-register hop between a
+partition port and the switch is at most about 800 long (170 across the half
+spine and up to 630 along the partition edge), with a full cycle for it.
+
+Port budgets
+~~~~~~~~~~~~
+
+The event inputs have 3.0 ns of input delay and the cluster outputs 3.3 ns of
+output delay. Port budgets count from the mean clock arrival at the
+registers, so the insertion delay does not eat into them:
+
+::
+
+   outputs: 6.666 - 3.3 - 0.2 (setup uncertainty) = 3.17 ns
+   inputs:  6.666 - 3.0 - 0.2 = 3.47 ns
+
+The ``evt_*`` registers sit at the north end and the ``clu_*`` registers at
+the south end, next to their pins and on short leaves near the mean arrival.
+SPI has 16 ns each way on the 40 ns ``clk_reg`` period.
+
+Resets
+~~~~~~
+
+The core reset synchroniser sits beside the clock root, and its output is
+buffered out to the four partitions' ``rst_n`` and the top's core registers
+on paths of equal length, so its release is timed at every register. The
+register-domain synchroniser sits beside the SPI target.
+
+Figures still open
+------------------
+
+=========================================  =========================================
+figure                                     from
+=========================================  =========================================
+cell area of each level, final outlines    first synthesis, recorded in runs/
+virus power, drop at each tap and centre   virus run and sign-off IR of both levels
+insertion delay and skew across levels     insertion-delay script on the routed design
+scan chain lengths                         scan insertion
+=========================================  =========================================

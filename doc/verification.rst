@@ -1,0 +1,205 @@
+Killinite-CLU verification plan
+===============================
+
+Killinite-CLU is verified against its specification by one self-checking
+testbench of the top, ``clu_tb``, which uses a reference model as its
+scoreboard. The design stands once in the bench, as ``dut``. The partition has
+no bench of its own. All four copies are checked where they stand, and the
+partition's sign-off level takes its activity from ``u_part_nw``. Sign-off
+runs the bench on the RTL and on the netlists, and a few scripts of the
+project cover what sign-off does not measure.
+
+None of the runs and scripts below has been made yet. They are the plan, and
+each result goes into the run table in runs/ when it is made.
+
+Reference model
+---------------
+
+The model is a SystemVerilog package written from the specification
+(Killinite-CLU specification, Algorithm and Sorting and output), not from
+the RTL. It takes the neighbor tables of every partition and lane, the
+thresholds and one event, and returns the beats that the block must send for
+that event, header first. It keeps the in-place order within a lane and the
+snapshots across lanes and partitions, so the RTL has to match it cell by
+cell, unsettled events included. The fraction table is typed in from the
+specification.
+
+Every run starts with a self-check of the model on a few hand-worked cases,
+such as two isolated seeds and a shared cell with a known rank difference.
+
+Testbench
+---------
+
+The bench drives the event stream, honouring ``evt_tready``, with random
+gaps in some runs, and takes the cluster stream with a random ``clu_tready``
+in some runs. An SPI host sends frames as the specification gives them and
+retries a read whose ready bit is 0. The standard table is the hexagonal grid
+of the region (16 columns by 24 rows), with export
+flags where a row neighbor in another partition reads the cell. Runs that
+need other neighbor patterns load tables of their own.
+
+The scoreboard compares every output beat with the model, event numbers,
+flags and counts included, as well as every SPI read and the handshakes.
+During a core reset it checks that ``evt_tready`` and ``clu_tvalid`` stay low.
+
+The bench follows the rules that sign-off sets for it:
+
+- It builds in Verilator (``--binary --timing``) and also runs in the
+  four-state simulator.
+- It overrides no parameter, reaches nowhere inside ``dut``, and uses no DPI
+  and no file output.
+- Each run has a watchdog and ends with ``BENCH PASS`` when it passes. A
+  mismatch prints ``BENCH FAIL`` or raises ``$error``.
+- ``clk_core`` takes its period from ``+period_ns``, which sign-off adds.
+- No output is judged before the reset has acted, because gate-level runs
+  start from random register and memory contents.
+- The twelve runs together take less than 40 seconds.
+
+Runs
+----
+
+================  ====================================================================
+run               checks
+================  ====================================================================
+``sustained``     Back-to-back sparse events on the standard table (a few clusters,
+                  some shared cells, noise below threshold). The interval must be at
+                  most 640 cycles. Its activity is the sustained load for power.
+``virus``         Full-occupancy events whose energies alternate from event to event,
+                  so that every lane changes state in every iteration while every SRAM
+                  cycles. Its activity is the virus load for power and IR drop.
+``idle``          Configuration, then a long stretch with clocks running and no
+                  events, then one event to show that the block still works. Its
+                  activity is the idle load for power.
+``spi``           Every register: reset values, reads and writes, read-only and
+                  unmapped addresses, table read-back, and table reads while events
+                  run. A table rewritten during traffic must switch from the old to
+                  the new table at one event boundary, with every event matching one
+                  of the two. ``clk_reg`` runs at 40 ns.
+``reset_core``    A core reset alone in the middle of an event's input. The source
+                  goes on with its beats after the release, so the rest of that event
+                  is discarded (``ABORT_COUNT`` 1) and the next event must be right.
+                  An SPI read during the reset returns 0x80000000, an event is offered
+                  in the first cycle after the release, and registers are back at
+                  their reset values.
+``reset_reg``     A register-domain reset alone during traffic and in the middle of
+                  a write frame. Events go on and match, the register written holds
+                  its old or its new value, and an SPI access in the first cycle
+                  after the release works.
+``overflow``      Events with more than 64 clusters. The 64 kept follow the merge
+                  rotation, and the dropped count and overflow flag are right. Sums
+                  saturate.
+``unsettled``     Events that do not settle in eight iterations. The flag and
+                  ``UNSETTLED_COUNT`` are right.
+``forwarding``    Tables with neighbors at distances 1, 2, 3 and 4 in a lane, whose
+                  labels must pass through in-place updates. Two back-to-back events,
+                  the first leaving a high-rank label on boundary cells and the second
+                  with none there, which must not see it.
+``accworst``      The accumulator's worst pattern (one-cell-wide clusters interleaved
+                  across partitions and lanes) with backpressure on ``clu_tready``.
+                  Nothing is lost, and the interval is printed without a bound.
+``mbist``         ``bist_mode`` at 1 before the core reset's release. ``bist_done``
+                  rises, ``bist_fail`` stays 0, the status bits agree, and no event is
+                  accepted.
+``malformed``     An event with an early ``evt_tlast`` and one without ``evt_tlast``
+                  on beat 95, each followed by a good event that must be right.
+                  ``ABORT_COUNT`` counts both.
+================  ====================================================================
+
+Figures
+~~~~~~~
+
+``sustained``, ``virus`` and ``accworst`` print ``FIGURE
+event_interval_cycles N``, the mean spacing in ``clk_core`` cycles between
+accepted ``evt_tlast`` beats in the steady state. Sign-off bounds the figure
+at 640 cycles, and it reads the figure from the run of the power workload,
+which is ``virus``. The virus therefore has to hold the 640-cycle interval
+too. The ``accworst`` figure is only recorded.
+
+Sign-off checks
+---------------
+
+Sign-off uses the runs in four checks:
+
+- The bench check runs each of them on the RTL, at every landing.
+- Gate-level simulation runs each of them on the synthesised and on the final
+  netlist, from three random start states and from all ones, with cells from
+  Liberty and no delays. The SRAMs are the kit's models, and ``scan_en`` is
+  held at 0.
+- Mutation testing starts with the first landing whose bench passes. The runs
+  must catch 26 of 30 mutants drawn over all modules and 14 of 20 in control
+  logic, and a survivor is answered with a better test.
+- Coverage counts from RTL freeze. All runs together must reach 90% of the
+  RTL's lines and branches, and each exclusion has a written reason.
+
+Equivalence of the netlists to the RTL, timing in each mode and corner, and
+the layout checks are also sign-off's. CI runs the design and bench checks,
+the early constraint checks of each level, the flow through detailed routing
+and an equivalence proof of its last netlist at every landing. ``make
+signoff`` runs the full sign-off of both levels and the scripts below.
+
+Project scripts
+---------------
+
+These checks are the project's own. Each fails when it cannot run, so a
+missing tool or input, a crash or a timeout counts as a failure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 55 25
+
+   * - script
+     - what it does
+     - passes when
+   * - scan shift
+     - In shift mode, shifts a pattern through each of the eight top chains of
+       the final netlist at 25 MHz, through the partitions' chains.
+     - each chain's length at ``scan_out`` equals its register count, the
+       pattern comes out unchanged, and every scan register is on one chain
+   * - four-state simulation
+     - Runs a reset and a few events on the RTL and the synthesised netlist in
+       the four-state simulator, with every register and memory starting
+       unknown.
+     - from the reset on, ``evt_tready``, ``clu_tvalid``, ``clu_tlast``,
+       ``spi_miso``, ``bist_done`` and ``bist_fail`` are never unknown, and
+       ``clu_tdata`` is known on every valid beat
+   * - flat timing
+     - Reads the final netlists and parasitics of both levels (each partition
+       copy by its path) and times the whole block in every mode at the slow
+       and fast corners, with 5% OCV.
+     - setup and hold slack are not negative on any path, the paths that
+       cross the partition boundary included
+   * - insertion delay and skew
+     - In the same flat session, measures the ``clk_core`` latency from its pin
+       to every register and SRAM clock pin in both levels.
+     - the largest latency is at most 6.0 ns and the spread at most 0.7 ns, at
+       both corners
+   * - power
+     - Computes power of the final netlists with their parasitics at the
+       typical corner, from the activity of ``idle``, ``sustained`` and
+       ``virus``. Standard-cell power is the total less the SRAMs.
+     - idle standard-cell power is at most 15% of sustained, and virus
+       standard-cell power at least 1.3 times sustained
+   * - BIST stuck bit
+     - Runs ``mbist`` on the final netlist with a run-time copy of the SRAM
+       model in which one data bit of one instance is stuck, once for a
+       partition table, a partition queue and an accumulator table.
+     - each run reports ``bist_fail`` with ``bist_done``
+   * - LANES = 3 build
+     - Lints and elaborates both levels with a copy of ``clu_pkg`` at
+       LANES = 3, made under build/.
+     - no error
+   * - floorplan check
+     - Holds the placed design and the flow settings to the floorplan and
+       scan targets (utilisation, keep-outs, pin sides, macro orientation,
+       routing layers, channels, chains).
+     - every item within its target
+
+The power script also gives the power of each partition copy in the virus
+run, from which the partition's IR drop is computed for every copy and not
+only for ``u_part_nw``.
+
+Coverage of the review
+----------------------
+
+Each row of Killinite-CLU design review names the run, sign-off check or
+script that covers it.
