@@ -446,12 +446,16 @@ Clocks and resets
 
 A core reset alone stops the partitions and the top's core logic.
 ``evt_tready`` and ``clu_tvalid`` stay low, events in flight are lost, and
-SPI reads of core registers return the core-reset word. Configuration
-returns to its reset values. After release, ``evt_tready`` rises within 8
-cycles.
+SPI reads of core registers return the core-reset word. Registers return
+to their reset values and staged or pending table words are lost, while
+the neighbor tables keep their contents. After release, ``evt_tready``
+rises within 8 cycles.
 
 A register-domain reset alone aborts any SPI frame and leaves event
-processing and configuration as they are. The crossing's request is cleared
+processing and configuration as they are. The SPI target leaves reset two
+``clk_reg`` edges after ``rst_reg_n`` rises. A frame whose ``spi_cs_n``
+fell before that is ignored as a whole, never decoded in part, and the next
+frame is taken normally. The crossing's request is cleared
 by either reset, with release on ``clk_reg``, so no write occurs without a
 frame. Its address and data registers have no reset and hold still until
 the handshake ends, so a write caught by the reset completes with its own
@@ -465,6 +469,8 @@ the request, and the core side drops the acknowledge.
 Test
 ----
 
+- ``test_mode`` and ``bist_mode`` are static: they are set while
+  ``rst_core_n`` is asserted and held until the next reset.
 - Scan: each partition has four chains and the top eight, which carry the
   partition chains: top chain ``2p + h`` runs through partition ``p``'s
   chains ``2h`` and ``2h+1`` and then the top's own flops. ``scan_en``
