@@ -1,0 +1,24 @@
+# SYNTHESIS
+SYNTHESIS_VERSION := $(shell gatesyn --version 2>/dev/null | head -n 1)
+
+# $(call synthesize,TOP,FOLDER,SDC,FILES,BLACK_BOXES,RESETS)
+# The flow's mode is read from an empty SIGNOFF_MODE, so a value left in the caller's environment is cleared.
+define synthesize
+	SYNTH_TOP=$(1) SYNTH_OUT=$(2) SYNTH_SDC=$(3) SYNTH_FILES="$(4)" SYNTH_BLACKBOXES="$(5)" \
+	SYNTH_RESETS="$(6)" SYNTH_THREADS=$(THREADS) SIGNOFF_MODE= \
+	gatesyn tools/synth.tcl > $(2)/synth.log 2>&1 || { tail -n 30 $(2)/synth.log; exit 1; }
+	grep -E 'FLOW-04[0-6]|PROOF-001' $(2)/synth.log
+endef
+
+# PLACE AND ROUTE
+ROUTER_EXE := $(or $(shell command -v laypnr),laypnr-is-missing)
+ROUTER_VERSION := $(shell laypnr -version 2>/dev/null | head -n 1)
+ROUTER_VARS = OPENROAD_EXE=$(ROUTER_EXE) NUM_CORES=$(THREADS)
+
+# SIMULATION
+SIMULATOR_VERSION := $(shell poppy --version 2>/dev/null | head -n 1)
+SIMULATOR = poppy sim
+
+# EQUIVALENCE
+EQUIVALENCE_VERSION := $(shell eqcheck --version 2>/dev/null | head -n 1)
+EQUIVALENCE = eqcheck
