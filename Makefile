@@ -1,0 +1,108 @@
+THREADS ?= 4
+KIT := ihp-sg13g2
+SIGNOFF_ARGS := -j $(THREADS)
+
+include tools/flow.mk
+
+.PHONY: all synth place early ci signoff signoff-lock floorplan-check clean FORCE
+.DELETE_ON_ERROR:
+
+all: place
+
+# DESIGN DATA
+json_files = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(1)"))["files"]))')
+json_resets = $(shell python3 -c 'import json; d = json.load(open("$(1)")); \
+    print(" ".join(r["port"] for r in [d["reset"], *d.get("more_resets", [])]))')
+
+# STAMPS
+# A stamp holds a hash of a stage's inputs and is rewritten only when that hash changes, so a stage is
+# redone when the content of its inputs changes and not when only their dates do.
+# $(call stamp,FILES,WORDS)
+define stamp
+	@mkdir -p $(@D)
+	@{ echo '$(strip $(2))'; sha256sum $(1); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# LEVELS
+# $(call level,NAME,JSON,FLOW_FOLDER,BLACK_BOXES,EARLIER_LEVELS)
+define level
+$(1)_json := $(2)
+$(1)_sdc := flow/constraints/$(1).sdc
+$(1)_config := $(3)/config.mk
+$(1)_synth := build/$(1)/synth/$(1).v
+$(1)_results := $(CURDIR)/build/$(1)/results/$(KIT)/$(1)/base
+$(1)_placed := $$($(1)_results)/3_place.def
+$(1)_flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/$(3)/config.mk $(ROUTER_VARS)
+
+build/$(1)/stamps/synth: FORCE
+	$$(call stamp,$$($(1)_json) $$(call json_files,$$($(1)_json)) $$($(1)_sdc) tools/synth.tcl tools/flow.mk,\
+	    $$(call json_files,$$($(1)_json)) $(4) $(SYNTHESIS_VERSION))
+
+$$($(1)_synth): build/$(1)/stamps/synth
+	rm -rf build/$(1)/synth
+	mkdir -p build/$(1)/synth
+	$$(call synthesize,$(1),build/$(1)/synth,$$($(1)_sdc),$$(call json_files,$$($(1)_json)),$(4),$$(call json_resets,$$($(1)_json)))
+
+build/$(1)/stamps/place: $$($(1)_synth) $(foreach earlier,$(5),$$($(earlier)_placed)) FORCE
+	$$(call stamp,$$($(1)_synth) $$($(1)_sdc) $$(sort $$(wildcard $(3)/* flow/common/*)) tools/flow.mk,$(ROUTER_VERSION))
+
+$$($(1)_placed): build/$(1)/stamps/place
+	rm -rf build/$(1)/results build/$(1)/logs build/$(1)/reports build/$(1)/objects
+	$$($(1)_flow) synth
+	$$($(1)_flow) -o $$($(1)_results)/1_2_yosys.v -o $$($(1)_results)/1_2_yosys.sdc place
+
+.PHONY: synth-$(1) place-$(1) early-$(1)
+synth-$(1): $$($(1)_synth)
+place-$(1): $$($(1)_placed)
+
+# The early check reads the placed DEF where the level has a flow, else the synthesized netlist.
+early-$(1): $$(if $$(wildcard $$($(1)_config)),$$($(1)_placed),$$($(1)_synth))
+	signoff run signoff/$(1).toml --early $$< $(SIGNOFF_ARGS)
+endef
+
+$(eval $(call level,clu_part,designs/clu_part.json,flow/part,,))
+$(eval $(call level,clu_top,design.json,flow/top,clu_part,clu_part))
+
+synth: synth-clu_part synth-clu_top
+place: $(foreach name,clu_part clu_top,$(if $(wildcard $($(name)_config)),place-$(name)))
+early: early-clu_part early-clu_top
+
+# SIGN-OFF
+# signoff lock answers N/A and exits 0 where it finds no locked files, which must not pass here.
+signoff-lock:
+	@mkdir -p build
+	signoff lock > build/signoff-lock.log 2>&1; status=$$?; cat build/signoff-lock.log; \
+	test $$status -eq 0 && ! grep -q 'N/A' build/signoff-lock.log
+
+design-bench-%:
+	signoff run signoff/$*.toml --only lock,design,bench $(SIGNOFF_ARGS)
+
+floorplan-check: place
+	python3 scripts/check_floorplan.py
+
+signoff: place
+	signoff run signoff/clu_part.toml $(SIGNOFF_ARGS)
+	signoff run signoff/clu_top.toml $(SIGNOFF_ARGS)
+
+# CONTINUOUS INTEGRATION
+# Every step runs even after a failure, so that one run reports all of them.
+CI_STEPS := signoff-lock design-bench-clu_top design-bench-clu_part synth-clu_part synth-clu_top \
+    $(filter place-%,$(foreach name,clu_part clu_top,$(if $(wildcard $($(name)_config)),place-$(name)))) \
+    early-clu_part early-clu_top floorplan-check
+
+ci:
+	@mkdir -p build/ci
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	    if $(MAKE) --no-print-directory $$step > build/ci/$$step.log 2>&1; then \
+	        passed=$$((passed + 1)); echo "PASS $$step"; \
+	    else \
+	        failed=$$((failed + 1)); echo "FAIL $$step (build/ci/$$step.log)"; tail -n 20 build/ci/$$step.log; \
+	    fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+clean:
+	rm -rf build/clu_part build/clu_top build/ci build/signoff

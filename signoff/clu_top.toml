@@ -1,0 +1,75 @@
+include = "signoff/clu_top.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/clu_top/synth/clu_top.v"
+def = "build/clu_top/results/ihp-sg13g2/clu_top/base/6_final.def"
+gds = "build/clu_top/results/ihp-sg13g2/clu_top/base/6_final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["flow/constraints/clu_top.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/constraints/clu_top.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["flow/constraints/clu_top.sdc"]
+
+# PORT BUDGETS
+# The specification's budgets for the event, cluster and SPI ports come first. The scan and BIST ports
+# get 40% of the period of their clock in each mode.
+[[timing.port]]
+name = "*"
+modes = ["func", "mbist"]
+input_ns = [0.0, 2.666]
+output_ns = [0.0, 2.666]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 16.0]
+output_ns = [0.0, 16.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+# MACROS
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "clu_part"
+lef = "build/clu_part/views/clu_part.lef"
+gds = "build/clu_part/results/ihp-sg13g2/clu_part/base/6_final.gds"
+lib = { slow = "build/clu_part/views/clu_part_slow.lib", typical = "build/clu_part/views/clu_part_typ.lib", fast = "build/clu_part/views/clu_part_fast.lib" }
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the top's flops are swapped for scan flops and stitched behind the partition chains after placement"
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_reg_n"]
+modes = ["func", "mbist"]
+reason = "both resets assert asynchronously and are released through a synchroniser on their own clock"
+
+# POWER
+# Feed points on the TopMetal2 ring at the five taps of each supply: three on the west edge at 1/6,
+# 1/2 and 5/6 of the die height, two on the east edge at 1/4 and 3/4.
+[power]
+sources.VDD = [["TopMetal2", 8.5, 346.67], ["TopMetal2", 8.5, 1040.0], ["TopMetal2", 8.5, 1733.33],
+               ["TopMetal2", 2591.5, 520.0], ["TopMetal2", 2591.5, 1560.0]]
+sources.VSS = [["TopMetal2", 23.5, 346.67], ["TopMetal2", 23.5, 1040.0], ["TopMetal2", 23.5, 1733.33],
+               ["TopMetal2", 2576.5, 520.0], ["TopMetal2", 2576.5, 1560.0]]
