@@ -199,11 +199,19 @@ bits       field
 63:62      0
 =========  ===========================================================
 
-A neighbor in another partition must be one of that partition's two row
-neighbors, and that cell's own entry must carry the export flag toward the
-reading partition. Otherwise the value read is undefined. Neighbors in the
-same partition need no flag. The order of the six neighbors does not
-matter.
+A neighbor in another partition must lie in the facing boundary row of
+one of the two row neighbors: row 5 (``k`` 40 to 47) of partition
+``p - 1`` or row 0 (``k`` 0 to 7) of partition ``p + 1``. That cell's own
+entry must carry the export flag toward the reading partition, and only
+such boundary cells may carry export flags. Otherwise the value read is
+undefined. Neighbors in the same partition, in any lane, need no flag. The
+order of the six neighbors does not matter.
+
+The restriction keeps each halo cache to the 16 cells of one boundary row,
+indexed by ``{m, k mod 8}``, so a lane selects among 128 states rather
+than 288. This cuts the select logic of a partition by more than half, and
+every region geometry of the detector has its partition boundaries along
+module rows.
 
 A table word is written by configuration as two 32-bit halves. The low
 half goes to a staging register. Writing the high half copies
