@@ -1,0 +1,61 @@
+export DESIGN_NAME     = clu_part
+export DESIGN_NICKNAME = clu_part
+export PLATFORM        = ihp-sg13g2
+
+PART_DIR := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
+REPO_DIR := $(abspath $(PART_DIR)/../..)
+COMMON_DIR := $(REPO_DIR)/flow/common
+
+# INPUTS
+export WORK_HOME           ?= $(REPO_DIR)/build/clu_part
+export SYNTH_NETLIST_FILES ?= $(REPO_DIR)/build/clu_part/synth/clu_part.v
+export SDC_FILE            ?= $(REPO_DIR)/flow/constraints/clu_part.sdc
+export CLU_SDC_FILE        ?= $(SDC_FILE)
+
+# VIEWS FOR THE TOP
+export ABSTRACT_SOURCE ?= 3_place
+export CLU_VIEWS_DIR   ?= $(WORK_HOME)/views
+
+# SRAM VIEWS
+SRAM_DIR   = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM_CELLS = RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
+
+export ADDITIONAL_LEFS = $(foreach cell,$(SRAM_CELLS),$(SRAM_DIR)/lef/$(cell).lef)
+export ADDITIONAL_GDS  = $(foreach cell,$(SRAM_CELLS),$(SRAM_DIR)/gds/$(cell).gds)
+
+export CORNERS             = slow fast
+export SLOW_LIB_FILES      = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                             $(foreach cell,$(SRAM_CELLS),$(SRAM_DIR)/lib/$(cell)_slow_1p08V_125C.lib)
+export FAST_LIB_FILES      = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                             $(foreach cell,$(SRAM_CELLS),$(SRAM_DIR)/lib/$(cell)_fast_1p32V_m55C.lib)
+export ADDITIONAL_TYP_LIBS = $(foreach cell,$(SRAM_CELLS),$(SRAM_DIR)/lib/$(cell)_typ_1p20V_25C.lib)
+
+# FLOORPLAN
+export PRE_FLOORPLAN_TCL   = $(PART_DIR)/floorplan.tcl
+export POST_FLOORPLAN_TCL  = $(COMMON_DIR)/scan_replace.tcl
+export IO_CONSTRAINTS      = $(PART_DIR)/pins.tcl
+export MACRO_PLACEMENT_TCL = $(PART_DIR)/macros.tcl
+export MACRO_PLACE_HALO    = 0 0    # keep-outs come from the macro script
+export PDN_TCL             = $(PART_DIR)/pdn.tcl
+export POST_PDN_TCL        = $(COMMON_DIR)/write_floorplan_def.tcl
+export MAKE_TRACKS         = $(COMMON_DIR)/tracks.tcl
+export FASTROUTE_TCL       = $(COMMON_DIR)/fastroute.tcl
+
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal4
+
+# PLACEMENT
+export PLACE_DENSITY         = 0.70
+export GPL_TIMING_DRIVEN     = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_DETAIL_PLACE_TCL = $(COMMON_DIR)/post_place.tcl
+
+# CLOCK TREE
+export CTS_CLUSTER_SIZE       = 8
+export CTS_BUF_DISTANCE       = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(COMMON_DIR)/post_cts.tcl
+export HOLD_SLACK_MARGIN      = 0.1
+
+# ROUTING AND FILL
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

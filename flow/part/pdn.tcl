@@ -1,0 +1,31 @@
+# SUPPLY NETS
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VDD -pin_pattern {^VDD!$}
+add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+add_global_connection -net VSS -pin_pattern {^VSS!$}
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# STANDARD CELL GRID
+# The partition is fed only through its TopMetal1 straps, which are its supply pins
+# and are crossed by the top's TopMetal2. The drop budget inside is 0.48% of 1.2 V
+# (5.8 mV) at virus power. Taking 60 mW (50 mA) over 1.1 mm2 and three times that
+# density in a hot spot (0.15 uA/um2), a VDD strap every 75.6 um serves a via stack for
+# every 75.6 x 7.56 um of rows: 86 uA through at most 20 ohm of Via1 to TopVia1 is
+# 1.7 mV, and the Metal1 rail between two straps adds 0.25 mV. The rest of the budget
+# is left for the SRAM grid and for current that crowds near the spine.
+define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
+add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
+add_pdn_stripe -grid core -layer TopMetal1 -width 4.0 -pitch 75.6 -offset 20.0
+add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+
+# SRAM GRID
+# The flow's grid does not reach the SRAMs' upright Metal4 supply pins, so Metal5 straps
+# cross them.
+define_pdn_grid -name sram -macro -cells {RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist} \
+  -voltage_domains CORE
+add_pdn_stripe -grid sram -layer Metal5 -width 2.0 -pitch 15.0 -offset 3.0
+add_pdn_connect -grid sram -layers {Metal4 Metal5}
+add_pdn_connect -grid sram -layers {Metal5 TopMetal1}

@@ -1,0 +1,58 @@
+# NETLIST AREA
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDefUnits]
+set cell_area 0.0
+set table_area 0.0
+set tie_master [$db findMaster sg13g2_tielo]
+set tie_area [expr {[$tie_master getWidth] * [$tie_master getHeight] / double($dbu * $dbu)}]
+set flops_per_tie 4
+
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+  if {[$master getName] eq "clu_part"} {
+    set part_width [expr {[$master getWidth] / double($dbu)}]
+    set part_height [expr {[$master getHeight] / double($dbu)}]
+    continue
+  }
+  if {[$master isBlock]} {
+    set table_area [expr {$table_area + $area}]
+    continue
+  }
+  set cell_area [expr {$cell_area + $area}]
+
+  # The scan swap after the floorplan grows every flop and adds tie cells, so count them now.
+  set name [$master getName]
+  if {[regexp {^sg13g2_dfrbpq?_\d+$} $name]} {
+    set twin [$db findMaster sg13g2_s[string range $name 7 end]]
+    set growth [expr {([$twin getWidth] - [$master getWidth]) * [$twin getHeight] / double($dbu * $dbu)}]
+    set cell_area [expr {$cell_area + $growth + $tie_area / $flops_per_tie}]
+  }
+}
+
+# DIE
+# The ring and margins are rounded up to whole sites and rows, so that the partitions
+# sit exactly on the core's edges.
+set site_width 0.48
+set row_height 3.78
+set ring [expr {ceil(30.0 / $site_width) * $site_width}]
+set margin [expr {ceil(20.0 / $row_height) * $row_height}]
+set channel 40.0
+set core_height [expr {ceil((2 * $part_height + $channel) / $row_height) * $row_height}]
+set die_height [expr {$core_height + 2 * $margin}]
+
+# SPINE
+# The spine is kept at 340 um or more, because its columns beside the tables carry the
+# routes to the south partitions' pins.
+set utilisation 0.63
+set spine_floor 340.0
+set spine_area [expr {($cell_area + $table_area) / $utilisation}]
+set spine_width [expr {ceil(max($spine_floor, $spine_area / $core_height) / $site_width) * $site_width}]
+set die_width [expr {2 * $ring + 2 * $part_width + $spine_width}]
+
+puts [format "Floorplan: cells %.0f um2, tables %.0f um2, spine %.2f um, die %.2f x %.2f um" \
+  $cell_area $table_area $spine_width $die_width $die_height]
+
+set ::env(DIE_AREA) [list 0 0 $die_width $die_height]
+set ::env(CORE_AREA) [list $ring $margin [expr {$die_width - $ring}] [expr {$die_height - $margin}]]

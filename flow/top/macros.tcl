@@ -1,0 +1,79 @@
+# PARTITIONS
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set core [$block getCoreArea]
+set core_left [expr {[$core xMin] / double($dbu)}]
+set core_bottom [expr {[$core yMin] / double($dbu)}]
+set core_right [expr {[$core xMax] / double($dbu)}]
+set core_top [expr {[$core yMax] / double($dbu)}]
+set channel 40.0
+
+set tables {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getName] eq "clu_part"} {
+    set part([string range [$inst getName] end-1 end]) $inst
+    set part_width [expr {[$master getWidth] / double($dbu)}]
+    set part_height [expr {[$master getHeight] / double($dbu)}]
+  } elseif {[$master isBlock]} {
+    lappend tables $inst
+  }
+}
+if {[lsort [array names part]] ne {ne nw se sw}} {
+  utl::error FLW 911 "Expected the partitions u_part_nw, u_part_ne, u_part_sw and u_part_se."
+}
+
+set north_bottom [expr {$core_bottom + $part_height + $channel}]
+set east_left [expr {$core_right - $part_width}]
+place_macro -macro_name [$part(sw) getName] -orientation R0 -exact -location [list $core_left $core_bottom]
+place_macro -macro_name [$part(nw) getName] -orientation R0 -exact -location [list $core_left $north_bottom]
+place_macro -macro_name [$part(se) getName] -orientation MY -exact -location [list $east_left $core_bottom]
+place_macro -macro_name [$part(ne) getName] -orientation MY -exact -location [list $east_left $north_bottom]
+
+# CHANNELS
+# The channels between north and south partitions carry routes only. Rows that lie in
+# them are cut back to the spine, so they get no cells and no rails.
+set channel_bottom [expr {$core_bottom + $part_height}]
+set spine_left [expr {$core_left + $part_width}]
+create_blockage -region [list $core_left $channel_bottom $spine_left $north_bottom]
+create_blockage -region [list $east_left $channel_bottom $core_right $north_bottom]
+
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] < $channel_bottom * $dbu || [$box yMax] > $north_bottom * $dbu} {
+    continue
+  }
+  set site [$row getSite]
+  set sites [expr {int(round(($east_left - $spine_left) * $dbu / [$site getWidth]))}]
+  set name [$row getName]
+  set orient [$row getOrient]
+  odb::dbRow_destroy $row
+  odb::dbRow_create $block $name $site [expr {int(round($spine_left * $dbu))}] [$box yMin] $orient \
+    HORIZONTAL $sites [$site getWidth]
+}
+
+# ACCUMULATOR TABLES
+# R90 turns the pin edge east and MXR90 west, so the tables stand back to back.
+set spine_centre [expr {($core_left + $part_width + $east_left) / 2.0}]
+set south_centre [expr {$core_bottom + ($core_top - $core_bottom) / 4.0}]
+set table_gap 1.0
+set pin_keepout 15.0
+set side_keepout 5.0
+
+foreach inst $tables {
+  set master [$inst getMaster]
+  set width [expr {[$master getHeight] / double($dbu)}]
+  set length [expr {[$master getWidth] / double($dbu)}]
+  set bottom [expr {round(($south_centre - $length / 2.0) / 0.005) * 0.005}]
+  if {[string match *ping* [$inst getName]]} {
+    set left [expr {$spine_centre - $table_gap / 2 - $width}]
+    place_macro -macro_name [$inst getName] -orientation MXR90 -exact -location [list $left $bottom]
+    set keepout [list [expr {$left - $pin_keepout}] [expr {$left + $width + $side_keepout}]]
+  } else {
+    set left [expr {$spine_centre + $table_gap / 2}]
+    place_macro -macro_name [$inst getName] -orientation R90 -exact -location [list $left $bottom]
+    set keepout [list [expr {$left - $side_keepout}] [expr {$left + $width + $pin_keepout}]]
+  }
+  create_blockage -region [list [lindex $keepout 0] [expr {$bottom - $side_keepout}] \
+    [lindex $keepout 1] [expr {$bottom + $length + $side_keepout}]]
+}
