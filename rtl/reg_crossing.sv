@@ -38,6 +38,7 @@ module reg_crossing (
   logic [15:0] hold_addr;
   logic [31:0] hold_wdata;
   logic        start;
+  logic        core_answered;
 
   logic        request_seen;
   logic        core_busy;
@@ -91,6 +92,7 @@ module reg_crossing (
 
   assign req_ready = !waiting && !request && !ack_seen && !busy_seen;
   assign start = req_valid && req_ready && !core_down;
+  assign core_answered = waiting && request && ack_seen && !core_down;
 
   always_ff @(posedge clk_reg or negedge rst_request_n) begin
     if (!rst_request_n) begin
@@ -114,26 +116,17 @@ module reg_crossing (
   always_ff @(posedge clk_reg or negedge rst_reg_n) begin
     if (!rst_reg_n) begin
       waiting <= 1'b0;
-      rsp_valid <= 1'b0;
-      rsp_rdata <= '0;
-    end else begin
-      rsp_valid <= 1'b0;
-      if (req_valid && req_ready && core_down) begin
-        rsp_valid <= 1'b1;
-        rsp_rdata <= CORE_RESET_WORD;
-      end else if (start) begin
-        waiting <= 1'b1;
-      end else if (waiting && core_down) begin
-        waiting <= 1'b0;
-        rsp_valid <= 1'b1;
-        rsp_rdata <= CORE_RESET_WORD;
-      end else if (waiting && request && ack_seen) begin
-        waiting <= 1'b0;
-        rsp_valid <= 1'b1;
-        rsp_rdata <= core_answer;
-      end
+    end else if (start) begin
+      waiting <= 1'b1;
+    end else if (core_answered || core_down) begin
+      waiting <= 1'b0;
     end
   end
+
+  // The answer is given in the cycle the acknowledge is seen, and at once while the core
+  // is in reset. The core holds its read data until the request drops.
+  assign rsp_valid = core_answered || (waiting && core_down) || (req_valid && req_ready && core_down);
+  assign rsp_rdata = core_answered ? core_answer : CORE_RESET_WORD;
 
   // CORE SIDE
   sync_bit u_request_sync (

@@ -216,8 +216,17 @@ module sorter
   assign clu_tdata = header_shown ? header : batch[0];
   assign clu_tlast = header_shown ? (kept == 7'd0) : (remaining == 7'd1);
 
-  assign event_sent = transfer && clu_tlast;
-  assign sent_unsettled = unsettled;
-  assign sent_overflow = (dropped != 10'd0);
+  // The counters see a sent event one cycle late, which keeps clu_tready off their adders.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      event_sent <= 1'b0;
+      sent_unsettled <= 1'b0;
+      sent_overflow <= 1'b0;
+    end else begin
+      event_sent <= transfer && clu_tlast;
+      sent_unsettled <= unsettled;
+      sent_overflow <= (dropped != 10'd0);
+    end
+  end
 
 endmodule

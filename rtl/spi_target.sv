@@ -34,11 +34,17 @@ module spi_target (
   logic [15:0] new_addr;
   logic [31:0] new_wdata;
 
+  logic        post_valid;
+  logic        post_write;
+  logic [15:0] post_addr;
+  logic [31:0] post_wdata;
   logic        post_read;                 // the posted request is this frame's read
+  logic        taken;
+  logic        taken_read;
   logic        flight_read;               // the crossing serves this frame's read
+  logic        answer_now;
   logic        answered;
-  logic [31:0] answer;
-  logic [31:0] miso_shift;
+  logic [31:0] miso_shift;                // read answer until the ready bit, then shifted out
 
   // FRAME DECODE
   // The edge before a frame must see spi_cs_n high. A frame that was running when the
@@ -76,48 +82,55 @@ module spi_target (
     end
   end
 
-  // POSTED REQUEST
-  // One request waits here while the crossing is busy. A request that finds it full is
+  // REQUEST
+  // A request goes to the crossing in the cycle its last bit arrives. If the crossing is
+  // busy it waits in the post register. A request that finds the post register full is
   // dropped, and a read still waiting when its frame ends is withdrawn.
+  assign req_valid = post_valid || new_request;
+  assign req_write = post_valid ? post_write : frame_write;
+  assign req_addr = post_valid ? post_addr : new_addr;
+  assign req_wdata = post_valid ? post_wdata : new_wdata;
+  assign taken = req_valid && req_ready;
+  assign taken_read = taken && (post_valid ? post_read : !frame_write);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      req_valid <= 1'b0;
-      req_write <= 1'b0;
-      req_addr <= '0;
-      req_wdata <= '0;
+      post_valid <= 1'b0;
+      post_write <= 1'b0;
+      post_addr <= '0;
+      post_wdata <= '0;
       post_read <= 1'b0;
-    end else if (req_valid && req_ready) begin
-      req_valid <= 1'b0;
-      post_read <= 1'b0;
-    end else if (req_valid && post_read && spi_cs_n) begin
-      req_valid <= 1'b0;
-      post_read <= 1'b0;
-    end else if (!req_valid && new_request) begin
-      req_valid <= 1'b1;
-      req_write <= frame_write;
-      req_addr <= new_addr;
-      req_wdata <= new_wdata;
-      post_read <= !frame_write;
+    end else begin
+      if (post_valid && (taken || (post_read && spi_cs_n))) begin
+        post_valid <= 1'b0;
+      end
+      if (new_request && (post_valid == taken)) begin
+        post_valid <= 1'b1;
+        post_write <= frame_write;
+        post_addr <= new_addr;
+        post_wdata <= new_wdata;
+        post_read <= !frame_write;
+      end
     end
   end
 
   // READ ANSWER
+  // An answer counts for this frame's read only if it arrives before the ready bit. It
+  // waits in miso_shift, which only shifts after the ready bit.
+  assign answer_now = rsp_valid && (flight_read || taken_read);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       flight_read <= 1'b0;
       answered <= 1'b0;
-      answer <= '0;
     end else if (spi_cs_n) begin
       flight_read <= 1'b0;
       answered <= 1'b0;
-    end else begin
-      if (req_valid && req_ready && post_read) begin
-        flight_read <= 1'b1;
-      end else if (rsp_valid && flight_read) begin
-        flight_read <= 1'b0;
-        answered <= 1'b1;
-        answer <= rsp_rdata;
-      end
+    end else if (answer_now) begin
+      flight_read <= 1'b0;
+      answered <= 1'b1;
+    end else if (taken_read) begin
+      flight_read <= 1'b1;
     end
   end
 
@@ -127,13 +140,18 @@ module spi_target (
       spi_miso <= 1'b0;
       miso_shift <= '0;
     end else if (bit_edge && !frame_write && edge_index == READY_EDGE) begin
-      spi_miso <= answered;
-      miso_shift <= answered ? answer : 32'd0;
+      spi_miso <= answered || answer_now;
+      if (!answered) begin
+        miso_shift <= answer_now ? rsp_rdata : 32'd0;
+      end
     end else if (bit_edge && !frame_write && edge_index > READY_EDGE && edge_index <= DATA_LAST_EDGE) begin
       spi_miso <= miso_shift[31];
       miso_shift <= {miso_shift[30:0], 1'b0};
     end else begin
       spi_miso <= 1'b0;
+      if (answer_now && !answered && edge_index < READY_EDGE) begin
+        miso_shift <= rsp_rdata;
+      end
     end
   end
 
