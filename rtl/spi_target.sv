@@ -48,7 +48,8 @@ module spi_target (
 
   // FRAME DECODE
   // The edge before a frame must see spi_cs_n high. A frame that was running when the
-  // register reset hit is therefore ignored until spi_cs_n rises.
+  // register reset hit is therefore ignored until spi_cs_n rises. cs_n_prev has no reset
+  // so that it follows spi_cs_n through the reset.
   always_ff @(posedge clk) begin
     cs_n_prev <= spi_cs_n;
   end
