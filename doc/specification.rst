@@ -359,9 +359,11 @@ output queues fill, ``seq_room`` falls and ``evt_tready`` holds the next
 event.
 
 The table word is ``{label, esum, xsum, ysum}`` in the cluster beat's
-layout. The sorter reads the finished table, sorts the kept clusters with a
-64-entry insertion sorter on ``{esum, ~label}``, then sends the header and
-the clusters. ``clu_tvalid`` waits for ``clu_tready`` as AXI4-Stream
+layout. The label-to-slot map is a search of the 64 slot labels, with one
+register a cell for labels already dropped. The sorter sends the header,
+then repeatedly scans the finished table and keeps the 16 largest keys
+``{esum, ~label}`` below the last cluster sent, which it sends before the
+next scan. Four scans cover 64 clusters in about 340 cycles. ``clu_tvalid`` waits for ``clu_tready`` as AXI4-Stream
 requires.
 
 Configuration
