@@ -2,7 +2,7 @@
 # Setup is repaired once on the placed design, ahead of the clock tree, so that the placed
 # timing is close to what the tree and its repair can close.
 estimate_parasitics -placement
-repair_timing -setup -skip_last_gasp -skip_pin_swap
+repair_timing -setup
 detailed_placement
 check_placement
 estimate_parasitics -placement

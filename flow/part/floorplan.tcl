@@ -1,30 +1,15 @@
 # NETLIST AREA
+source [file join [file dirname [info script]] ../common/cell_area.tcl]
 set block [ord::get_db_block]
-set db [ord::get_db]
 set dbu [$block getDefUnits]
-set cell_area 0.0
+set cell_area [floorplan_cell_area $block]
 set macro_area 0.0
 set widest_macro 0.0
-set tie_master [$db findMaster sg13g2_tielo]
-set tie_area [expr {[$tie_master getWidth] * [$tie_master getHeight] / double($dbu * $dbu)}]
-set flops_per_tie 4
-
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
   if {[$master isBlock]} {
-    set macro_area [expr {$macro_area + $area}]
+    set macro_area [expr {$macro_area + [$master getWidth] * [$master getHeight] / double($dbu) ** 2}]
     set widest_macro [expr {max($widest_macro, [$master getWidth] / double($dbu))}]
-    continue
-  }
-  set cell_area [expr {$cell_area + $area}]
-
-  # The scan swap after the floorplan grows every flop and adds tie cells, so count them now.
-  set name [$master getName]
-  if {[regexp {^sg13g2_dfrbpq?_\d+$} $name]} {
-    set twin [$db findMaster sg13g2_s[string range $name 7 end]]
-    set growth [expr {([$twin getWidth] - [$master getWidth]) * [$twin getHeight] / double($dbu * $dbu)}]
-    set cell_area [expr {$cell_area + $growth + $tie_area / $flops_per_tie}]
   }
 }
 

@@ -1,33 +1,16 @@
 # NETLIST AREA
+source [file join [file dirname [info script]] ../common/cell_area.tcl]
 set block [ord::get_db_block]
-set db [ord::get_db]
 set dbu [$block getDefUnits]
-set cell_area 0.0
+set cell_area [floorplan_cell_area $block]
 set table_area 0.0
-set tie_master [$db findMaster sg13g2_tielo]
-set tie_area [expr {[$tie_master getWidth] * [$tie_master getHeight] / double($dbu * $dbu)}]
-set flops_per_tie 4
-
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
   if {[$master getName] eq "clu_part"} {
     set part_width [expr {[$master getWidth] / double($dbu)}]
     set part_height [expr {[$master getHeight] / double($dbu)}]
-    continue
-  }
-  if {[$master isBlock]} {
-    set table_area [expr {$table_area + $area}]
-    continue
-  }
-  set cell_area [expr {$cell_area + $area}]
-
-  # The scan swap after the floorplan grows every flop and adds tie cells, so count them now.
-  set name [$master getName]
-  if {[regexp {^sg13g2_dfrbpq?_\d+$} $name]} {
-    set twin [$db findMaster sg13g2_s[string range $name 7 end]]
-    set growth [expr {([$twin getWidth] - [$master getWidth]) * [$twin getHeight] / double($dbu * $dbu)}]
-    set cell_area [expr {$cell_area + $growth + $tie_area / $flops_per_tie}]
+  } elseif {[$master isBlock]} {
+    set table_area [expr {$table_area + [$master getWidth] * [$master getHeight] / double($dbu) ** 2}]
   }
 }
 
