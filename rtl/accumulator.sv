@@ -33,54 +33,68 @@ module accumulator
   output logic [1:0][63:0]       table_dout
 );
 
-  localparam int QUEUE_DEPTH = 2;
+  localparam int QUEUE_DEPTH = 4;
   localparam int FLAG_DEPTH = 4;
 
+  // An end entry has no sums, so it carries the event's slot counts in its share fields.
   typedef struct packed {
     logic               event_end;
+    logic               fresh;          // first entry of its slot in the event
     logic [5:0]         slot;
     logic [LABEL_W-1:0] label;
-    logic [15:0]        share;
-    logic [9:0]         x_share;
+    logic [15:0]        share;          // dropped labels at the end
+    logic [9:0]         x_share;        // kept labels at the end
     logic [10:0]        y_share;
-    logic [6:0]         kept;
-    logic [9:0]         dropped;
   } entry_t;
 
+  // INPUT BUFFERS
+  logic                        clk_stage;
+  logic                        stage_active;
+  logic [PARTS-1:0][1:0][32:0] buffer;      // {last, word}, entry 0 at the head
+  logic [PARTS-1:0][1:0]       buffer_count;
+  logic [PARTS-1:0]            buffer_push;
+  logic [PARTS-1:0]            buffer_pop;
+  logic [PARTS-1:0]            head_valid;
+  logic [PARTS-1:0]            head_last;
+
   // MERGE
-  logic                 clk_stage;
-  logic                 stage_active;
   logic [1:0]           turn;
   logic [PARTS-1:0]     finished;
+  logic [PARTS-1:0]     finished_first;
   logic [PARTS-1:0]     finished_next;
   logic [1:0]           turn_next;
-  logic                 take;
-  logic                 take_last;
+  logic [1:0]           second;
+  logic                 second_open;
+  logic [1:0]           last_taken;
+  logic                 merge_open;
+  logic                 take_first;
+  logic                 take_second;
+  logic                 first_closes;
   logic                 event_closed;
+  logic                 keep_first;
+  logic                 keep_second;
 
-  logic                 merged_valid;
-  logic                 merged_end;
-  logic [1:0]           merged_part;
-  logic [31:0]          merged_word;
+  logic                 pair_valid;
+  logic [1:0]           merged_valid;
+  logic [1:0]           merged_end;
+  logic [1:0][1:0]      merged_part;
+  logic [1:0][31:0]     merged_word;
   logic                 stage_step;
 
   // LABEL STAGE
-  logic                 keep;
-  logic [5:0]           slot;
+  logic [1:0]           keep;
+  logic [1:0]           fresh;
+  logic [1:0][5:0]      slot;
   logic [6:0]           kept_count;
   logic [9:0]           dropped_count;
-  logic                 local_high;
-  logic [5:0]           module_cell;
-  logic [3:0]           cell_x;
-  logic [4:0]           cell_y;
-  logic [5:0]           share_high;
-  entry_t               pushed;
+  entry_t [1:0]         pushed;
+  logic [1:0]           push;
 
   // CACHE QUEUE
   entry_t [QUEUE_DEPTH-1:0] queue;
-  logic [1:0]               queue_count;
-  logic                     queue_push;
-  logic                     queue_pop;
+  logic [2:0]               queue_count;
+  logic [1:0]               queue_pops;
+  logic [2:0]               queue_free;         // first entry after those that stay
 
   // TABLES
   logic                 acc_table;          // table that accumulates, the other is the sorter's
@@ -107,40 +121,10 @@ module accumulator
   logic [FLAG_DEPTH-1:0]    flags;
   logic [2:0]               flag_count;
 
-  // MERGE ROTATION
-  // Entries are taken from partition 0, 1, 2, 3 in turn, skipping partitions whose
-  // terminator was taken. The rotation restarts at partition 0 with each event.
-  assign stage_step = merged_valid && (queue_count < 2'(QUEUE_DEPTH));
-  assign take = egr_valid[turn] && (!merged_valid || stage_step);
-  assign take_last = take && egr_last[turn];
-
-  always_comb begin
-    for (int p = 0; p < PARTS; p++) begin
-      egr_ready[p] = (turn == 2'(p)) && (!merged_valid || stage_step);
-    end
-  end
-
-  always_comb begin
-    finished_next = finished;
-    if (take_last) begin
-      finished_next[turn] = 1'b1;
-    end
-    event_closed = &finished_next;
-    turn_next = turn;
-    if (take) begin
-      for (int offset = PARTS - 1; offset >= 1; offset--) begin
-        if (!finished_next[turn + 2'(offset)]) begin
-          turn_next = turn + 2'(offset);
-        end
-      end
-    end
-    if (event_closed) begin
-      finished_next = '0;
-      turn_next = 2'd0;
-    end
-  end
-
-  assign stage_active = (|egr_valid) || merged_valid || (queue_count != 2'd0);
+  // INPUT BUFFERS
+  // Each stream enters a two-word buffer, so egr_ready comes straight from a register and the
+  // merge may take a word from a partition other than the one whose turn it is.
+  assign stage_active = (|egr_valid) || (|buffer_count) || pair_valid || (queue_count != 3'd0);
 
   clock_gate u_stage_gate (
     .clk         (clk),
@@ -149,25 +133,119 @@ module accumulator
     .clk_gated   (clk_stage)
   );
 
+  always_comb begin
+    for (int p = 0; p < PARTS; p++) begin
+      egr_ready[p] = !buffer_count[p][1];
+      buffer_push[p] = egr_valid[p] && egr_ready[p];
+      head_valid[p] = (buffer_count[p] != 2'd0);
+      head_last[p] = buffer[p][0][32];
+    end
+  end
+
+  always_ff @(posedge clk_stage or negedge rst_n) begin
+    if (!rst_n) begin
+      buffer <= '0;
+      buffer_count <= '0;
+    end else begin
+      for (int p = 0; p < PARTS; p++) begin
+        if (buffer_pop[p]) begin
+          buffer[p][0] <= buffer[p][1];
+        end
+        if (buffer_push[p]) begin
+          buffer[p][buffer_count[p] - 2'(buffer_pop[p])] <= {egr_last[p], egr_data[p]};
+        end
+        buffer_count[p] <= buffer_count[p] + 2'(buffer_push[p]) - 2'(buffer_pop[p]);
+      end
+    end
+  end
+
+  // MERGE ROTATION
+  // The entry of the partition whose turn it is goes first. The second is the entry that the
+  // rotation takes next, from the next partition whose terminator is still to come, and is
+  // taken in the same cycle if its buffer holds it. The rotation restarts at partition 0 with
+  // each event, so no entry of the next event joins the one that closes an event.
+  assign stage_step = pair_valid && (queue_count <= 3'(QUEUE_DEPTH - 2));
+  assign merge_open = !pair_valid || stage_step;
+  assign take_first = head_valid[turn] && merge_open;
+
+  always_comb begin
+    finished_first = finished;
+    if (take_first && head_last[turn]) begin
+      finished_first[turn] = 1'b1;
+    end
+    first_closes = &finished_first;
+
+    second = turn;
+    second_open = 1'b0;
+    for (int offset = PARTS - 1; offset >= 1; offset--) begin
+      if (!finished_first[turn + 2'(offset)]) begin
+        second = turn + 2'(offset);
+        second_open = 1'b1;
+      end
+    end
+    take_second = take_first && !first_closes && second_open && head_valid[second];
+
+    finished_next = finished_first;
+    if (take_second && head_last[second]) begin
+      finished_next[second] = 1'b1;
+    end
+    event_closed = &finished_next;
+
+    last_taken = take_second ? second : turn;
+    turn_next = turn;
+    if (take_first) begin
+      turn_next = last_taken;
+      for (int offset = PARTS - 1; offset >= 1; offset--) begin
+        if (!finished_next[last_taken + 2'(offset)]) begin
+          turn_next = last_taken + 2'(offset);
+        end
+      end
+    end
+    if (event_closed) begin
+      finished_next = '0;
+      turn_next = 2'd0;
+    end
+
+    for (int p = 0; p < PARTS; p++) begin
+      buffer_pop[p] = (take_first && turn == 2'(p)) || (take_second && second == 2'(p));
+    end
+  end
+
+  // Terminators take their turn and are dropped here, except the last one of the event, which
+  // goes down the pipeline as the event end. A lone survivor moves to entry 0.
+  assign keep_first = take_first && (!head_last[turn] || first_closes);
+  assign keep_second = take_second && (!head_last[second] || event_closed);
+
   always_ff @(posedge clk_stage or negedge rst_n) begin
     if (!rst_n) begin
       turn <= 2'd0;
       finished <= '0;
-      merged_valid <= 1'b0;
-      merged_end <= 1'b0;
-      merged_part <= 2'd0;
+      pair_valid <= 1'b0;
+      merged_valid <= '0;
+      merged_end <= '0;
+      merged_part <= '0;
       merged_word <= '0;
     end else begin
       turn <= turn_next;
       finished <= finished_next;
-      // Only the last terminator of an event enters the pipeline, as the event end.
-      if (take && (!take_last || event_closed)) begin
-        merged_valid <= 1'b1;
-        merged_end <= take_last;
-        merged_part <= turn;
-        merged_word <= egr_data[turn];
+      if (take_first) begin
+        pair_valid <= keep_first || keep_second;
+        merged_valid <= {keep_first && keep_second, keep_first || keep_second};
+        merged_end[1] <= head_last[second];
+        merged_part[1] <= second;
+        merged_word[1] <= buffer[second][0][31:0];
+        if (keep_first) begin
+          merged_end[0] <= head_last[turn];
+          merged_part[0] <= turn;
+          merged_word[0] <= buffer[turn][0][31:0];
+        end else begin
+          merged_end[0] <= head_last[second];
+          merged_part[0] <= second;
+          merged_word[0] <= buffer[second][0][31:0];
+        end
       end else if (stage_step) begin
-        merged_valid <= 1'b0;
+        pair_valid <= 1'b0;
+        merged_valid <= '0;
       end
     end
   end
@@ -178,9 +256,11 @@ module accumulator
     .rst_n         (rst_n),
     .scan_en       (scan_en),
     .step          (stage_step),
+    .valid         (merged_valid),
     .event_end     (merged_end),
-    .label         (merged_word[31:23]),
+    .label         ({merged_word[1][31:23], merged_word[0][31:23]}),
     .keep          (keep),
+    .fresh         (fresh),
     .slot          (slot),
     .kept_count    (kept_count),
     .dropped_count (dropped_count)
@@ -189,36 +269,50 @@ module accumulator
   // CELL POSITION
   // Column 8m + k mod 8 and row 6p + k/8 for local = 48m + k.
   always_comb begin
-    local_high = (merged_word[22:16] >= 7'd48);
-    module_cell = local_high ? 6'(merged_word[22:16] - 7'd48) : merged_word[21:16];
-    cell_x = {local_high, module_cell[2:0]};
-    cell_y = {3'd0, merged_part} * 5'd6 + {2'd0, module_cell[5:3]};
-    share_high = merged_word[15:10];
-    pushed.event_end = merged_end;
-    pushed.slot = slot;
-    pushed.label = merged_word[31:23];
-    pushed.share = merged_word[15:0];
-    pushed.x_share = share_high * cell_x;
-    pushed.y_share = share_high * cell_y;
-    pushed.kept = kept_count;
-    pushed.dropped = dropped_count;
+    for (int e = 0; e < 2; e++) begin
+      logic       local_high;
+      logic [5:0] module_cell;
+      logic [3:0] cell_x;
+      logic [4:0] cell_y;
+      logic [5:0] share_high;
+      local_high = (merged_word[e][22:16] >= 7'd48);
+      module_cell = local_high ? 6'(merged_word[e][22:16] - 7'd48) : merged_word[e][21:16];
+      cell_x = {local_high, module_cell[2:0]};
+      cell_y = {3'd0, merged_part[e]} * 5'd6 + {2'd0, module_cell[5:3]};
+      share_high = merged_word[e][15:10];
+      pushed[e].event_end = merged_end[e];
+      pushed[e].fresh = fresh[e];
+      pushed[e].slot = slot[e];
+      pushed[e].label = merged_word[e][31:23];
+      pushed[e].share = merged_end[e] ? 16'(dropped_count) : merged_word[e][15:0];
+      pushed[e].x_share = merged_end[e] ? 10'(kept_count) : share_high * cell_x;
+      pushed[e].y_share = share_high * cell_y;
+      push[e] = stage_step && merged_valid[e] && (merged_end[e] || keep[e]);
+    end
   end
 
-  assign queue_push = stage_step && (merged_end || keep);
-
   // CACHE QUEUE
+  // The queue closes up behind the entries that the cache took, which may be entry 1 alone,
+  // and new entries fill in behind.
+  assign queue_free = queue_count - 3'(queue_pops[0]) - 3'(queue_pops[1]);
+
   always_ff @(posedge clk_stage or negedge rst_n) begin
     if (!rst_n) begin
       queue <= '0;
       queue_count <= '0;
     end else begin
-      if (queue_pop) begin
-        queue[0] <= queue[1];
+      for (int i = 0; i < QUEUE_DEPTH; i++) begin
+        if (push[0] && 3'(i) == queue_free) begin
+          queue[i] <= pushed[0];
+        end else if (push[1] && 3'(i) == queue_free + 3'(push[0])) begin
+          queue[i] <= pushed[1];
+        end else if (queue_pops == 2'b11 && i < QUEUE_DEPTH - 2) begin
+          queue[i] <= queue[i + 2];
+        end else if (queue_pops[1] != queue_pops[0] && i >= int'(queue_pops[1]) && i < QUEUE_DEPTH - 1) begin
+          queue[i] <= queue[i + 1];
+        end
       end
-      if (queue_push) begin
-        queue[queue_count - 2'(queue_pop)] <= pushed;
-      end
-      queue_count <= queue_count + 2'(queue_push) - 2'(queue_pop);
+      queue_count <= queue_free + 3'(push[0]) + 3'(push[1]);
     end
   end
 
@@ -226,14 +320,15 @@ module accumulator
     .clk           (clk),
     .rst_n         (rst_n),
     .scan_en       (scan_en),
-    .head_valid    (queue_count != 2'd0),
-    .head_end      (queue[0].event_end),
-    .head_slot     (queue[0].slot),
-    .head_label    (queue[0].label),
-    .head_share    (queue[0].share),
-    .head_x_share  (queue[0].x_share),
-    .head_y_share  (queue[0].y_share),
-    .head_pop      (queue_pop),
+    .head_valid    ({queue_count >= 3'd2, queue_count != 3'd0}),
+    .head_end      ({queue[1].event_end, queue[0].event_end}),
+    .head_fresh    ({queue[1].fresh, queue[0].fresh}),
+    .head_slot     ({queue[1].slot, queue[0].slot}),
+    .head_label    ({queue[1].label, queue[0].label}),
+    .head_share    ({queue[1].share, queue[0].share}),
+    .head_x_share  ({queue[1].x_share, queue[0].x_share}),
+    .head_y_share  ({queue[1].y_share, queue[0].y_share}),
+    .head_pops     (queue_pops),
     .table_men     (cache_men),
     .table_wen     (cache_wen),
     .table_ren     (cache_ren),
@@ -277,8 +372,8 @@ module accumulator
 
   // HAND-OFF
   assign handoff_ready = sorter_idle && (flag_count != 3'd0);
-  assign handoff_kept = queue[0].kept;
-  assign handoff_dropped = queue[0].dropped;
+  assign handoff_kept = queue[0].x_share[6:0];
+  assign handoff_dropped = queue[0].share[9:0];
   assign handoff_unsettled = flags[0];
 
   always_ff @(posedge clk or negedge rst_n) begin
