@@ -22,3 +22,12 @@ SIMULATOR = poppy sim
 # EQUIVALENCE
 EQUIVALENCE_VERSION := $(shell eqcheck --version 2>/dev/null | head -n 1)
 EQUIVALENCE = eqcheck
+
+# PROJECT CHECKS
+# Command templates for the scripts of scripts/checks.mk, which fill in the fields in braces.
+# -nospecify drops every cell delay, so the scripts give each flop output a delay of its own in
+# their copy of the cell models, which keeps a deep clock branch from racing a shallow one.
+CHECK_SIMULATE = poppy sim --threads $(THREADS) -nospecify +define+FUNCTIONAL -f {files} --top {top}
+CHECK_ACTIVITY = --activity {saif} --activity-scope {scope} --activity-from {begin_ps}
+CHECK_STOP = -timeout {end_ps}
+CHECK_TIMER = $(ROUTER_EXE) -no_init -no_splash -threads $(THREADS) -exit {script}
