@@ -106,3 +106,5 @@ ci:
 
 clean:
 	rm -rf build/clu_part build/clu_top build/ci build/signoff
+
+include scripts/checks.mk

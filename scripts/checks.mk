@@ -1,0 +1,68 @@
+# PROJECT CHECKS
+# A stage names the netlists that a check reads: synth (synthesis), 3_place or 4_cts (written from
+# the layout database with wires estimated from the placement) or 6_final (routed, with its SPEF).
+FOURSTATE_STAGE ?= synth
+SCAN_STAGE ?= 6_final
+
+CHECKS := build/checks
+CHECK_TOOLS = CHECK_SIMULATE='$(CHECK_SIMULATE)' CHECK_ACTIVITY='$(CHECK_ACTIVITY)' CHECK_STOP='$(CHECK_STOP)' \
+    CHECK_TIMER='$(CHECK_TIMER)'
+
+.PHONY: checks fourstate scan-shift check-cases scan-shift-fixture fourstate-rejects-unknown \
+    scan-shift-rejects-gated-chain
+
+checks: fourstate scan-shift
+
+# STAGES
+# $(call stage_netlist,LEVEL,STAGE) and $(call stage_spef,LEVEL,STAGE)
+stage_netlist = $(if $(filter synth,$(2)),$($(1)_synth),$(if $(filter 6_final,$(2)),$($(1)_results)/6_final.v,$(CHECKS)/layout/$(1)/$(2).v))
+stage_spef = $(if $(filter synth,$(2)),,$(if $(filter 6_final,$(2)),$($(1)_results)/6_final.spef,$(CHECKS)/layout/$(1)/$(2).spef))
+# The final files have no rule here, so the scripts report them when they are missing.
+stage_inputs = $(if $(filter 6_final,$(2)),,$(call stage_netlist,$(1),$(2)) $(call stage_spef,$(1),$(2)))
+
+# Netlist and wires of a stage before the final one, written from the stage's database
+define layout_export
+$(CHECKS)/layout/$(1)/%.v $(CHECKS)/layout/$(1)/%.spef: $$($(1)_results)/%.odb
+	@mkdir -p $$(@D)
+	CHECK_ODB=$$< CHECK_OUT=$(CHECKS)/layout/$(1)/$$* $$(subst {script},scripts/layout_export.tcl,$$(CHECK_TIMER)) \
+	    > $(CHECKS)/layout/$(1)/$$*.log 2>&1 || { tail -n 20 $(CHECKS)/layout/$(1)/$$*.log; exit 1; }
+endef
+$(foreach level,clu_part clu_top,$(eval $(call layout_export,$(level))))
+
+# CHECKS
+fourstate: $(call stage_inputs,clu_top,$(FOURSTATE_STAGE)) $(call stage_inputs,clu_part,$(FOURSTATE_STAGE))
+	$(CHECK_TOOLS) scripts/fourstate_check --work $(CHECKS)/fourstate \
+	    $(call stage_netlist,clu_top,$(FOURSTATE_STAGE)) $(call stage_netlist,clu_part,$(FOURSTATE_STAGE))
+
+scan-shift: $(call stage_inputs,clu_top,$(SCAN_STAGE)) $(call stage_inputs,clu_part,$(SCAN_STAGE))
+	$(CHECK_TOOLS) scripts/scan_shift_check --work $(CHECKS)/scan_shift \
+	    $(call stage_netlist,clu_top,$(SCAN_STAGE)) $(call stage_netlist,clu_part,$(SCAN_STAGE))
+
+# CASES
+# Each case runs a check on a small netlist that breaks one rule, and passes only when the check
+# fails for that reason. tests/fixtures/small holds the netlists that the cases change.
+SMALL := tests/fixtures/small
+
+# $(call rejects,CASE,MESSAGE,COMMAND)
+define rejects
+	@mkdir -p $(CHECKS)/cases
+	@$(3) > $(CHECKS)/cases/$(1).log 2>&1; status=$$?; tail -n 25 $(CHECKS)/cases/$(1).log | sed 's/^/| /'; \
+	if [ $$status -ne 1 ] || ! grep -q '$(2)' $(CHECKS)/cases/$(1).log; then \
+	    echo "$(1): the check did not fail with '$(2)' (exit $$status)"; exit 1; \
+	fi; \
+	echo "$(1): rejected as it must be"
+endef
+
+check-cases: scan-shift-fixture fourstate-rejects-unknown scan-shift-rejects-gated-chain
+
+scan-shift-fixture:
+	$(CHECK_TOOLS) scripts/scan_shift_check --work $(CHECKS)/cases/scan_fixture $(SMALL)/clu_top.v $(SMALL)/clu_part.v
+
+fourstate-rejects-unknown:
+	$(call rejects,fourstate_unknown,FOURSTATE FAIL evt_tready x,$(CHECK_TOOLS) scripts/fourstate_check \
+	    --work $(CHECKS)/cases/fourstate_unknown tests/cases/fourstate_unknown/clu_top.v $(SMALL)/clu_part.v)
+
+scan-shift-rejects-gated-chain:
+	$(call rejects,scan_gated_chain,SCAN FAIL chain 3,$(CHECK_TOOLS) scripts/scan_shift_check \
+	    --work $(CHECKS)/cases/scan_gated_chain tests/cases/scan_gated_chain/clu_top.v $(SMALL)/clu_part.v)
+
