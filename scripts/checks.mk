@@ -3,15 +3,18 @@
 # the layout database with wires estimated from the placement) or 6_final (routed, with its SPEF).
 FOURSTATE_STAGE ?= synth
 SCAN_STAGE ?= 6_final
+TIMING_STAGE ?= 6_final
+TIMING_CORNERS ?= slow fast
 
 CHECKS := build/checks
 CHECK_TOOLS = CHECK_SIMULATE='$(CHECK_SIMULATE)' CHECK_ACTIVITY='$(CHECK_ACTIVITY)' CHECK_STOP='$(CHECK_STOP)' \
     CHECK_TIMER='$(CHECK_TIMER)'
 
-.PHONY: checks fourstate scan-shift check-cases scan-shift-fixture fourstate-rejects-unknown \
-    scan-shift-rejects-gated-chain
+.PHONY: checks fourstate scan-shift clock-report flat-timing check-cases scan-shift-fixture \
+    fourstate-rejects-unknown scan-shift-rejects-gated-chain clock-report-rejects-late-tree \
+    flat-timing-rejects-long-path
 
-checks: fourstate scan-shift
+checks: fourstate scan-shift clock-report flat-timing
 
 # STAGES
 # $(call stage_netlist,LEVEL,STAGE) and $(call stage_spef,LEVEL,STAGE)
@@ -19,6 +22,8 @@ stage_netlist = $(if $(filter synth,$(2)),$($(1)_synth),$(if $(filter 6_final,$(
 stage_spef = $(if $(filter synth,$(2)),,$(if $(filter 6_final,$(2)),$($(1)_results)/6_final.spef,$(CHECKS)/layout/$(1)/$(2).spef))
 # The final files have no rule here, so the scripts report them when they are missing.
 stage_inputs = $(if $(filter 6_final,$(2)),,$(call stage_netlist,$(1),$(2)) $(call stage_spef,$(1),$(2)))
+# Clocks stay ideal until the tree is built.
+stage_propagated = $(if $(filter synth 3_place,$(1)),0,1)
 
 # Netlist and wires of a stage before the final one, written from the stage's database
 define layout_export
@@ -29,6 +34,29 @@ $(CHECKS)/layout/$(1)/%.v $(CHECKS)/layout/$(1)/%.spef: $$($(1)_results)/%.odb
 endef
 $(foreach level,clu_part clu_top,$(eval $(call layout_export,$(level))))
 
+# FLAT TIMING SESSIONS
+# $(call flat_session,SCRIPT,STAGE,CORNER,PROPAGATED,TOP_NETLIST,PART_NETLIST)
+flat_session = CHECK_CORNER=$(3) CHECK_MODE=func CHECK_PROPAGATED=$(4) \
+    CHECK_TOP_NETLIST=$(or $(strip $(5)),$(call stage_netlist,clu_top,$(2))) \
+    CHECK_PART_NETLIST=$(or $(strip $(6)),$(call stage_netlist,clu_part,$(2))) \
+    CHECK_TOP_SPEF=$(if $(5),,$(call stage_spef,clu_top,$(2))) \
+    CHECK_PART_SPEF=$(if $(6),,$(call stage_spef,clu_part,$(2))) \
+    $(subst {script},$(1),$(CHECK_TIMER))
+
+# $(call flat_corners,NAME,SCRIPT,STAGE,PROPAGATED,FIRST_LINE)
+# Each corner runs in a session of its own. The log keeps the paths, and the figures from FIRST_LINE
+# on are printed.
+define flat_corners
+	@mkdir -p $(CHECKS)/$(1)
+	@failed=0; for corner in $(TIMING_CORNERS); do \
+	    log=$(CHECKS)/$(1)/$$corner.log; \
+	    $(call flat_session,$(2),$(3),$$corner,$(4)) > $$log 2>&1 || failed=1; \
+	    grep -h '^flat_load.tcl: ' $$log; \
+	    if grep -q '$(5)' $$log; then sed -n '/$(5)/,$$p' $$log; else tail -n 20 $$log; fi; \
+	    echo "(log $$log)"; \
+	done; test $$failed -eq 0
+endef
+
 # CHECKS
 fourstate: $(call stage_inputs,clu_top,$(FOURSTATE_STAGE)) $(call stage_inputs,clu_part,$(FOURSTATE_STAGE))
 	$(CHECK_TOOLS) scripts/fourstate_check --work $(CHECKS)/fourstate \
@@ -37,6 +65,12 @@ fourstate: $(call stage_inputs,clu_top,$(FOURSTATE_STAGE)) $(call stage_inputs,c
 scan-shift: $(call stage_inputs,clu_top,$(SCAN_STAGE)) $(call stage_inputs,clu_part,$(SCAN_STAGE))
 	$(CHECK_TOOLS) scripts/scan_shift_check --work $(CHECKS)/scan_shift \
 	    $(call stage_netlist,clu_top,$(SCAN_STAGE)) $(call stage_netlist,clu_part,$(SCAN_STAGE))
+
+clock-report: $(call stage_inputs,clu_top,$(TIMING_STAGE)) $(call stage_inputs,clu_part,$(TIMING_STAGE))
+	$(call flat_corners,clock_report,scripts/clock_report.tcl,$(TIMING_STAGE),1,^Clock clk)
+
+flat-timing: $(call stage_inputs,clu_top,$(TIMING_STAGE)) $(call stage_inputs,clu_part,$(TIMING_STAGE))
+	$(call flat_corners,flat_timing,scripts/flat_timing.tcl,$(TIMING_STAGE),$(call stage_propagated,$(TIMING_STAGE)),^partition)
 
 # CASES
 # Each case runs a check on a small netlist that breaks one rule, and passes only when the check
@@ -53,7 +87,8 @@ define rejects
 	echo "$(1): rejected as it must be"
 endef
 
-check-cases: scan-shift-fixture fourstate-rejects-unknown scan-shift-rejects-gated-chain
+check-cases: scan-shift-fixture fourstate-rejects-unknown scan-shift-rejects-gated-chain \
+    clock-report-rejects-late-tree flat-timing-rejects-long-path
 
 scan-shift-fixture:
 	$(CHECK_TOOLS) scripts/scan_shift_check --work $(CHECKS)/cases/scan_fixture $(SMALL)/clu_top.v $(SMALL)/clu_part.v
@@ -65,4 +100,12 @@ fourstate-rejects-unknown:
 scan-shift-rejects-gated-chain:
 	$(call rejects,scan_gated_chain,SCAN FAIL chain 3,$(CHECK_TOOLS) scripts/scan_shift_check \
 	    --work $(CHECKS)/cases/scan_gated_chain tests/cases/scan_gated_chain/clu_top.v $(SMALL)/clu_part.v)
+
+clock-report-rejects-late-tree:
+	$(call rejects,clock_late_tree,FAIL skew,$(call flat_session,scripts/clock_report.tcl,,slow,1,\
+	    $(SMALL)/clu_top.v,tests/cases/clock_late_tree/clu_part.v))
+
+flat-timing-rejects-long-path:
+	$(call rejects,timing_long_path,FAIL setup slack is negative,$(call flat_session,scripts/flat_timing.tcl,,slow,1,\
+	    $(SMALL)/clu_top.v,tests/cases/timing_long_path/clu_part.v))
 
