@@ -1,0 +1,183 @@
+// Configuration target of the partition: registers and the staged neighbor table writes.
+module part_cfg
+  import clu_pkg::*;
+(
+  input  logic                   clk,
+  input  logic                   rst_n,
+  input  logic [1:0]             part_id,
+
+  input  logic                   cfg_valid,
+  input  logic                   cfg_write,
+  input  logic [11:0]            cfg_addr,
+  input  logic [31:0]            cfg_wdata,
+  output logic                   cfg_ready,
+  output logic                   cfg_rvalid,
+  output logic [31:0]            cfg_rdata,
+
+  input  logic                   busy,
+  input  logic                   run_start,
+  input  logic                   bist_done,
+  input  logic                   bist_fail,
+  output logic [ENERGY_W-1:0]    threshold,     // as latched at the start of the running event
+  output logic                   table_pending,
+
+  input  logic [LANES-1:0]       table_free,
+  output logic [LANES-1:0]       table_read,
+  output logic [LANES-1:0]       table_write,
+  output logic [5:0]             table_addr,
+  output logic [63:0]            table_wdata,
+  input  logic [LANES-1:0][63:0] table_word
+);
+
+  localparam logic [11:0] ADDR_THRESHOLD = 12'h000;
+  localparam logic [11:0] ADDR_PSTATUS = 12'h001;
+  localparam logic [ENERGY_W-1:0] THRESHOLD_RESET = 16'h0010;
+
+  typedef enum logic [1:0] {
+    IDLE,
+    EXECUTE,
+    READ_WAIT,
+    READ_DATA
+  } state_t;
+
+  state_t           state;
+  logic             request_write;
+  logic [11:0]      request_addr;
+  logic [31:0]      request_data;
+
+  logic             is_table;
+  logic [1:0]       request_lane;
+  logic [5:0]       request_word;
+  logic             request_high;
+
+  logic [ENERGY_W-1:0] threshold_reg;
+  logic [31:0]      staged_low;
+  logic [1:0]       pending_lane;
+  logic [5:0]       pending_word;
+  logic [63:0]      pending_data;
+  logic             pending_write;
+  logic             read_issue;
+  logic             lane_free;
+  logic [63:0]      read_word;
+
+  // DECODE
+  always_comb begin
+    request_lane = request_addr[8:7];
+    request_word = request_addr[6:1];
+    request_high = request_addr[0];
+    is_table = (request_addr[11:9] == 3'b010) && (request_lane < 2'(LANES));
+  end
+
+  // TABLE PORT
+  // The pending word goes in only between events, and a table read takes the lane's port
+  // when that lane issues no cell.
+  assign pending_write = table_pending && !busy;
+  assign read_issue = (state == EXECUTE) && is_table && !request_write && lane_free && !pending_write;
+
+  always_comb begin
+    lane_free = 1'b0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      table_write[lane] = pending_write && (pending_lane == 2'(lane));
+      table_read[lane] = read_issue && (request_lane == 2'(lane));
+      if (request_lane == 2'(lane)) begin
+        lane_free = table_free[lane];
+      end
+    end
+    table_addr = pending_write ? pending_word : request_word;
+    table_wdata = pending_data;
+    read_word = table_word[0];
+    for (int lane = 1; lane < LANES; lane++) begin
+      if (request_lane == 2'(lane)) begin
+        read_word = table_word[lane];
+      end
+    end
+  end
+
+  // REQUESTS
+  assign cfg_ready = (state == IDLE);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state <= IDLE;
+      request_write <= 1'b0;
+      request_addr <= 12'd0;
+      request_data <= 32'd0;
+      cfg_rvalid <= 1'b0;
+      cfg_rdata <= 32'd0;
+      threshold_reg <= THRESHOLD_RESET;
+      threshold <= THRESHOLD_RESET;
+      staged_low <= 32'd0;
+      table_pending <= 1'b0;
+      pending_lane <= 2'd0;
+      pending_word <= 6'd0;
+      pending_data <= 64'd0;
+    end else begin
+      cfg_rvalid <= 1'b0;
+      if (run_start) begin
+        threshold <= threshold_reg;
+      end
+      if (pending_write) begin
+        table_pending <= 1'b0;
+      end
+
+      case (state)
+        IDLE: begin
+          if (cfg_valid) begin
+            request_write <= cfg_write;
+            request_addr <= cfg_addr;
+            request_data <= cfg_wdata;
+            state <= EXECUTE;
+          end
+        end
+
+        EXECUTE: begin
+          if (request_write) begin
+            if (request_addr == ADDR_THRESHOLD) begin
+              threshold_reg <= request_data[ENERGY_W-1:0];
+              state <= IDLE;
+            end else if (is_table && !request_high) begin
+              staged_low <= request_data;
+              state <= IDLE;
+            end else if (is_table) begin
+              // A second full word waits here, with cfg_ready low, until the first is written.
+              if (!table_pending) begin
+                table_pending <= 1'b1;
+                pending_lane <= request_lane;
+                pending_word <= request_word;
+                pending_data <= {request_data, staged_low};
+                state <= IDLE;
+              end
+            end else begin
+              state <= IDLE;
+            end
+          end else if (is_table) begin
+            if (read_issue) begin
+              state <= READ_WAIT;
+            end
+          end else begin
+            cfg_rvalid <= 1'b1;
+            if (request_addr == ADDR_THRESHOLD) begin
+              cfg_rdata <= {16'd0, threshold_reg};
+            end else if (request_addr == ADDR_PSTATUS) begin
+              cfg_rdata <= {26'd0, part_id, bist_fail, bist_done, table_pending, busy};
+            end else begin
+              cfg_rdata <= 32'd0;
+            end
+            state <= IDLE;
+          end
+        end
+
+        READ_WAIT: begin
+          state <= READ_DATA;
+        end
+
+        READ_DATA: begin
+          cfg_rvalid <= 1'b1;
+          cfg_rdata <= request_high ? read_word[63:32] : read_word[31:0];
+          state <= IDLE;
+        end
+      endcase
+    end
+  end
+
+endmodule
