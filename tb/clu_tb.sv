@@ -1,0 +1,1339 @@
+module clu_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import clu_pkg::*;
+  import clu_model::*;
+  import clu_stim::*;
+
+  // REGISTER MAP
+  localparam bit [15:0] ID = 16'h0000;
+  localparam bit [15:0] STATUS = 16'h0001;
+  localparam bit [15:0] CONTROL = 16'h0002;
+  localparam bit [15:0] EVENT_COUNT = 16'h0003;
+  localparam bit [15:0] UNSETTLED_COUNT = 16'h0004;
+  localparam bit [15:0] OVERFLOW_COUNT = 16'h0005;
+  localparam bit [15:0] ABORT_COUNT = 16'h0006;
+  localparam bit [15:0] SCRATCH = 16'h0007;
+  localparam bit [11:0] THRESHOLD = 12'h000;
+  localparam bit [11:0] PSTATUS = 12'h001;
+  localparam bit [11:0] TABLE = 12'h400;
+
+  localparam bit [31:0] ID_VALUE = 32'h434C5500 + LANES;
+  localparam bit [31:0] CORE_RESET_WORD = 32'h80000000;
+  localparam bit [15:0] THRESHOLD_RESET = 16'h0010;
+
+  // Register clock of the runs that do not test SPI timing. It is faster than the specified 40 ns to
+  // keep the 768-frame table load short, and its period shares no factor with the core clock.
+  localparam real FAST_REG_PERIOD_NS = 11.1;
+  localparam real REG_PERIOD_NS = 40.0;
+  localparam real SCAN_PERIOD_NS = 40.0;
+
+  // CLOCKS AND RESETS
+  logic clk_core = 1'b0;
+  logic clk_reg = 1'b0;
+  logic scan_clk = 1'b0;
+  logic rst_core_n = 1'b0;
+  logic rst_reg_n = 1'b0;
+  real core_period_ns = 6.666;
+  real reg_period_ns = FAST_REG_PERIOD_NS;
+  bit clocks_running = 0;
+
+  // DUT
+  logic [63:0] evt_tdata = '0;
+  logic evt_tvalid = 1'b0;
+  logic evt_tready;
+  logic evt_tlast = 1'b0;
+  logic [63:0] clu_tdata;
+  logic clu_tvalid;
+  logic clu_tready = 1'b0;
+  logic clu_tlast;
+  logic spi_cs_n = 1'b1;
+  logic spi_mosi = 1'b0;
+  logic spi_miso;
+  logic test_mode = 1'b0;
+  logic scan_en = 1'b0;
+  logic [7:0] scan_in = '0;
+  logic [7:0] scan_out;
+  logic bist_mode = 1'b0;
+  logic bist_done;
+  logic bist_fail;
+
+  clu_top dut (
+    .clk_core   (clk_core),
+    .clk_reg    (clk_reg),
+    .scan_clk   (scan_clk),
+    .rst_core_n (rst_core_n),
+    .rst_reg_n  (rst_reg_n),
+    .evt_tdata  (evt_tdata),
+    .evt_tvalid (evt_tvalid),
+    .evt_tready (evt_tready),
+    .evt_tlast  (evt_tlast),
+    .clu_tdata  (clu_tdata),
+    .clu_tvalid (clu_tvalid),
+    .clu_tready (clu_tready),
+    .clu_tlast  (clu_tlast),
+    .spi_cs_n   (spi_cs_n),
+    .spi_mosi   (spi_mosi),
+    .spi_miso   (spi_miso),
+    .test_mode  (test_mode),
+    .scan_en    (scan_en),
+    .scan_in    (scan_in),
+    .scan_out   (scan_out),
+    .bist_mode  (bist_mode),
+    .bist_done  (bist_done),
+    .bist_fail  (bist_fail)
+  );
+
+  initial begin
+    wait (clocks_running);
+    forever #(core_period_ns / 2.0) clk_core = ~clk_core;
+  end
+
+  initial begin
+    wait (clocks_running);
+    #1.3;
+    forever #(reg_period_ns / 2.0) clk_reg = ~clk_reg;
+  end
+
+  initial begin
+    wait (clocks_running);
+    #2.9;
+    forever #(SCAN_PERIOD_NS / 2.0) scan_clk = ~scan_clk;
+  end
+
+  longint core_cycle = 0;
+
+  always @(posedge clk_core)
+    core_cycle++;
+
+  stimulus stim;
+
+  // ERRORS AND WATCHDOG
+  string test_name = "sustained";
+  int errors = 0;
+  real watchdog_ns = 1.0e6;
+  bit verbose = 0;
+
+  function automatic void fail(string message);
+    errors++;
+    $display("BENCH FAIL %s: %s (at %0.3f ns, core cycle %0d)", test_name, message, $realtime, core_cycle);
+    if (errors >= 5) begin
+      $display("BENCH FAIL %s: stopped after %0d errors", test_name, errors);
+      $finish;
+    end
+  endfunction
+
+  initial begin
+    wait (clocks_running);
+    #(watchdog_ns);
+    fail($sformatf("watchdog expired after %0.0f ns", watchdog_ns));
+    $finish;
+  end
+
+  // CONFIGURATION HELD BY THE DESIGN
+  config_t active_config;
+  config_t next_config;
+
+  function automatic void reset_thresholds();
+    /* verilator unroll_disable */
+    for (int p = 0; p < PARTS; p++)
+      active_config.threshold[p] = THRESHOLD_RESET;
+  endfunction
+
+  // SCOREBOARD
+  typedef struct {
+    event_t  evt;
+    result_t result;
+    result_t alternative;
+    bit      has_alternative;
+    int      window;
+    int      number;
+  } expectation_t;
+
+  expectation_t expected_queue [$];
+  bit [63:0] sink_beats [$];
+  int next_event_number = 0;
+  int sent_events = 0;
+  int sent_unsettled = 0;
+  int sent_overflow = 0;
+  int expected_aborts = 0;
+  int model_unsettled = 0;
+  int model_overflow = 0;
+  int model_events = 0;
+  bit saw_esum_saturated = 0;
+  bit saw_xsum_saturated = 0;
+  bit saw_ysum_saturated = 0;
+
+  // Table switch windows: every event in a window may use the old or the new table, with one switch.
+  bit window_open = 0;
+  int window_id = 0;
+  bit window_switched [8];
+  int window_distinct [8];
+
+  function automatic void note_result(result_t result);
+    model_events++;
+    model_unsettled += result.unsettled;
+    model_overflow += result.overflow;
+    for (int b = 1; b < result.beats; b++) begin
+      if (result.beat[b][54:32] == 23'h7FFFFF)
+        saw_esum_saturated = 1;
+      if (result.beat[b][31:16] == 16'hFFFF)
+        saw_xsum_saturated = 1;
+      if (result.beat[b][15:0] == 16'hFFFF)
+        saw_ysum_saturated = 1;
+    end
+  endfunction
+
+  function automatic void expect_event(event_t evt);
+    expectation_t entry;
+    entry.evt = evt;
+    entry.number = next_event_number;
+    entry.result = process_event(active_config, evt, 16'(next_event_number));
+    entry.has_alternative = window_open;
+    entry.window = window_id;
+    if (window_open)
+      entry.alternative = process_event(next_config, evt, 16'(next_event_number));
+    note_result(entry.result);
+    next_event_number = (next_event_number + 1) % 65536;
+    expected_queue.push_back(entry);
+  endfunction
+
+  function automatic bit same_beats(result_t result);
+    if (result.beats != sink_beats.size())
+      return 0;
+    foreach (sink_beats[b])
+      if (sink_beats[b] !== result.beat[b])
+        return 0;
+    return 1;
+  endfunction
+
+  function automatic void report_difference(string which, expectation_t entry, result_t result);
+    int count = result.beats > sink_beats.size() ? result.beats : sink_beats.size();
+    for (int b = 0; b < count; b++) begin
+      logic [63:0] seen = b < sink_beats.size() ? sink_beats[b] : 64'hx;
+      logic [63:0] wanted = b < result.beats ? result.beat[b] : 64'hx;
+      if (seen !== wanted) begin
+        fail($sformatf("event %0d differs from the %s at beat %0d of %0d (expected %0d): expected %016h seen %016h",
+                       entry.number, which, b, sink_beats.size(), result.beats, wanted, seen));
+        return;
+      end
+    end
+  endfunction
+
+  function automatic bit same_result(result_t a, result_t b);
+    if (a.beats != b.beats)
+      return 0;
+    for (int k = 0; k < a.beats; k++)
+      if (a.beat[k] != b.beat[k])
+        return 0;
+    return 1;
+  endfunction
+
+  function automatic void check_output_event();
+    expectation_t entry;
+    bit matches_old;
+    bit matches_new;
+    if (expected_queue.size() == 0) begin
+      fail($sformatf("output event not expected, header %016h, %0d beats", sink_beats[0], sink_beats.size()));
+      return;
+    end
+    entry = expected_queue.pop_front();
+    matches_old = same_beats(entry.result);
+    matches_new = entry.has_alternative && same_beats(entry.alternative);
+    if (!matches_old && !matches_new) begin
+      report_difference(entry.has_alternative ? "old table" : "model", entry, entry.result);
+      if (entry.has_alternative)
+        report_difference("new table", entry, entry.alternative);
+    end
+    if (entry.has_alternative && !same_result(entry.result, entry.alternative)) begin
+      window_distinct[entry.window]++;
+      if (matches_new)
+        window_switched[entry.window] = 1;
+      else if (window_switched[entry.window])
+        fail($sformatf("event %0d uses the old table after an event used the new one", entry.number));
+    end
+    if (verbose)
+      $display("event %0d out: %0d clusters, header %016h", entry.number, sink_beats.size() - 1, sink_beats[0]);
+    sent_events++;
+    sent_unsettled += sink_beats[0][24];
+    sent_overflow += sink_beats[0][25];
+  endfunction
+
+  // EVENT SOURCE
+  typedef enum int {NORMAL, EARLY_LAST, MISSING_LAST} shape_t;
+
+  typedef struct {
+    event_t evt;
+    shape_t shape;
+    int     length;
+  } item_t;
+
+  item_t source_queue [$];
+  int source_gap_percent = 0;
+  bit source_active = 0;
+  bit source_flush = 0;
+  int source_length = 0;
+  int source_beats_sent = 0;
+  int items_started = 0;
+  bit item_cut_by_reset = 0;
+  longint tlast_cycles [$];
+
+  function automatic void send_event(event_t evt);
+    item_t item;
+    item.evt = evt;
+    item.shape = NORMAL;
+    item.length = 96;
+    source_queue.push_back(item);
+  endfunction
+
+  function automatic void send_malformed(event_t evt, shape_t shape, int length);
+    item_t item;
+    item.evt = evt;
+    item.shape = shape;
+    item.length = length;
+    source_queue.push_back(item);
+  endfunction
+
+  function automatic bit [63:0] beat_of(item_t item, int b);
+    if (b >= 96)
+      return {stim.random32(), stim.random32()};
+    return {item.evt.energy[4 * b + 3], item.evt.energy[4 * b + 2], item.evt.energy[4 * b + 1], item.evt.energy[4 * b]};
+  endfunction
+
+  function automatic void item_done(item_t item);
+    tlast_cycles.push_back(core_cycle);
+    if (item.shape != NORMAL || item_cut_by_reset)
+      expected_aborts++;
+    else
+      expect_event(item.evt);
+  endfunction
+
+  initial begin : source
+    item_t item;
+    forever begin
+      if (source_queue.size() == 0) begin
+        @(negedge clk_core);
+        evt_tvalid = 1'b0;
+        evt_tlast = 1'b0;
+        source_active = 0;
+        wait (source_queue.size() != 0);
+      end
+      item = source_queue.pop_front();
+      source_active = 1;
+      source_length = item.length;
+      source_beats_sent = 0;
+      item_cut_by_reset = 0;
+      items_started++;
+      for (int b = 0; b < item.length; b++) begin
+        @(negedge clk_core);
+        while (source_gap_percent != 0 && stim.random_below(100) < source_gap_percent) begin
+          evt_tvalid = 1'b0;
+          @(negedge clk_core);
+        end
+        evt_tdata = beat_of(item, b);
+        evt_tlast = b == item.length - 1 && !(item.shape == MISSING_LAST && b < 96);
+        evt_tvalid = 1'b1;
+        do
+          @(posedge clk_core);
+        while (evt_tready !== 1'b1 && !source_flush);
+        if (source_flush)
+          break;
+        source_beats_sent++;
+      end
+      if (source_flush) begin
+        source_flush = 0;
+        continue;
+      end
+      item_done(item);
+    end
+  end
+
+  // RESET MONITOR STATE
+  int core_reset_edges = 0;
+  int core_edges_since_release = 0;
+  int reset_check_from = 3;
+
+  // CLUSTER SINK
+  int sink_ready_percent = 100;
+  bit sink_holding = 0;
+  bit [64:0] held_beat;
+
+  initial begin : sink
+    forever begin
+      @(negedge clk_core);
+      clu_tready = sink_ready_percent >= 100 || stim.random_below(100) < sink_ready_percent;
+      @(posedge clk_core);
+      if (rst_core_n !== 1'b1) begin
+        sink_holding = 0;
+        continue;
+      end
+      if (sink_holding && (clu_tvalid !== 1'b1 || {clu_tlast, clu_tdata} !== held_beat))
+        fail("clu_tvalid, clu_tdata or clu_tlast changed before clu_tready");
+      sink_holding = 0;
+      if (clu_tvalid === 1'b1) begin
+        if (clu_tready) begin
+          sink_beats.push_back(clu_tdata);
+          if (clu_tlast === 1'b1) begin
+            check_output_event();
+            sink_beats.delete();
+          end else if (sink_beats.size() > MAX_BEATS) begin
+            fail($sformatf("more than %0d beats without clu_tlast", MAX_BEATS));
+            sink_beats.delete();
+          end
+        end else begin
+          sink_holding = 1;
+          held_beat = {clu_tlast, clu_tdata};
+        end
+      end else if (clu_tvalid !== 1'b0 && core_edges_since_release > 8) begin
+        fail("clu_tvalid unknown");
+      end
+    end
+  end
+
+  // RESET MONITOR
+  always @(posedge clk_core) begin
+    if (rst_core_n !== 1'b1) begin
+      core_reset_edges++;
+      core_edges_since_release = 0;
+      if (core_reset_edges >= reset_check_from) begin
+        if (evt_tready !== 1'b0)
+          fail("evt_tready not low during core reset");
+        if (clu_tvalid !== 1'b0)
+          fail("clu_tvalid not low during core reset");
+      end
+    end else begin
+      core_reset_edges = 0;
+      core_edges_since_release++;
+      if (core_edges_since_release > 8 && evt_tready !== 1'b0 && evt_tready !== 1'b1)
+        fail("evt_tready unknown");
+    end
+  end
+
+  always @(posedge clk_core)
+    if (bist_mode && evt_tready !== 1'b0 && core_edges_since_release > 0)
+      fail("evt_tready high in memory BIST mode");
+
+  function automatic void core_reset_bookkeeping();
+    expected_queue.delete();
+    sink_beats.delete();
+    if (source_active && source_beats_sent > 0 && source_beats_sent < source_length)
+      item_cut_by_reset = 1;
+    next_event_number = 0;
+    sent_events = 0;
+    sent_unsettled = 0;
+    sent_overflow = 0;
+    expected_aborts = 0;
+    reset_thresholds();
+  endfunction
+
+  task automatic assert_core_reset();
+    @(negedge clk_core);
+    rst_core_n = 1'b0;
+    reset_check_from = 1;
+    core_reset_bookkeeping();
+  endtask
+
+  // Release, and when an event is on offer, expect it to be taken within 8 cycles.
+  task automatic release_core_reset();
+    @(negedge clk_core);
+    rst_core_n = 1'b1;
+    if (evt_tvalid === 1'b1 && !bist_mode) begin
+      for (int cycle = 1; cycle <= 9; cycle++) begin
+        @(posedge clk_core);
+        if (evt_tready === 1'b1)
+          break;
+        if (cycle == 9)
+          fail("evt_tready not high within 8 cycles of the core reset release");
+      end
+    end
+  endtask
+
+  // SPI HOST
+  typedef struct {
+    bit        write;
+    bit [15:0] address;
+    bit [31:0] data;
+    int        bits;                            // write frames cut short for tests
+    int        attempts;                        // reads repeated while not ready
+    bit        check;
+    bit [31:0] mask;
+  } spi_request_t;
+
+  spi_request_t spi_requests [$];
+  int spi_requests_done = 0;
+  int spi_requests_made = 0;
+  event spi_request_done;
+  bit spi_answer_ready;
+  bit [31:0] spi_answer;
+  bit spi_frame_active = 0;
+  bit spi_require_ready = 0;
+  bit reg_checks = 0;
+  int spi_edge = -1;
+
+  always @(posedge clk_reg)
+    if (reg_checks && !spi_frame_active && spi_miso !== 1'b0)
+      fail("spi_miso not 0 between frames");
+
+  // The frame is abandoned when the register reset asserts, as a host in the same reset would do.
+  task automatic spi_frame(input spi_request_t request);
+    bit [65:0] frame = request.write ? {1'b1, request.address, request.data, 17'd0} : {1'b0, request.address, 49'd0};
+    int edges = request.write ? request.bits : 66;
+    logic ready_bit = 1'b0;
+    spi_answer = '0;
+    spi_frame_active = 1;
+    @(negedge clk_reg);
+    spi_cs_n = 1'b0;
+    for (int e = 0; e < edges; e++) begin
+      spi_mosi = frame[65 - e];
+      @(posedge clk_reg);
+      spi_edge = e;
+      if ((request.write || e < 33) && spi_miso !== 1'b0 && rst_reg_n === 1'b1)
+        fail($sformatf("spi_miso not 0 at edge %0d of a %s frame", e, request.write ? "write" : "read"));
+      if (!request.write && e == 33)
+        ready_bit = spi_miso;
+      if (!request.write && e > 33) begin
+        if (spi_miso !== 1'b0 && spi_miso !== 1'b1)
+          fail($sformatf("spi_miso unknown at edge %0d of a read of %04h", e, request.address));
+        spi_answer = {spi_answer[30:0], spi_miso === 1'b1};
+      end
+      @(negedge clk_reg);
+      if (rst_reg_n !== 1'b1)
+        break;
+    end
+    spi_cs_n = 1'b1;
+    spi_mosi = 1'b0;
+    @(posedge clk_reg);
+    spi_edge = -1;
+    if (spi_miso !== 1'b0 && rst_reg_n === 1'b1)
+      fail("spi_miso not 0 after a frame");
+    spi_frame_active = 0;
+    if (!request.write) begin
+      if (ready_bit !== 1'b0 && ready_bit !== 1'b1)
+        fail($sformatf("ready bit unknown in a read of %04h", request.address));
+      spi_answer_ready = ready_bit === 1'b1;
+      if (!spi_answer_ready && spi_answer != 0)
+        fail($sformatf("read of %04h not ready but data %08h", request.address, spi_answer));
+    end
+  endtask
+
+  initial begin : spi_host
+    spi_request_t request;
+    forever begin
+      wait (spi_requests.size() != 0);
+      request = spi_requests[0];
+      for (int attempt = 1; attempt <= request.attempts; attempt++) begin
+        spi_frame(request);
+        if (request.write || spi_answer_ready)
+          break;
+        if (spi_require_ready)
+          fail($sformatf("read of %04h not ready within the 16 wait clocks", request.address));
+        else if (attempt == request.attempts && request.attempts > 1)
+          fail($sformatf("read of %04h never ready", request.address));
+      end
+      if (request.check && (spi_answer & request.mask) !== (request.data & request.mask))
+        fail($sformatf("register %04h reads %08h, expected %08h (mask %08h)",
+                       request.address, spi_answer, request.data, request.mask));
+      void'(spi_requests.pop_front());
+      spi_requests_done++;
+      ->spi_request_done;
+    end
+  end
+
+  task automatic spi_request(input bit write, input bit [15:0] address, input bit [31:0] data,
+                             input int bits, input int attempts, input bit check, input bit [31:0] mask);
+    spi_request_t request;
+    int ticket;
+    request.write = write;
+    request.address = address;
+    request.data = data;
+    request.bits = bits;
+    request.attempts = attempts;
+    request.check = check;
+    request.mask = mask;
+    spi_requests.push_back(request);
+    ticket = ++spi_requests_made;
+    while (spi_requests_done < ticket)
+      @(spi_request_done);
+  endtask
+
+  task automatic spi_write(input bit [15:0] address, input bit [31:0] data, input int bits = 49);
+    spi_request(1, address, data, bits, 1, 0, '0);
+  endtask
+
+  task automatic spi_read(input bit [15:0] address, output bit [31:0] data);
+    spi_request(0, address, '0, 66, 20, 0, '0);
+    data = spi_answer;
+  endtask
+
+  task automatic spi_read_once(input bit [15:0] address, output bit ready, output bit [31:0] data);
+    spi_request(0, address, '0, 66, 1, 0, '0);
+    ready = spi_answer_ready;
+    data = spi_answer;
+  endtask
+
+  task automatic expect_register(input bit [15:0] address, input bit [31:0] value,
+                                 input bit [31:0] mask = '1);
+    spi_request(0, address, value, 66, 20, 1, mask);
+  endtask
+
+  function automatic bit [15:0] part_address(int part, bit [11:0] offset);
+    return {4'(part + 1), offset};
+  endfunction
+
+  function automatic bit [15:0] table_address(int part, int lane, int word, int half);
+    return part_address(part, TABLE + 12'(lane * 128 + word * 2 + half));
+  endfunction
+
+  // CONFIGURATION
+  task automatic write_table_word(int part, int lane, int word, bit [63:0] value);
+    spi_write(table_address(part, lane, word, 0), value[31:0]);
+    spi_write(table_address(part, lane, word, 1), value[63:32]);
+  endtask
+
+  task automatic wait_no_pending();
+    bit [31:0] data;
+    /* verilator unroll_disable */
+    for (int p = 0; p < PARTS; p++)
+      for (int attempt = 0; attempt <= 10; attempt++) begin
+        spi_read(part_address(p, PSTATUS), data);
+        if (!data[1])
+          break;
+        if (attempt == 10)
+          fail($sformatf("partition %0d table word still pending", p));
+      end
+  endtask
+
+  task automatic configure(config_t cfg);
+    string problem = check_table(cfg);
+    if (problem != "")
+      fail($sformatf("bench table is not valid: %s", problem));
+    for (int c = 0; c < REGION_CELLS; c++)
+      write_table_word(c / 96, c % 96 / LANE_CELLS, c % 96 % LANE_CELLS, entry_of(cfg, c));
+    /* verilator unroll_disable */
+    for (int p = 0; p < PARTS; p++)
+      if (cfg.threshold[p] != active_config.threshold[p])
+        spi_write(part_address(p, THRESHOLD), 32'(cfg.threshold[p]));
+    active_config = cfg;
+    wait_no_pending();
+  endtask
+
+  task automatic set_thresholds(bit [15:0] values [PARTS]);
+    /* verilator unroll_disable */
+    for (int p = 0; p < PARTS; p++) begin
+      spi_write(part_address(p, THRESHOLD), 32'(values[p]));
+      active_config.threshold[p] = values[p];
+    end
+    /* verilator unroll_disable */
+    for (int p = 0; p < PARTS; p++)
+      expect_register(part_address(p, THRESHOLD), 32'(values[p]));
+  endtask
+
+  // RUN CONTROL
+  task automatic power_up(real register_period);
+    reg_period_ns = register_period;
+    clocks_running = 1;
+    reset_check_from = 3;
+    repeat (6) @(posedge clk_reg);
+    repeat (4) @(posedge clk_core);
+    reg_checks = 1;
+    @(negedge clk_reg);
+    rst_reg_n = 1'b1;
+    @(negedge clk_core);
+    rst_core_n = 1'b1;
+    repeat (4) @(posedge clk_reg);
+    repeat (10) @(posedge clk_core);
+  endtask
+
+  task automatic wait_drained(int timeout_cycles);
+    longint start = core_cycle;
+    while (source_queue.size() != 0 || source_active || expected_queue.size() != 0) begin
+      @(posedge clk_core);
+      if (core_cycle - start > timeout_cycles) begin
+        fail($sformatf("%0d events not sent after %0d cycles, %0d still to offer",
+                       expected_queue.size(), timeout_cycles, source_queue.size()));
+        return;
+      end
+    end
+  endtask
+
+  task automatic check_counters();
+    expect_register(EVENT_COUNT, 32'(sent_events % 65536));
+    expect_register(UNSETTLED_COUNT, 32'(sent_unsettled % 65536));
+    expect_register(OVERFLOW_COUNT, 32'(sent_overflow % 65536));
+    expect_register(ABORT_COUNT, 32'(expected_aborts % 65536));
+  endtask
+
+  task automatic check_idle_status();
+    expect_register(STATUS, 32'h0);
+    /* verilator unroll_disable */
+    for (int p = 0; p < PARTS; p++)
+      expect_register(part_address(p, PSTATUS), 32'(p << 4));
+  endtask
+
+  function automatic real mean_interval(int skip);
+    int count = tlast_cycles.size();
+    if (count - skip < 2)
+      return 0.0;
+    return real'(tlast_cycles[count - 1] - tlast_cycles[skip]) / real'(count - 1 - skip);
+  endfunction
+
+  function automatic bit pending_in_window(int id);
+    foreach (expected_queue[k])
+      if (expected_queue[k].has_alternative && expected_queue[k].window == id)
+        return 1;
+    return 0;
+  endfunction
+
+  // Rewrite one table word while events run. Events not yet sent may use either table.
+  task automatic rewrite_during_traffic(int cell_index, bit [63:0] word);
+    int part = cell_index / 96;
+    int local_index = cell_index % 96;
+    int lane = local_index / LANE_CELLS;
+    int index = local_index % LANE_CELLS;
+    bit [31:0] low_half;
+    bit [31:0] high_half;
+    window_id++;
+    next_config = active_config;
+    next_config.table_word[part][lane][index] = word;
+    foreach (expected_queue[k]) begin
+      expected_queue[k].has_alternative = 1;
+      expected_queue[k].window = window_id;
+      expected_queue[k].alternative = process_event(next_config, expected_queue[k].evt,
+                                                    16'(expected_queue[k].number));
+    end
+    window_open = 1;
+    write_table_word(part, lane, index, word);
+    repeat (20) @(posedge clk_reg);
+    active_config = next_config;
+    window_open = 0;
+    while (pending_in_window(window_id))
+      @(posedge clk_core);
+    spi_read(table_address(part, lane, index, 0), low_half);
+    spi_read(table_address(part, lane, index, 1), high_half);
+    if ({high_half, low_half} !== word)
+      fail($sformatf("table word of cell %0d reads %016h after the rewrite, expected %016h",
+                     cell_index, {high_half, low_half}, word));
+  endtask
+
+  // TESTS
+  task automatic run_sustained();
+    config_t cfg;
+    event_t evt;
+    real interval;
+    bit [31:0] status;
+    power_up(FAST_REG_PERIOD_NS);
+    cfg = hex_table();
+    configure(cfg);
+    $display("FIGURE sustained_start_ns %0.0f", $realtime);
+    /* verilator unroll_disable */
+    for (int k = 0; k < 20; k++) begin
+      evt = stim.sparse_event(stim.random_range(2, 6), 10);
+      send_event(evt);
+    end
+    wait (items_started >= 10);
+    spi_read(STATUS, status);
+    if (!status[0])
+      fail($sformatf("STATUS %08h not busy while events run", status));
+    wait_drained(30000);
+    $display("FIGURE sustained_end_ns %0.0f", $realtime);
+    interval = mean_interval(8);
+    $display("FIGURE event_interval_cycles %0.1f", interval);
+    if (interval > 640.0)
+      fail($sformatf("event interval %0.1f cycles above 640", interval));
+    check_counters();
+    check_idle_status();
+  endtask
+
+  task automatic run_virus();
+    config_t cfg;
+    event_t evt;
+    power_up(FAST_REG_PERIOD_NS);
+    cfg = hex_table();
+    configure(cfg);
+    $display("FIGURE virus_start_ns %0.0f", $realtime);
+    /* verilator unroll_disable */
+    for (int k = 0; k < 16; k++) begin
+      evt = virus_event(k[0]);
+      send_event(evt);
+    end
+    wait_drained(40000);
+    $display("FIGURE virus_end_ns %0.0f", $realtime);
+    $display("FIGURE virus_event_interval_cycles %0.1f", mean_interval(6));
+    if (model_unsettled != model_events)
+      fail("virus events are expected to be unsettled");
+    check_counters();
+  endtask
+
+  task automatic run_idle();
+    config_t cfg;
+    event_t evt;
+    power_up(FAST_REG_PERIOD_NS);
+    cfg = hex_table();
+    configure(cfg);
+    check_idle_status();
+    $display("FIGURE idle_start_ns %0.0f", $realtime);
+    repeat (15000) @(posedge clk_core);
+    $display("FIGURE idle_end_ns %0.0f", $realtime);
+    evt = stim.sparse_event(3, 10);
+    send_event(evt);
+    wait_drained(5000);
+    check_counters();
+  endtask
+
+  task automatic run_spi();
+    config_t cfg;
+    event_t evt;
+    bit [31:0] data;
+    bit [15:0] unmapped [$] = '{16'h0008, 16'h0010, 16'h0FFF, 16'h1002, 16'h13FF, 16'h2100,
+                               16'h5000, 16'h8000, 16'hFFFF};
+    bit [15:0] read_only [$] = '{ID, STATUS, EVENT_COUNT, UNSETTLED_COUNT, OVERFLOW_COUNT, ABORT_COUNT};
+    bit [31:0] patterns [$] = '{32'hFFFFFFFF, 32'h00000000, 32'hA5A5A5A5, 32'h5A5A5A5A, 32'h80000001};
+    int sample_words [$] = '{0, 1, LANE_CELLS - 2, LANE_CELLS - 1};
+    int base;
+    bit [15:0] low_thresholds [PARTS] = '{16'd16, 16'd200, 16'd1, 16'd3000};
+    bit [15:0] default_thresholds [PARTS] = '{THRESHOLD_RESET, THRESHOLD_RESET, THRESHOLD_RESET, THRESHOLD_RESET};
+    int watched_cell = cell_at(5, 8);
+    int started;
+
+    spi_require_ready = 1;
+    power_up(REG_PERIOD_NS);
+
+    // reset values
+    expect_register(ID, ID_VALUE);
+    expect_register(CONTROL, 32'h1);
+    expect_register(SCRATCH, 32'h0);
+    check_counters();
+    check_idle_status();
+    /* verilator unroll_disable */
+    for (int p = 0; p < PARTS; p++)
+      expect_register(part_address(p, THRESHOLD), 32'(THRESHOLD_RESET));
+
+    // read and write
+    foreach (patterns[k]) begin
+      spi_write(SCRATCH, patterns[k]);
+      expect_register(SCRATCH, patterns[k]);
+    end
+    spi_write(CONTROL, 32'hFFFFFFFE);
+    expect_register(CONTROL, 32'h0);
+    spi_write(CONTROL, 32'hFFFFFFFF);
+    expect_register(CONTROL, 32'h1);
+    /* verilator unroll_disable */
+    for (int p = 0; p < PARTS; p++)
+      spi_write(part_address(p, THRESHOLD), 32'hABCD0000 | 32'(16'h1111 * (p + 1)));
+    /* verilator unroll_disable */
+    for (int p = 0; p < PARTS; p++)
+      expect_register(part_address(p, THRESHOLD), 32'(16'h1111 * (p + 1)));
+    set_thresholds(default_thresholds);
+
+    // read-only and unmapped addresses
+    foreach (read_only[k])
+      spi_write(read_only[k], 32'hFFFFFFFF);
+    /* verilator unroll_disable */
+    for (int p = 0; p < PARTS; p++)
+      spi_write(part_address(p, PSTATUS), 32'hFFFFFFFF);
+    expect_register(ID, ID_VALUE);
+    check_counters();
+    check_idle_status();
+    foreach (unmapped[k]) begin
+      spi_write(unmapped[k], 32'hFFFFFFFF);
+      expect_register(unmapped[k], 32'h0);
+    end
+    expect_register(SCRATCH, 32'h80000001);
+    expect_register(CONTROL, 32'h1);
+    /* verilator unroll_disable */
+    for (int p = 0; p < PARTS; p++)
+      expect_register(part_address(p, THRESHOLD), 32'(THRESHOLD_RESET));
+
+    // frames that end early are ignored
+    spi_write(SCRATCH, 32'h12345678, 48);
+    spi_write(SCRATCH, 32'h12345678, 20);
+    expect_register(SCRATCH, 32'h80000001);
+
+    // table load and read-back
+    cfg = hex_table();
+    configure(cfg);
+    /* verilator unroll_disable */
+    for (int p = 0; p < PARTS; p++)
+      for (int l = 0; l < LANES; l++)
+        foreach (sample_words[w]) begin
+          int word = sample_words[w];
+          bit [31:0] low_half;
+          bit [31:0] high_half;
+          spi_read(table_address(p, l, word, 0), low_half);
+          spi_read(table_address(p, l, word, 1), high_half);
+          if ({high_half, low_half} !== cfg.table_word[p][l][word])
+            fail($sformatf("table word %0d of partition %0d lane %0d reads %016h, expected %016h",
+                           word, p, l, {high_half, low_half}, cfg.table_word[p][l][word]));
+        end
+
+    // thresholds per partition
+    set_thresholds(low_thresholds);
+    /* verilator unroll_disable */
+    for (int k = 0; k < 4; k++) begin
+      evt = stim.sparse_event(4, 20);
+      send_event(evt);
+    end
+    wait_drained(10000);
+    set_thresholds(default_thresholds);
+
+    // enable off while idle holds the next event
+    spi_write(CONTROL, 32'h0);
+    expect_register(CONTROL, 32'h0);
+    evt = stim.sparse_event(3, 10);
+    send_event(evt);
+    repeat (1500) @(posedge clk_core);
+    if (source_beats_sent != 0 || evt_tready !== 1'b0)
+      fail("event accepted while CONTROL.enable is 0");
+    spi_write(CONTROL, 32'h1);
+    wait_drained(5000);
+
+    // enable off during an event ends the input at its last beat
+    source_gap_percent = 90;
+    started = items_started;
+    evt = stim.sparse_event(3, 10);
+    send_event(evt);
+    evt = stim.sparse_event(3, 10);
+    send_event(evt);
+    wait (items_started == started + 1 && source_beats_sent >= 8);
+    spi_write(CONTROL, 32'h0);
+    wait (items_started == started + 2);
+    repeat (1500) @(posedge clk_core);
+    if (source_beats_sent != 0)
+      fail("event accepted after CONTROL.enable was cleared");
+    source_gap_percent = 0;
+    spi_write(CONTROL, 32'h1);
+    wait_drained(5000);
+
+    // table rewrite while events run
+    base = sent_events;
+    /* verilator unroll_disable */
+    for (int k = 0; k < 26; k++) begin
+      evt = stim.sparse_event(2, 10);
+      stim.add_cluster(evt, 6, 8, 20000 + 1000 * k);
+      send_event(evt);
+    end
+    wait (sent_events >= base + 2);
+    rewrite_during_traffic(watched_cell, table_entry('{cell_at(4, 8)}));
+    rewrite_during_traffic(watched_cell, cfg.table_word[1][watched_cell % 96 / LANE_CELLS][watched_cell % 96 % LANE_CELLS]);
+    wait_drained(20000);
+    for (int w = 1; w <= window_id; w++)
+      if (window_distinct[w] == 0)
+        fail($sformatf("no event of rewrite %0d tells the two tables apart", w));
+    check_counters();
+    check_idle_status();
+  endtask
+
+  task automatic run_reset_core();
+    config_t cfg;
+    event_t evt;
+    power_up(FAST_REG_PERIOD_NS);
+    cfg = hex_table();
+    configure(cfg);
+    spi_write(part_address(1, THRESHOLD), 32'h20);
+    active_config.threshold[1] = 16'h20;
+    spi_write(SCRATCH, 32'h12345678);
+    spi_write(CONTROL, 32'h1);
+
+    // reset in the middle of an event's input, with outputs in flight
+    sink_ready_percent = 60;
+    source_gap_percent = 20;
+    /* verilator unroll_disable */
+    for (int k = 0; k < 8; k++) begin
+      evt = stim.sparse_event(4, 10);
+      send_event(evt);
+    end
+    wait (items_started == 5 && source_beats_sent >= 40);
+    assert_core_reset();
+    spi_require_ready = 1;
+    expect_register(STATUS, CORE_RESET_WORD);
+    expect_register(part_address(1, THRESHOLD), CORE_RESET_WORD);
+    expect_register(SCRATCH, CORE_RESET_WORD);
+    spi_require_ready = 0;
+    repeat (20) @(posedge clk_core);
+    fork
+      release_core_reset();
+      expect_register(CONTROL, 32'h1);
+    join
+    wait_drained(20000);
+    if (expected_aborts != 1)
+      fail("the event cut by the reset was not counted as malformed by the bench");
+    check_counters();
+    expect_register(part_address(1, THRESHOLD), 32'(THRESHOLD_RESET));
+    expect_register(SCRATCH, 32'h0);
+    expect_register(CONTROL, 32'h1);
+    check_idle_status();
+
+    // reset between events, with the next event on offer at the release
+    source_gap_percent = 0;
+    sink_ready_percent = 100;
+    assert_core_reset();
+    /* verilator unroll_disable */
+    for (int k = 0; k < 3; k++) begin
+      evt = stim.sparse_event(3, 10);
+      send_event(evt);
+    end
+    repeat (40) @(posedge clk_core);
+    release_core_reset();
+    wait_drained(10000);
+    check_counters();
+
+    // reset while the cluster stream is held by the sink
+    sink_ready_percent = 0;
+    /* verilator unroll_disable */
+    for (int k = 0; k < 3; k++) begin
+      evt = stim.sparse_event(5, 10);
+      send_event(evt);
+    end
+    wait (clu_tvalid === 1'b1 && source_active == 0);
+    repeat (50) @(posedge clk_core);
+    assert_core_reset();
+    sink_ready_percent = 100;
+    repeat (10) @(posedge clk_core);
+    release_core_reset();
+    repeat (2000) @(posedge clk_core);
+    evt = stim.sparse_event(3, 10);
+    send_event(evt);
+    wait_drained(5000);
+    check_counters();
+    check_idle_status();
+  endtask
+
+  // Assert the register reset a given time after the posedge that samples frame edge `edge_index`.
+  task automatic reset_register_domain_at(int edge_index, real delay_ns);
+    wait (spi_edge == edge_index);
+    #(delay_ns);
+    rst_reg_n = 1'b0;
+  endtask
+
+  task automatic pulse_register_reset_release();
+    repeat (4) @(posedge clk_reg);
+    @(negedge clk_reg);
+    rst_reg_n = 1'b1;
+    // The target's reset synchroniser releases on the second rising edge, so the first
+    // frame that it can see starts on the third.
+    @(posedge clk_reg);
+    @(posedge clk_reg);
+  endtask
+
+  task automatic run_reset_reg();
+    config_t cfg;
+    event_t evt;
+    bit [31:0] old_value = 32'h0BADF00D;
+    bit [31:0] data;
+    power_up(FAST_REG_PERIOD_NS);
+    cfg = hex_table();
+    configure(cfg);
+    spi_write(part_address(2, THRESHOLD), 32'h30);
+    active_config.threshold[2] = 16'h30;
+    spi_write(SCRATCH, old_value);
+    source_gap_percent = 30;
+    /* verilator unroll_disable */
+    for (int k = 0; k < 16; k++) begin
+      evt = stim.sparse_event(4, 10);
+      send_event(evt);
+    end
+    wait (sent_events >= 2);
+
+    // reset in the middle of a write frame: the write is lost
+    /* verilator unroll_disable */
+    for (int cut = 10; cut <= 46; cut += 12) begin
+      fork
+        spi_write(SCRATCH, 32'h11111111 * (cut % 15));
+        reset_register_domain_at(cut, reg_period_ns / 4.0);
+      join
+      pulse_register_reset_release();
+      expect_register(SCRATCH, old_value);
+    end
+
+    // reset just after a complete write frame: old or new value, never another
+    /* verilator unroll_disable */
+    for (int delay = 0; delay < 12; delay++) begin
+      bit [31:0] new_value = stim.random32() | 32'h1;
+      new_value ^= old_value;
+      fork
+        spi_write(SCRATCH, new_value);
+        reset_register_domain_at(48, reg_period_ns * (0.25 + 0.5 * delay));
+      join
+      pulse_register_reset_release();
+      spi_read(SCRATCH, data);
+      if (data !== old_value && data !== new_value)
+        fail($sformatf("SCRATCH %08h after a write of %08h cut by the register reset, old %08h",
+                       data, new_value, old_value));
+      old_value = data;
+    end
+
+    // reset in the middle of a read
+    fork
+      begin
+        bit ready;
+        spi_read_once(part_address(3, PSTATUS), ready, data);
+      end
+      reset_register_domain_at(40, reg_period_ns / 4.0);
+    join
+
+    // access in the first cycle after release, configuration untouched
+    pulse_register_reset_release();
+    spi_write(SCRATCH, 32'hC0FFEE11);
+    expect_register(SCRATCH, 32'hC0FFEE11);
+    expect_register(part_address(2, THRESHOLD), 32'h30);
+    expect_register(CONTROL, 32'h1);
+    wait_drained(30000);
+    check_counters();
+    check_idle_status();
+  endtask
+
+  task automatic run_overflow();
+    config_t cfg;
+    event_t evt;
+    int seeds [$] = '{96, 80, 65, 64, 70, 90};
+    power_up(FAST_REG_PERIOD_NS);
+    cfg = hex_table();
+    configure(cfg);
+    foreach (seeds[k]) begin
+      evt = stim.isolated_event(seeds[k], k % 2 == 0);
+      send_event(evt);
+    end
+    evt = block_event(12, 15, 0, 23, 16'hFFFF);
+    send_event(evt);
+    evt = block_event(0, 15, 18, 23, 16'hFFFF);
+    send_event(evt);
+    evt = block_event(0, 15, 0, 23, 16'hFFFF);
+    send_event(evt);
+    evt = block_event(0, 15, 0, 23, 16'hF000);
+    evt.energy[100] = 16'hFFFF;
+    send_event(evt);
+    wait_drained(30000);
+    if (model_overflow < 4 || !saw_esum_saturated || !saw_xsum_saturated || !saw_ysum_saturated)
+      fail("overflow events did not reach every limit in the model");
+    check_counters();
+  endtask
+
+  task automatic run_unsettled();
+    config_t cfg;
+    event_t evt;
+    power_up(FAST_REG_PERIOD_NS);
+    cfg = hex_table();
+    configure(cfg);
+    evt = stim.chain_event('{8});
+    send_event(evt);
+    evt = stim.chain_event('{9});
+    send_event(evt);
+    evt = stim.sparse_event(4, 10);
+    send_event(evt);
+    evt = stim.chain_event('{8, 9, 12, 24, 3, 6, 8, 8});
+    send_event(evt);
+    evt = stim.chain_event('{8, 8, 8, 8, 8, 8, 8, 8});
+    send_event(evt);
+    evt = virus_event(0);
+    send_event(evt);
+    evt = stim.sparse_event(6, 10);
+    send_event(evt);
+    evt = stim.chain_event('{24, 24, 24, 24, 24, 24, 24, 24});
+    send_event(evt);
+    wait_drained(20000);
+    if (model_unsettled < 3 || model_unsettled == model_events)
+      fail("unsettled run needs both settled and unsettled events in the model");
+    check_counters();
+  endtask
+
+  task automatic run_forwarding();
+    config_t cfg;
+    event_t evt;
+    power_up(FAST_REG_PERIOD_NS);
+    cfg = forwarding_table();
+    cfg.threshold = '{16'd16, 16'd16, 16'd100, 16'd16};
+    configure(cfg);
+    /* verilator unroll_disable */
+    for (int k = 0; k < 6; k++) begin
+      evt = stim.random_event(k < 4 ? 60 : 90);
+      send_event(evt);
+    end
+
+    // High-rank labels left on the boundary rows must not reach the next event, in either direction.
+    /* verilator unroll_disable */
+    for (int side = 0; side < 2; side++) begin
+      evt = block_event(0, 15, 4, 13, 16'hFFF0);
+      send_event(evt);
+      evt.energy = '{default: 0};
+      /* verilator unroll_disable */
+      for (int x = 0; x < 16; x++) begin
+        evt.energy[cell_at(x, 6 - side)] = 16'(300 + 7 * x);
+        evt.energy[cell_at(x, 12 - side)] = 16'(200 + 5 * x);
+      end
+      send_event(evt);
+    end
+    evt = block_event(0, 15, 0, 23, 16'hFFFF);
+    send_event(evt);
+    evt.energy = '{default: 0};
+    /* verilator unroll_disable */
+    for (int x = 0; x < 16; x += 3)
+      for (int y = 5; y <= 18; y += 6)
+        evt.energy[cell_at(x, y)] = 16'd40;
+    send_event(evt);
+    evt = stim.sparse_event(5, 10);
+    send_event(evt);
+    wait_drained(20000);
+    check_counters();
+  endtask
+
+  task automatic run_accworst();
+    config_t cfg;
+    event_t evt;
+    power_up(FAST_REG_PERIOD_NS);
+    cfg = hex_table();
+    configure(cfg);
+    sink_ready_percent = 40;
+    /* verilator unroll_disable */
+    for (int k = 0; k < 12; k++) begin
+      evt = stim.stripe_event(k % 5);
+      send_event(evt);
+    end
+    wait_drained(60000);
+    $display("FIGURE accworst_event_interval_cycles %0.1f", mean_interval(6));
+    check_counters();
+  endtask
+
+  task automatic run_mbist();
+    config_t cfg;
+    event_t evt;
+    bit [31:0] data;
+    longint start;
+    bist_mode = 1'b1;
+    power_up(FAST_REG_PERIOD_NS);
+    evt = stim.sparse_event(3, 10);
+    send_event(evt);
+    if (bist_done !== 1'b0)
+      fail("bist_done high right after the core reset release");
+    start = core_cycle;
+    while (bist_done !== 1'b1) begin
+      @(posedge clk_core);
+      if (core_cycle - start > 200000) begin
+        fail("bist_done not high after 200000 cycles");
+        break;
+      end
+    end
+    $display("memory BIST took %0d cycles", core_cycle - start);
+    if (bist_fail !== 1'b0)
+      fail("bist_fail high with fault-free memories");
+    expect_register(STATUS, 32'h2, 32'h8000_0006);
+    /* verilator unroll_disable */
+    for (int p = 0; p < PARTS; p++)
+      expect_register(part_address(p, PSTATUS), 32'(p << 4) | 32'h4, 32'h3C);
+    repeat (100) @(posedge clk_core);
+    if (bist_done !== 1'b1 || bist_fail !== 1'b0)
+      fail("bist_done or bist_fail changed after the end of the test");
+    if (source_beats_sent != 0 || sent_events != 0)
+      fail("event accepted in memory BIST mode");
+
+    // leave the mode under reset and prove the block works
+    source_flush = 1;
+    wait (source_active == 0);
+    assert_core_reset();
+    bist_mode = 1'b0;
+    repeat (10) @(posedge clk_core);
+    release_core_reset();
+    cfg = hex_table();
+    configure(cfg);
+    evt = stim.sparse_event(4, 10);
+    send_event(evt);
+    wait_drained(5000);
+    check_counters();
+  endtask
+
+  task automatic run_malformed();
+    config_t cfg;
+    event_t evt;
+    power_up(FAST_REG_PERIOD_NS);
+    cfg = hex_table();
+    configure(cfg);
+    evt = stim.sparse_event(3, 10);
+    send_event(evt);
+    send_malformed(evt, EARLY_LAST, 50);
+    evt = stim.sparse_event(4, 10);
+    send_event(evt);
+    send_malformed(evt, MISSING_LAST, 103);
+    evt = stim.sparse_event(2, 10);
+    send_event(evt);
+    send_malformed(evt, EARLY_LAST, 1);
+    evt = stim.sparse_event(5, 10);
+    send_event(evt);
+    evt = stim.sparse_event(3, 10);
+    send_event(evt);
+    send_malformed(evt, EARLY_LAST, 95);
+    send_malformed(evt, MISSING_LAST, 97);
+    evt = stim.sparse_event(3, 10);
+    send_event(evt);
+    send_malformed(evt, MISSING_LAST, 192);
+    evt = stim.sparse_event(4, 10);
+    send_event(evt);
+    wait_drained(20000);
+    if (expected_aborts != 6)
+      fail($sformatf("bench counted %0d malformed events, expected 6", expected_aborts));
+    check_counters();
+    check_idle_status();
+  endtask
+
+  // MAIN
+  initial begin
+    int seed;
+    int model_errors;
+    seed = 1;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("period_ns=%f", core_period_ns));
+    verbose = $test$plusargs("verbose");
+    if (!$value$plusargs("seed=%d", seed))
+      for (int k = 0; k < test_name.len(); k++)
+        seed = seed * 31 + int'(test_name[k]);
+    stim = new(seed);
+    reset_thresholds();
+    foreach (window_switched[w]) begin
+      window_switched[w] = 0;
+      window_distinct[w] = 0;
+    end
+
+    model_errors = self_check();
+    if (model_errors != 0)
+      fail($sformatf("reference model self-check: %0d errors", model_errors));
+
+    case (test_name)
+      "sustained":  watchdog_ns = 1.5e6;
+      "virus":      watchdog_ns = 1.5e6;
+      "idle":       watchdog_ns = 1.2e6;
+      "spi":        watchdog_ns = 4.0e6;
+      "mbist":      watchdog_ns = 3.0e6;
+      "accworst":   watchdog_ns = 2.0e6;
+      default:      watchdog_ns = 1.5e6;
+    endcase
+
+    case (test_name)
+      "sustained":  run_sustained();
+      "virus":      run_virus();
+      "idle":       run_idle();
+      "spi":        run_spi();
+      "reset_core": run_reset_core();
+      "reset_reg":  run_reset_reg();
+      "overflow":   run_overflow();
+      "unsettled":  run_unsettled();
+      "forwarding": run_forwarding();
+      "accworst":   run_accworst();
+      "mbist":      run_mbist();
+      "malformed":  run_malformed();
+      default:      fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    // late or extra output
+    repeat (500) @(posedge clk_core);
+    if (sink_beats.size() != 0)
+      fail($sformatf("%0d beats left without clu_tlast", sink_beats.size()));
+    $display("%s: %0d events checked, %0d unsettled, %0d overflowed, %0d malformed",
+             test_name, model_events, model_unsettled, model_overflow, expected_aborts);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %s: %0d errors", test_name, errors);
+    $finish;
+  end
+
+endmodule
