@@ -5,16 +5,17 @@ FOURSTATE_STAGE ?= synth
 SCAN_STAGE ?= 6_final
 TIMING_STAGE ?= 6_final
 TIMING_CORNERS ?= slow fast
+POWER_STAGE ?= synth
 
 CHECKS := build/checks
 CHECK_TOOLS = CHECK_SIMULATE='$(CHECK_SIMULATE)' CHECK_ACTIVITY='$(CHECK_ACTIVITY)' CHECK_STOP='$(CHECK_STOP)' \
     CHECK_TIMER='$(CHECK_TIMER)'
 
-.PHONY: checks fourstate scan-shift clock-report flat-timing check-cases scan-shift-fixture \
+.PHONY: checks fourstate scan-shift clock-report flat-timing power check-cases scan-shift-fixture \
     fourstate-rejects-unknown scan-shift-rejects-gated-chain clock-report-rejects-late-tree \
-    flat-timing-rejects-long-path
+    flat-timing-rejects-long-path power-rejects-busy-idle
 
-checks: fourstate scan-shift clock-report flat-timing
+checks: fourstate scan-shift clock-report flat-timing power
 
 # STAGES
 # $(call stage_netlist,LEVEL,STAGE) and $(call stage_spef,LEVEL,STAGE)
@@ -72,6 +73,13 @@ clock-report: $(call stage_inputs,clu_top,$(TIMING_STAGE)) $(call stage_inputs,c
 flat-timing: $(call stage_inputs,clu_top,$(TIMING_STAGE)) $(call stage_inputs,clu_part,$(TIMING_STAGE))
 	$(call flat_corners,flat_timing,scripts/flat_timing.tcl,$(TIMING_STAGE),$(call stage_propagated,$(TIMING_STAGE)),^partition)
 
+power: $(call stage_inputs,clu_top,$(POWER_STAGE)) $(call stage_inputs,clu_part,$(POWER_STAGE))
+	$(CHECK_TOOLS) scripts/power_report --work $(CHECKS)/power \
+	    $(if $(call stage_spef,clu_top,$(POWER_STAGE)),--top-spef $(call stage_spef,clu_top,$(POWER_STAGE))) \
+	    $(if $(call stage_spef,clu_part,$(POWER_STAGE)),--part-spef $(call stage_spef,clu_part,$(POWER_STAGE))) \
+	    $(if $(filter 0,$(call stage_propagated,$(POWER_STAGE))),--ideal-clocks) \
+	    $(call stage_netlist,clu_top,$(POWER_STAGE)) $(call stage_netlist,clu_part,$(POWER_STAGE))
+
 # CASES
 # Each case runs a check on a small netlist that breaks one rule, and passes only when the check
 # fails for that reason. tests/fixtures/small holds the netlists that the cases change.
@@ -88,7 +96,7 @@ define rejects
 endef
 
 check-cases: scan-shift-fixture fourstate-rejects-unknown scan-shift-rejects-gated-chain \
-    clock-report-rejects-late-tree flat-timing-rejects-long-path
+    clock-report-rejects-late-tree flat-timing-rejects-long-path power-rejects-busy-idle
 
 scan-shift-fixture:
 	$(CHECK_TOOLS) scripts/scan_shift_check --work $(CHECKS)/cases/scan_fixture $(SMALL)/clu_top.v $(SMALL)/clu_part.v
@@ -109,3 +117,7 @@ flat-timing-rejects-long-path:
 	$(call rejects,timing_long_path,FAIL setup slack is negative,$(call flat_session,scripts/flat_timing.tcl,,slow,1,\
 	    $(SMALL)/clu_top.v,tests/cases/timing_long_path/clu_part.v))
 
+power-rejects-busy-idle:
+	$(call rejects,power_busy_idle,FAIL idle standard-cell power,$(CHECK_TOOLS) scripts/power_report \
+	    --work $(CHECKS)/cases/power_busy_idle $(foreach workload,idle sustained virus,\
+	    --activity $(workload)=tests/cases/power_busy_idle/$(workload).saif) $(SMALL)/clu_top.v $(SMALL)/clu_part.v)
