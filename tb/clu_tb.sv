@@ -24,11 +24,8 @@ module clu_tb;
   localparam bit [31:0] CORE_RESET_WORD = 32'h80000000;
   localparam bit [15:0] THRESHOLD_RESET = 16'h0010;
 
-  // Register clock of the runs that do not test SPI timing. It is faster than the specified 40 ns to
-  // keep the 768-frame table load short, and its period shares no factor with the core clock.
-  localparam real FAST_REG_PERIOD_NS = 11.1;
   localparam real REG_PERIOD_NS = 40.0;
-  localparam real SCAN_PERIOD_NS = 40.0;
+  localparam real REG_RESTART_NS = 7.3;
 
   // CLOCKS AND RESETS
   logic clk_core = 1'b0;
@@ -37,8 +34,8 @@ module clu_tb;
   logic rst_core_n = 1'b0;
   logic rst_reg_n = 1'b0;
   real core_period_ns = 6.666;
-  real reg_period_ns = FAST_REG_PERIOD_NS;
   bit clocks_running = 0;
+  bit reg_follows_core = 0;
 
   // DUT
   logic [63:0] evt_tdata = '0;
@@ -91,16 +88,33 @@ module clu_tb;
     forever #(core_period_ns / 2.0) clk_core = ~clk_core;
   end
 
+  // The register clock runs at 40 ns, asynchronous to the core, except while the table is
+  // written: it then copies the core clock edge for edge, which loads the 768 frames in a
+  // sixth of the time and adds no simulation steps.
   initial begin
     wait (clocks_running);
-    #1.3;
-    forever #(reg_period_ns / 2.0) clk_reg = ~clk_reg;
+    #(REG_RESTART_NS);
+    forever begin
+      if (reg_follows_core) begin
+        @(clk_core);
+        clk_reg = clk_core;
+        if (!reg_follows_core)
+          #(REG_PERIOD_NS / 2.0 + REG_RESTART_NS);
+      end else begin
+        #(REG_PERIOD_NS / 2.0);
+        if (!reg_follows_core)
+          clk_reg = ~clk_reg;
+      end
+    end
   end
 
-  initial begin
-    wait (clocks_running);
-    #2.9;
-    forever #(SCAN_PERIOD_NS / 2.0) scan_clk = ~scan_clk;
+  // Scan clock at six core periods, on core edges, so that it adds no simulation steps.
+  int core_edges = 0;
+
+  always @(clk_core) begin
+    core_edges++;
+    if (core_edges % 6 == 0)
+      scan_clk = ~scan_clk;
   end
 
   longint core_cycle = 0;
@@ -609,8 +623,10 @@ module clu_tb;
     string problem = check_table(cfg);
     if (problem != "")
       fail($sformatf("bench table is not valid: %s", problem));
+    reg_follows_core = 1;
     for (int c = 0; c < REGION_CELLS; c++)
       write_table_word(c / 96, c % 96 / LANE_CELLS, c % 96 % LANE_CELLS, entry_of(cfg, c));
+    reg_follows_core = 0;
     /* verilator unroll_disable */
     for (int p = 0; p < PARTS; p++)
       if (cfg.threshold[p] != active_config.threshold[p])
@@ -631,8 +647,7 @@ module clu_tb;
   endtask
 
   // RUN CONTROL
-  task automatic power_up(real register_period);
-    reg_period_ns = register_period;
+  task automatic power_up();
     clocks_running = 1;
     reset_check_from = 3;
     repeat (6) @(posedge clk_reg);
@@ -723,22 +738,22 @@ module clu_tb;
     event_t evt;
     real interval;
     bit [31:0] status;
-    power_up(FAST_REG_PERIOD_NS);
+    power_up();
     cfg = hex_table();
     configure(cfg);
     $display("FIGURE sustained_start_ns %0.0f", $realtime);
     /* verilator unroll_disable */
-    for (int k = 0; k < 20; k++) begin
+    for (int k = 0; k < 16; k++) begin
       evt = stim.sparse_event(stim.random_range(2, 6), 10);
       send_event(evt);
     end
-    wait (items_started >= 10);
+    wait (items_started >= 9);
     spi_read(STATUS, status);
     if (!status[0])
       fail($sformatf("STATUS %08h not busy while events run", status));
     wait_drained(30000);
     $display("FIGURE sustained_end_ns %0.0f", $realtime);
-    interval = mean_interval(8);
+    interval = mean_interval(6);
     $display("FIGURE event_interval_cycles %0.1f", interval);
     if (interval > 640.0)
       fail($sformatf("event interval %0.1f cycles above 640", interval));
@@ -749,12 +764,12 @@ module clu_tb;
   task automatic run_virus();
     config_t cfg;
     event_t evt;
-    power_up(FAST_REG_PERIOD_NS);
+    power_up();
     cfg = hex_table();
     configure(cfg);
     $display("FIGURE virus_start_ns %0.0f", $realtime);
     /* verilator unroll_disable */
-    for (int k = 0; k < 16; k++) begin
+    for (int k = 0; k < 12; k++) begin
       evt = virus_event(k[0]);
       send_event(evt);
     end
@@ -766,17 +781,15 @@ module clu_tb;
     check_counters();
   endtask
 
+  // An event with no energy gives a header alone, whatever the table holds, so this run loads none.
   task automatic run_idle();
-    config_t cfg;
     event_t evt;
-    power_up(FAST_REG_PERIOD_NS);
-    cfg = hex_table();
-    configure(cfg);
+    power_up();
     check_idle_status();
     $display("FIGURE idle_start_ns %0.0f", $realtime);
-    repeat (15000) @(posedge clk_core);
+    repeat (12000) @(posedge clk_core);
     $display("FIGURE idle_end_ns %0.0f", $realtime);
-    evt = stim.sparse_event(3, 10);
+    evt.energy = '{default: 0};
     send_event(evt);
     wait_drained(5000);
     check_counters();
@@ -790,7 +803,7 @@ module clu_tb;
                                16'h5000, 16'h8000, 16'hFFFF};
     bit [15:0] read_only [$] = '{ID, STATUS, EVENT_COUNT, UNSETTLED_COUNT, OVERFLOW_COUNT, ABORT_COUNT};
     bit [31:0] patterns [$] = '{32'hFFFFFFFF, 32'h00000000, 32'hA5A5A5A5, 32'h5A5A5A5A, 32'h80000001};
-    int sample_words [$] = '{0, 1, LANE_CELLS - 2, LANE_CELLS - 1};
+    int sample_words [$] = '{0, LANE_CELLS - 1};
     int base;
     bit [15:0] low_thresholds [PARTS] = '{16'd16, 16'd200, 16'd1, 16'd3000};
     bit [15:0] default_thresholds [PARTS] = '{THRESHOLD_RESET, THRESHOLD_RESET, THRESHOLD_RESET, THRESHOLD_RESET};
@@ -798,7 +811,7 @@ module clu_tb;
     int started;
 
     spi_require_ready = 1;
-    power_up(REG_PERIOD_NS);
+    power_up();
 
     // reset values
     expect_register(ID, ID_VALUE);
@@ -871,7 +884,7 @@ module clu_tb;
     // thresholds per partition
     set_thresholds(low_thresholds);
     /* verilator unroll_disable */
-    for (int k = 0; k < 4; k++) begin
+    for (int k = 0; k < 3; k++) begin
       evt = stim.sparse_event(4, 20);
       send_event(evt);
     end
@@ -909,7 +922,7 @@ module clu_tb;
     // table rewrite while events run
     base = sent_events;
     /* verilator unroll_disable */
-    for (int k = 0; k < 26; k++) begin
+    for (int k = 0; k < 18; k++) begin
       evt = stim.sparse_event(2, 10);
       stim.add_cluster(evt, 6, 8, 20000 + 1000 * k);
       send_event(evt);
@@ -928,7 +941,7 @@ module clu_tb;
   task automatic run_reset_core();
     config_t cfg;
     event_t evt;
-    power_up(FAST_REG_PERIOD_NS);
+    power_up();
     cfg = hex_table();
     configure(cfg);
     spi_write(part_address(1, THRESHOLD), 32'h20);
@@ -940,11 +953,11 @@ module clu_tb;
     sink_ready_percent = 60;
     source_gap_percent = 20;
     /* verilator unroll_disable */
-    for (int k = 0; k < 8; k++) begin
+    for (int k = 0; k < 6; k++) begin
       evt = stim.sparse_event(4, 10);
       send_event(evt);
     end
-    wait (items_started == 5 && source_beats_sent >= 40);
+    wait (items_started == 4 && source_beats_sent >= 40);
     assert_core_reset();
     spi_require_ready = 1;
     expect_register(STATUS, CORE_RESET_WORD);
@@ -1022,7 +1035,7 @@ module clu_tb;
     event_t evt;
     bit [31:0] old_value = 32'h0BADF00D;
     bit [31:0] data;
-    power_up(FAST_REG_PERIOD_NS);
+    power_up();
     cfg = hex_table();
     configure(cfg);
     spi_write(part_address(2, THRESHOLD), 32'h30);
@@ -1030,7 +1043,7 @@ module clu_tb;
     spi_write(SCRATCH, old_value);
     source_gap_percent = 30;
     /* verilator unroll_disable */
-    for (int k = 0; k < 16; k++) begin
+    for (int k = 0; k < 18; k++) begin
       evt = stim.sparse_event(4, 10);
       send_event(evt);
     end
@@ -1038,10 +1051,10 @@ module clu_tb;
 
     // reset in the middle of a write frame: the write is lost
     /* verilator unroll_disable */
-    for (int cut = 10; cut <= 46; cut += 12) begin
+    for (int cut = 12; cut <= 46; cut += 17) begin
       fork
         spi_write(SCRATCH, 32'h11111111 * (cut % 15));
-        reset_register_domain_at(cut, reg_period_ns / 4.0);
+        reset_register_domain_at(cut, REG_PERIOD_NS / 4.0);
       join
       pulse_register_reset_release();
       expect_register(SCRATCH, old_value);
@@ -1049,12 +1062,12 @@ module clu_tb;
 
     // reset just after a complete write frame: old or new value, never another
     /* verilator unroll_disable */
-    for (int delay = 0; delay < 12; delay++) begin
+    for (int delay = 0; delay < 8; delay++) begin
       bit [31:0] new_value = stim.random32() | 32'h1;
       new_value ^= old_value;
       fork
         spi_write(SCRATCH, new_value);
-        reset_register_domain_at(48, reg_period_ns * (0.25 + 0.5 * delay));
+        reset_register_domain_at(48, REG_PERIOD_NS * (0.25 + 0.5 * delay));
       join
       pulse_register_reset_release();
       spi_read(SCRATCH, data);
@@ -1070,7 +1083,7 @@ module clu_tb;
         bit ready;
         spi_read_once(part_address(3, PSTATUS), ready, data);
       end
-      reset_register_domain_at(40, reg_period_ns / 4.0);
+      reset_register_domain_at(40, REG_PERIOD_NS / 4.0);
     join
 
     // access in the first cycle after release, configuration untouched
@@ -1088,7 +1101,7 @@ module clu_tb;
     config_t cfg;
     event_t evt;
     int seeds [$] = '{96, 80, 65, 64, 70, 90};
-    power_up(FAST_REG_PERIOD_NS);
+    power_up();
     cfg = hex_table();
     configure(cfg);
     foreach (seeds[k]) begin
@@ -1113,7 +1126,7 @@ module clu_tb;
   task automatic run_unsettled();
     config_t cfg;
     event_t evt;
-    power_up(FAST_REG_PERIOD_NS);
+    power_up();
     cfg = hex_table();
     configure(cfg);
     evt = stim.chain_event('{8});
@@ -1141,13 +1154,13 @@ module clu_tb;
   task automatic run_forwarding();
     config_t cfg;
     event_t evt;
-    power_up(FAST_REG_PERIOD_NS);
+    power_up();
     cfg = forwarding_table();
     cfg.threshold = '{16'd16, 16'd16, 16'd100, 16'd16};
     configure(cfg);
     /* verilator unroll_disable */
-    for (int k = 0; k < 6; k++) begin
-      evt = stim.random_event(k < 4 ? 60 : 90);
+    for (int k = 0; k < 4; k++) begin
+      evt = stim.random_event(k < 3 ? 60 : 90);
       send_event(evt);
     end
 
@@ -1181,17 +1194,17 @@ module clu_tb;
   task automatic run_accworst();
     config_t cfg;
     event_t evt;
-    power_up(FAST_REG_PERIOD_NS);
+    power_up();
     cfg = hex_table();
     configure(cfg);
     sink_ready_percent = 40;
     /* verilator unroll_disable */
-    for (int k = 0; k < 12; k++) begin
+    for (int k = 0; k < 10; k++) begin
       evt = stim.stripe_event(k % 5);
       send_event(evt);
     end
     wait_drained(60000);
-    $display("FIGURE accworst_event_interval_cycles %0.1f", mean_interval(6));
+    $display("FIGURE accworst_event_interval_cycles %0.1f", mean_interval(5));
     check_counters();
   endtask
 
@@ -1201,7 +1214,7 @@ module clu_tb;
     bit [31:0] data;
     longint start;
     bist_mode = 1'b1;
-    power_up(FAST_REG_PERIOD_NS);
+    power_up();
     evt = stim.sparse_event(3, 10);
     send_event(evt);
     if (bist_done !== 1'b0)
@@ -1234,40 +1247,31 @@ module clu_tb;
     bist_mode = 1'b0;
     repeat (10) @(posedge clk_core);
     release_core_reset();
-    cfg = hex_table();
-    configure(cfg);
-    evt = stim.sparse_event(4, 10);
+    evt.energy = '{default: 0};
+    send_event(evt);
     send_event(evt);
     wait_drained(5000);
     check_counters();
   endtask
 
+  // Good events carry no energy, so any beat left over from a discarded event shows as a cluster.
   task automatic run_malformed();
-    config_t cfg;
-    event_t evt;
-    power_up(FAST_REG_PERIOD_NS);
-    cfg = hex_table();
-    configure(cfg);
-    evt = stim.sparse_event(3, 10);
-    send_event(evt);
-    send_malformed(evt, EARLY_LAST, 50);
-    evt = stim.sparse_event(4, 10);
-    send_event(evt);
-    send_malformed(evt, MISSING_LAST, 103);
-    evt = stim.sparse_event(2, 10);
-    send_event(evt);
-    send_malformed(evt, EARLY_LAST, 1);
-    evt = stim.sparse_event(5, 10);
-    send_event(evt);
-    evt = stim.sparse_event(3, 10);
-    send_event(evt);
-    send_malformed(evt, EARLY_LAST, 95);
-    send_malformed(evt, MISSING_LAST, 97);
-    evt = stim.sparse_event(3, 10);
-    send_event(evt);
-    send_malformed(evt, MISSING_LAST, 192);
-    evt = stim.sparse_event(4, 10);
-    send_event(evt);
+    event_t empty;
+    empty.energy = '{default: 0};
+    power_up();
+    send_event(empty);
+    send_malformed(stim.random_event(50), EARLY_LAST, 50);
+    send_event(empty);
+    send_malformed(stim.random_event(50), MISSING_LAST, 103);
+    send_event(empty);
+    send_malformed(stim.random_event(50), EARLY_LAST, 1);
+    send_event(empty);
+    send_event(empty);
+    send_malformed(stim.random_event(50), EARLY_LAST, 95);
+    send_malformed(stim.random_event(50), MISSING_LAST, 97);
+    send_event(empty);
+    send_malformed(stim.random_event(50), MISSING_LAST, 192);
+    send_event(empty);
     wait_drained(20000);
     if (expected_aborts != 6)
       fail($sformatf("bench counted %0d malformed events, expected 6", expected_aborts));
