@@ -118,6 +118,7 @@ module clu_part
   ingress u_ingress (
     .clk         (clk),
     .rst_n       (rst_n),
+    .scan_en     (scan_en),
     .bist_mode   (bist_mode),
     .ing_valid   (ing_valid),
     .ing_ready   (ing_ready),
@@ -146,6 +147,7 @@ module clu_part
   egress u_egress (
     .clk            (clk),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
     .egr_valid      (egr_valid),
     .egr_ready      (egr_ready),
     .egr_data       (egr_data),
@@ -175,6 +177,7 @@ module clu_part
   part_cfg u_cfg (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .part_id       (part_id),
     .cfg_valid     (cfg_valid),
     .cfg_write     (cfg_write),
@@ -220,6 +223,7 @@ module clu_part
   part_bist u_bist (
     .clk        (clk),
     .rst_n      (rst_n),
+    .scan_en    (scan_en),
     .bist_mode  (bist_mode),
     .table_men  (bist_table_men),
     .table_wen  (bist_table_wen),

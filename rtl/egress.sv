@@ -4,6 +4,7 @@ module egress
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   output logic        egr_valid,
   input  logic        egr_ready,
@@ -62,10 +63,11 @@ module egress
   logic        stage3_clustered;
   logic        stage3_shared;
   logic [ENERGY_W-1:0] stage3_energy;
-  logic [ENERGY_W-1:0] stage3_share;
+  logic [ENERGY_W+2:0] stage3_low;
+  logic [ENERGY_W+2:0] stage3_high;
 
   logic [ENERGY_W-1:0] energy;
-  logic [ENERGY_W-1:0] product;
+  logic [ENERGY_W-1:0] share;
   logic [FRAC_W-1:0]   unused_product;
   logic [ENERGY_W-1:0] rest;
 
@@ -141,17 +143,26 @@ module egress
   end
 
   // Stage 1 waits for the queue pins, stage 2 multiplies
-  always_ff @(posedge clk) begin
+  logic data_clk;
+
+  clock_gate u_gate (
+    .clk         (clk),
+    .enable      (issue || stage1_valid || stage2_valid || push_first || pop),
+    .test_enable (scan_en),
+    .clk_gated   (data_clk)
+  );
+
+  always_ff @(posedge data_clk) begin
     stage1_term <= terminator;
     stage1_local <= current;
     stage2_term <= stage1_term;
     stage2_local <= stage1_local;
   end
 
+  // The energy times the fraction is split into two 3-bit products here and summed in stage 3.
   assign energy = stage2_local[0] ? inq_pins[31:16] : inq_pins[15:0];
-  assign {product, unused_product} = energy * outq_pins[FRAC_LSB +: FRAC_W];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge data_clk) begin
     if (stage2_valid) begin
       stage3_term <= stage2_term;
       stage3_local <= stage2_local;
@@ -160,12 +171,14 @@ module egress
       stage3_clustered <= outq_pins[CLUSTERED_BIT];
       stage3_shared <= outq_pins[SHARED_BIT];
       stage3_energy <= energy;
-      stage3_share <= outq_pins[SHARED_BIT] ? product : energy;
+      stage3_low <= energy * outq_pins[FRAC_LSB +: 3];
+      stage3_high <= energy * outq_pins[FRAC_LSB + 3 +: 3];
     end
   end
 
   // WORDS
-  assign rest = stage3_energy - stage3_share;
+  assign {share, unused_product} = stage3_shared ? {3'd0, stage3_low} + {stage3_high, 3'd0} : {stage3_energy, 6'd0};
+  assign rest = stage3_energy - share;
 
   always_comb begin
     push_first = stage3_valid && (stage3_term || stage3_clustered);
@@ -173,37 +186,41 @@ module egress
     if (stage3_term) begin
       first_word = {1'b1, NO_LABEL, 7'd0, 16'd0};
     end else begin
-      first_word = {1'b0, stage3_first, stage3_local, stage3_share};
+      first_word = {1'b0, stage3_first, stage3_local, share};
     end
     second_word = {1'b0, stage3_second, stage3_local, rest};
   end
 
   // FIFO
-  assign pop = egr_valid && egr_ready;
+  // The output word has a register of its own, loaded from the FIFO when it is empty or taken.
+  assign pop = (fill != 4'd0) && (!egr_valid || egr_ready);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_pointer <= 3'd0;
       read_pointer <= 3'd0;
       fill <= 4'd0;
+      egr_valid <= 1'b0;
     end else begin
       write_pointer <= write_pointer + 3'(push_first) + 3'(push_second);
       read_pointer <= read_pointer + 3'(pop);
       fill <= fill + 4'(push_first) + 4'(push_second) - 4'(pop);
+      if (!egr_valid || egr_ready) begin
+        egr_valid <= (fill != 4'd0);
+      end
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge data_clk) begin
     if (push_first) begin
       fifo[write_pointer] <= first_word;
     end
     if (push_second) begin
       fifo[write_pointer + 3'd1] <= second_word;
     end
+    if (pop) begin
+      {egr_last, egr_data} <= fifo[read_pointer];
+    end
   end
-
-  assign egr_valid = (fill != 4'd0);
-  assign egr_data = fifo[read_pointer][31:0];
-  assign egr_last = fifo[read_pointer][32];
 
 endmodule

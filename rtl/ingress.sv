@@ -4,6 +4,7 @@ module ingress
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        bist_mode,
 
   input  logic        ing_valid,
@@ -84,11 +85,18 @@ module ingress
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (take) begin
-      write_addr <= slot_base(write_slot) + {2'd0, word_count};
-      write_data <= ing_data;
-    end
+  logic write_clk;
+
+  clock_gate u_gate (
+    .clk         (clk),
+    .enable      (take),
+    .test_enable (scan_en),
+    .clk_gated   (write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
+    write_addr <= slot_base(write_slot) + {2'd0, word_count};
+    write_data <= ing_data;
   end
 
 endmodule

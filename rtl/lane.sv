@@ -53,7 +53,6 @@ module lane
   localparam int CANDIDATES = 7;                  // six neighbors, then the cell itself
   localparam int PAIRS = CANDIDATES * (CANDIDATES - 1) / 2;
   localparam logic [6:0] BASE = 7'(LANE * LANE_CELLS);
-  localparam int CELL_BITS = (LANE_CELLS > 32) ? 6 : 5;
   // A third lane reads its energies one cycle early and delays them once more.
   localparam bit EARLY_LOAD = (LANE >= 2);
 
@@ -62,6 +61,14 @@ module lane
 
   function automatic key_t pick_local(input logic [CELLS-1:0][KEY_W-1:0] cells, input logic [6:0] index);
     return index[6] ? cells[7'd64 + {2'd0, index[4:0]}] : cells[{1'b0, index[5:0]}];
+  endfunction
+
+  // At two lanes an index of 48 and above aliases to the top 16 cells, so no read runs off the array.
+  function automatic logic [KEY_W:0] pick_cell(input logic [LANE_CELLS-1:0][KEY_W:0] cells, input logic [5:0] index);
+    if (LANE_CELLS > 32) begin
+      return index[5] ? cells[6'd32 + {2'd0, index[3:0]}] : cells[{1'b0, index[4:0]}];
+    end
+    return cells[index[4:0]];
   endfunction
 
   function automatic int pair_index(input int first, input int other);
@@ -237,7 +244,7 @@ module lane
     logic       valid;
 
     assign entry = table_word[10 * slot +: 10];
-    assign halo_index = {entry[6:0] >= 7'd48, entry[2:0]};
+    assign halo_index = {entry[6:0] >= 7'd48, entry[2:0]};   // module and column
     assign is_own = (entry[8:7] == part_id);
     assign halo_state = (entry[8:7] == north_part) ? north[halo_index] : south[halo_index];
     assign state = is_own ? pick_local(own, entry[6:0]) : halo_state;
@@ -247,68 +254,73 @@ module lane
       valid = !entry[9];
       select_near1[slot] = mode_iterate && compare_valid && valid && is_own && (entry[6:0] == BASE + {1'b0, compare_cell});
       select_near2[slot] = mode_iterate && last_valid && valid && is_own && (entry[6:0] == BASE + {1'b0, last_cell});
-      select_key[slot] = (valid && !select_near1[slot] && (state[KEY_W-1:LABEL_W] != '0)) ? state : '0;
+      select_key[slot] = (valid && !select_near1[slot] && !select_near2[slot] && (state[KEY_W-1:LABEL_W] != '0)) ? state : '0;
     end
   end
 
   key_t self_key;
 
+  logic [LANE_CELLS-1:0][KEY_W:0] cell_state;
+
   always_comb begin
-    self_key = array[select_cell[CELL_BITS-1:0]];
-    self_nonzero = nonzero[select_cell[CELL_BITS-1:0]];
+    for (int entry = 0; entry < LANE_CELLS; entry++) begin
+      cell_state[entry] = {nonzero[entry], array[entry]};
+    end
+    {self_nonzero, self_key} = pick_cell(cell_state, select_cell);
     self_active = (self_key[KEY_W-1:LABEL_W] != '0);
     select_key[CANDIDATES-1] = self_active ? self_key : '0;
   end
 
   // Select to compare registers
   logic [CANDIDATES-1:0][KEY_W-1:0] compare_key;
-  logic [CANDIDATES-2:0]        compare_near2;
+  logic                         compare_near2;
   logic                         compare_near1;
   key_t                         compare_self;
+  logic                         compare_active;
   logic                         compare_nonzero;
   logic [1:0]                   compare_export;
 
   always_ff @(posedge pipe_clk) begin
     compare_key <= select_key;
-    compare_near2 <= select_near2;
+    compare_near2 <= |select_near2;
     compare_near1 <= |select_near1;
     compare_self <= self_key;
+    compare_active <= self_active;
     compare_nonzero <= self_nonzero;
     compare_export <= table_word[61:60];
   end
 
   // COMPARE
+  // The result of cell i-2 is an eighth candidate, taken from the write-back register, so no
+  // multiplexer sits in front of the comparators.
   key_t                         wb_key;
-  logic [CANDIDATES-1:0][KEY_W-1:0] candidate;
   logic [CANDIDATES-1:0][CANDIDATES-1:0] beats;
+  logic [CANDIDATES-1:0]        above_forward;
   logic [CANDIDATES-1:0]        winner;
+  logic                         forward_best;
   logic [PAIRS-1:0]             pair_beats;
   key_t                         best;
 
   always_comb begin
-    for (int slot = 0; slot < CANDIDATES; slot++) begin
-      candidate[slot] = compare_key[slot];
-      if (slot < CANDIDATES - 1) begin
-        if (compare_near2[slot]) begin
-          candidate[slot] = wb_key;
-        end
-      end
-    end
-
     // One comparator per pair; a tie goes to the lower slot, so exactly one slot wins.
     beats = '1;
     for (int first = 0; first < CANDIDATES; first++) begin
       for (int other = first + 1; other < CANDIDATES; other++) begin
-        beats[first][other] = (candidate[first] >= candidate[other]);
+        beats[first][other] = (compare_key[first] >= compare_key[other]);
         beats[other][first] = !beats[first][other];
       end
     end
 
-    best = '0;
     for (int slot = 0; slot < CANDIDATES; slot++) begin
-      winner[slot] = &beats[slot];
+      above_forward[slot] = !compare_near2 || (compare_key[slot] >= wb_key);
+    end
+    forward_best = !(|above_forward);
+
+    best = forward_best ? wb_key : '0;
+    for (int slot = 0; slot < CANDIDATES; slot++) begin
+      winner[slot] = (&beats[slot]) && above_forward[slot];
       if (winner[slot]) begin
-        best = best | candidate[slot];
+        best = best | compare_key[slot];
       end
     end
 
@@ -322,6 +334,7 @@ module lane
   // Compare to last registers
   key_t                         last_best;
   key_t                         last_self;
+  logic                         last_active;
   logic                         last_near1;
   logic                         last_nonzero;
   logic [1:0]                   last_export;
@@ -340,28 +353,28 @@ module lane
   always_ff @(posedge pipe_clk) begin
     last_best <= best;
     last_self <= compare_self;
+    last_active <= compare_active;
     last_near1 <= compare_near1;
     last_export <= compare_export;
   end
 
   always_ff @(posedge split_clk) begin
     last_nonzero <= compare_nonzero;
-    split_key <= candidate;
+    split_key <= compare_key;
     split_beats <= pair_beats;
   end
 
-  // LAST: LOAD AND ITERATION
-  logic [31:0]         energy_word;
-  logic [ENERGY_W-1:0] energy;
-  logic [RANK_W-1:0]   energy_rank;
-  logic                energy_active;
-  key_t                iterate_key;
-  key_t                forward_key;
+  // LOAD ENERGIES
+  // Both halves of an input queue word are ranked as the word arrives, so the last stage only
+  // picks one of them.
+  logic [31:0]                 load_word;
+  logic                        load_clk;
+  logic [1:0][RANK_W-1:0]      half_rank;
+  logic [1:0][RANK_W:0]        half_state;    // {nonzero, rank if active}
+  logic [1:0][RANK_W:0]        load_state;
 
   if (EARLY_LOAD) begin : g_early_load
-    logic [31:0] early_word;
-    logic        early_clk;
-    logic        energy_clk;
+    logic early_clk;
 
     clock_gate u_early_gate (
       .clk         (clk),
@@ -370,57 +383,57 @@ module lane
       .clk_gated   (early_clk)
     );
 
-    clock_gate u_energy_gate (
-      .clk         (clk),
-      .enable      (capture_odd),
-      .test_enable (scan_en),
-      .clk_gated   (energy_clk)
-    );
-
     always_ff @(posedge early_clk) begin
-      early_word <= energy_pins;
-    end
-
-    always_ff @(posedge energy_clk) begin
-      energy_word <= early_word;
+      load_word <= energy_pins;
     end
   end else begin : g_load
-    logic energy_clk;
     logic unused_capture;
 
     assign unused_capture = capture_even;
-
-    clock_gate u_energy_gate (
-      .clk         (clk),
-      .enable      (capture_odd),
-      .test_enable (scan_en),
-      .clk_gated   (energy_clk)
-    );
-
-    always_ff @(posedge energy_clk) begin
-      energy_word <= energy_pins;
-    end
+    assign load_word = energy_pins;
   end
 
-  assign energy = last_cell[0] ? energy_word[31:16] : energy_word[15:0];
+  for (genvar half = 0; half < 2; half++) begin : g_half
+    logic [ENERGY_W-1:0] energy;
 
-  rank_encode u_rank (
-    .energy (energy),
-    .rank   (energy_rank)
+    assign energy = load_word[16 * half +: ENERGY_W];
+
+    rank_encode u_rank (
+      .energy (energy),
+      .rank   (half_rank[half])
+    );
+
+    assign half_state[half] = {energy != '0, (energy >= threshold) ? half_rank[half] : '0};
+  end
+
+  clock_gate u_load_gate (
+    .clk         (clk),
+    .enable      (capture_odd),
+    .test_enable (scan_en),
+    .clk_gated   (load_clk)
   );
 
+  always_ff @(posedge load_clk) begin
+    load_state <= half_state;
+  end
+
+  // LAST: LOAD AND ITERATION
+  logic forward_wins;
+  logic iterate_changed;
+
   always_comb begin
-    energy_active = (energy >= threshold) && (energy_rank != '0);
-    forward_key = last_near1 ? wb_key : '0;
-    iterate_key = (forward_key > last_best) ? forward_key : last_best;
+    forward_wins = last_near1 && (wb_key > last_best);
     if (mode_load) begin
-      new_key = {energy_active ? energy_rank : '0, ~{part_id, BASE + {1'b0, last_cell}}};
-    end else if (last_self[KEY_W-1:LABEL_W] != '0) begin
-      new_key = iterate_key;
-    end else begin
+      new_key = {load_state[last_cell[0]][RANK_W-1:0], ~{part_id, BASE + {1'b0, last_cell}}};
+    end else if (!last_active) begin
       new_key = last_self;
+    end else if (forward_wins) begin
+      new_key = wb_key;
+    end else begin
+      new_key = last_best;
     end
-    new_nonzero = (energy != '0);
+    new_nonzero = load_state[last_cell[0]][RANK_W];
+    iterate_changed = last_active && (forward_wins ? (wb_key != last_self) : (last_best != last_self));
   end
 
   // Write-back registers, also the halo slots
@@ -435,7 +448,7 @@ module lane
       changed <= 1'b0;
     end else begin
       wb_valid <= write_back;
-      changed <= write_back && mode_iterate && (new_key != last_self);
+      changed <= write_back && mode_iterate && iterate_changed;
     end
   end
 

@@ -4,6 +4,7 @@ module part_bist
 (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   scan_en,
   input  logic                   bist_mode,
 
   output logic [LANES-1:0]       table_men,
@@ -35,6 +36,16 @@ module part_bist
 
   logic [ENGINES-1:0] engine_done;
   logic [ENGINES-1:0] engine_fail;
+  logic               engine_clk;
+
+  // The engines stand still outside the memory test. Their clock also runs during reset, so that
+  // their registers are reset even when rst_n never falls in simulation.
+  clock_gate u_gate (
+    .clk         (clk),
+    .enable      (bist_mode || !rst_n),
+    .test_enable (scan_en),
+    .clk_gated   (engine_clk)
+  );
 
   // TABLES
   for (genvar lane = 0; lane < LANES; lane++) begin : g_table
@@ -42,7 +53,7 @@ module part_bist
       .ADDR_W (6),
       .DATA_W (64)
     ) u_march (
-      .clk   (clk),
+      .clk   (engine_clk),
       .rst_n (rst_n),
       .start (bist_mode),
       .men   (table_men[lane]),
@@ -74,7 +85,7 @@ module part_bist
       .ADDR_W (8),
       .DATA_W (32)
     ) u_inq_march (
-      .clk   (clk),
+      .clk   (engine_clk),
       .rst_n (rst_n),
       .start (inq_start),
       .men   (inq_men[port]),
@@ -91,7 +102,7 @@ module part_bist
       .ADDR_W (8),
       .DATA_W (32)
     ) u_outq_march (
-      .clk   (clk),
+      .clk   (engine_clk),
       .rst_n (rst_n),
       .start (outq_start),
       .men   (outq_men[port]),

@@ -4,6 +4,7 @@ module part_cfg
 (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   scan_en,
   input  logic [1:0]             part_id,
 
   input  logic                   cfg_valid,
@@ -94,89 +95,108 @@ module part_cfg
   end
 
   // REQUESTS
+  logic request_done;
+  logic write_threshold;
+  logic write_low;
+  logic write_pending;
+  logic register_read;
+  logic cfg_clk;
+
   assign cfg_ready = (state == IDLE);
+
+  always_comb begin
+    write_threshold = (state == EXECUTE) && request_write && (request_addr == ADDR_THRESHOLD);
+    write_low = (state == EXECUTE) && request_write && is_table && !request_high;
+    // A second full word waits in EXECUTE, with cfg_ready low, until the first is written.
+    write_pending = (state == EXECUTE) && request_write && is_table && request_high && !table_pending;
+    register_read = (state == EXECUTE) && !request_write && !is_table;
+    request_done = (state == EXECUTE) && !(is_table && !request_write)
+                   && !(is_table && request_write && request_high && table_pending);
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= IDLE;
-      request_write <= 1'b0;
-      request_addr <= 12'd0;
-      request_data <= 32'd0;
-      cfg_rvalid <= 1'b0;
-      cfg_rdata <= 32'd0;
-      threshold_reg <= THRESHOLD_RESET;
-      threshold <= THRESHOLD_RESET;
-      staged_low <= 32'd0;
       table_pending <= 1'b0;
-      pending_lane <= 2'd0;
-      pending_word <= 6'd0;
-      pending_data <= 64'd0;
-    end else begin
       cfg_rvalid <= 1'b0;
-      if (run_start) begin
-        threshold <= threshold_reg;
-      end
-      if (pending_write) begin
+    end else begin
+      cfg_rvalid <= register_read || (state == READ_DATA);
+      if (write_pending) begin
+        table_pending <= 1'b1;
+      end else if (pending_write) begin
         table_pending <= 1'b0;
       end
-
       case (state)
         IDLE: begin
           if (cfg_valid) begin
-            request_write <= cfg_write;
-            request_addr <= cfg_addr;
-            request_data <= cfg_wdata;
             state <= EXECUTE;
           end
         end
-
         EXECUTE: begin
-          if (request_write) begin
-            if (request_addr == ADDR_THRESHOLD) begin
-              threshold_reg <= request_data[ENERGY_W-1:0];
-              state <= IDLE;
-            end else if (is_table && !request_high) begin
-              staged_low <= request_data;
-              state <= IDLE;
-            end else if (is_table) begin
-              // A second full word waits here, with cfg_ready low, until the first is written.
-              if (!table_pending) begin
-                table_pending <= 1'b1;
-                pending_lane <= request_lane;
-                pending_word <= request_word;
-                pending_data <= {request_data, staged_low};
-                state <= IDLE;
-              end
-            end else begin
-              state <= IDLE;
-            end
-          end else if (is_table) begin
-            if (read_issue) begin
-              state <= READ_WAIT;
-            end
-          end else begin
-            cfg_rvalid <= 1'b1;
-            if (request_addr == ADDR_THRESHOLD) begin
-              cfg_rdata <= {16'd0, threshold_reg};
-            end else if (request_addr == ADDR_PSTATUS) begin
-              cfg_rdata <= {26'd0, part_id, bist_fail, bist_done, table_pending, busy};
-            end else begin
-              cfg_rdata <= 32'd0;
-            end
+          if (read_issue) begin
+            state <= READ_WAIT;
+          end else if (request_done) begin
             state <= IDLE;
           end
         end
-
         READ_WAIT: begin
           state <= READ_DATA;
         end
-
         READ_DATA: begin
-          cfg_rvalid <= 1'b1;
-          cfg_rdata <= request_high ? read_word[63:32] : read_word[31:0];
           state <= IDLE;
         end
       endcase
+    end
+  end
+
+  // REGISTERS
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      threshold_reg <= THRESHOLD_RESET;
+      threshold <= THRESHOLD_RESET;
+      staged_low <= 32'd0;
+    end else begin
+      if (run_start) begin
+        threshold <= threshold_reg;
+      end
+      if (write_threshold) begin
+        threshold_reg <= request_data[ENERGY_W-1:0];
+      end
+      if (write_low) begin
+        staged_low <= request_data;
+      end
+    end
+  end
+
+  // The request, pending word and read data are clocked only while a request is open.
+  clock_gate u_gate (
+    .clk         (clk),
+    .enable      (cfg_valid || (state != IDLE)),
+    .test_enable (scan_en),
+    .clk_gated   (cfg_clk)
+  );
+
+  always_ff @(posedge cfg_clk) begin
+    if (state == IDLE) begin
+      request_write <= cfg_write;
+      request_addr <= cfg_addr;
+      request_data <= cfg_wdata;
+    end
+    if (write_pending) begin
+      pending_lane <= request_lane;
+      pending_word <= request_word;
+      pending_data <= {request_data, staged_low};
+    end
+    if (register_read) begin
+      if (request_addr == ADDR_THRESHOLD) begin
+        cfg_rdata <= {16'd0, threshold_reg};
+      end else if (request_addr == ADDR_PSTATUS) begin
+        cfg_rdata <= {26'd0, part_id, bist_fail, bist_done, table_pending, busy};
+      end else begin
+        cfg_rdata <= 32'd0;
+      end
+    end else if (state == READ_DATA) begin
+      cfg_rdata <= request_high ? read_word[63:32] : read_word[31:0];
     end
   end
 
