@@ -1,4 +1,4 @@
-// Halo cache of one row neighbor's boundary row: shadow written from the halo bus, active read by the lanes.
+// Cache of one row neighbor's boundary row, with a shadow and an active copy.
 module halo_cache
   import clu_pkg::*;
 (
