@@ -4,7 +4,7 @@ SIGNOFF_ARGS := -j $(THREADS)
 
 include tools/flow.mk
 
-.PHONY: all synth place early ci signoff signoff-lock floorplan-check clean FORCE
+.PHONY: all synth place early ci signoff signoff-lock floorplan-check views-clu_part clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -25,7 +25,9 @@ define stamp
 endef
 
 # LEVELS
-# $(call level,NAME,JSON,FLOW_FOLDER,BLACK_BOXES,EARLIER_LEVELS)
+# $(call level,NAME,JSON,FLOW_FOLDER,BLACK_BOXES,VIEWS)
+# The flow starts from our netlist and SDC, copied into its results under the names of its own
+# synthesis step, which -o then keeps from being redone.
 define level
 $(1)_json := $(2)
 $(1)_sdc := flow/constraints/$(1).sdc
@@ -33,7 +35,9 @@ $(1)_config := $(3)/config.mk
 $(1)_synth := build/$(1)/synth/$(1).v
 $(1)_results := $(CURDIR)/build/$(1)/results/$(KIT)/$(1)/base
 $(1)_placed := $$($(1)_results)/3_place.def
-$(1)_flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/$(3)/config.mk $(ROUTER_VARS)
+$(1)_flow = $(MAKE) --no-print-directory -C build/$(1) -f $(FLOW_HOME)/Makefile \
+    DESIGN_CONFIG=$(CURDIR)/$(3)/config.mk $(ROUTER_VARS) \
+    -o $$($(1)_results)/1_2_yosys.v -o $$($(1)_results)/1_2_yosys.sdc
 
 build/$(1)/stamps/synth: FORCE
 	$$(call stamp,$$($(1)_json) $$(call json_files,$$($(1)_json)) $$($(1)_sdc) tools/synth.tcl tools/flow.mk,\
@@ -44,13 +48,15 @@ $$($(1)_synth): build/$(1)/stamps/synth
 	mkdir -p build/$(1)/synth
 	$$(call synthesize,$(1),build/$(1)/synth,$$($(1)_sdc),$$(call json_files,$$($(1)_json)),$(4),$$(call json_resets,$$($(1)_json)))
 
-build/$(1)/stamps/place: $$($(1)_synth) $(foreach earlier,$(5),$$($(earlier)_placed)) FORCE
-	$$(call stamp,$$($(1)_synth) $$($(1)_sdc) $$(sort $$(wildcard $(3)/* flow/common/*)) tools/flow.mk,$(ROUTER_VERSION))
+build/$(1)/stamps/place: $$($(1)_synth) $(5) FORCE
+	$$(call stamp,$$($(1)_synth) $$($(1)_sdc) $$(sort $$(wildcard $(3)/* flow/common/*)) $(5) tools/flow.mk,$(ROUTER_VERSION))
 
 $$($(1)_placed): build/$(1)/stamps/place
-	rm -rf build/$(1)/results build/$(1)/logs build/$(1)/reports build/$(1)/objects
-	$$($(1)_flow) synth
-	$$($(1)_flow) -o $$($(1)_results)/1_2_yosys.v -o $$($(1)_results)/1_2_yosys.sdc place
+	rm -rf build/$(1)/results build/$(1)/logs build/$(1)/reports build/$(1)/objects build/$(1)/views
+	mkdir -p $$($(1)_results)
+	cp $$($(1)_synth) $$($(1)_results)/1_2_yosys.v
+	cp $$($(1)_sdc) $$($(1)_results)/1_2_yosys.sdc
+	$$($(1)_flow) place
 
 .PHONY: synth-$(1) place-$(1) early-$(1)
 synth-$(1): $$($(1)_synth)
@@ -61,8 +67,23 @@ early-$(1): $$(if $$(wildcard $$($(1)_config)),$$($(1)_placed),$$($(1)_synth))
 	signoff run signoff/$(1).toml --early $$< $(SIGNOFF_ARGS)
 endef
 
+# PARTITION VIEWS
+# The top is placed against the partition's abstract and one timing view for each corner, each
+# written in a session of its own.
+PART_VIEWS := $(foreach corner,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C,build/clu_part/views/clu_part_$(corner).lib) \
+    build/clu_part/views/clu_part.lef
+
+$(PART_VIEWS) &: $(CURDIR)/build/clu_part/results/$(KIT)/clu_part/base/3_place.def
+	rm -rf build/clu_part/views
+	for corner in slow typ fast; do \
+	    $(clu_part_flow) RUN_SCRIPT=$(CURDIR)/flow/part/abstract.tcl CORNER=$$corner \
+	        RUN_LOG_NAME_STEM=abstract_$$corner run || exit 1; \
+	done
+
 $(eval $(call level,clu_part,designs/clu_part.json,flow/part,,))
-$(eval $(call level,clu_top,design.json,flow/top,clu_part,clu_part))
+$(eval $(call level,clu_top,design.json,flow/top,clu_part,$(PART_VIEWS)))
+
+views-clu_part: $(PART_VIEWS)
 
 synth: synth-clu_part synth-clu_top
 place: $(foreach name,clu_part clu_top,$(if $(wildcard $($(name)_config)),place-$(name)))

@@ -52,6 +52,44 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flops are swapped for scan flops and stitched into four chains after placement"
 
+# STRUCTURE
+# Bits 6:0 of every 32-bit halo slot carry no state and are 0, so they are tied on the way out and
+# not read on the way in. The bit lists are those of a two-lane build.
+[[allow]]
+what = "constant_output"
+names = [
+    "halo_out_data[0]", "halo_out_data[1]", "halo_out_data[2]", "halo_out_data[3]", "halo_out_data[4]", "halo_out_data[5]", "halo_out_data[6]",
+    "halo_out_data[32]", "halo_out_data[33]", "halo_out_data[34]", "halo_out_data[35]", "halo_out_data[36]", "halo_out_data[37]", "halo_out_data[38]",
+    "halo_out_data[64]", "halo_out_data[65]", "halo_out_data[66]", "halo_out_data[67]", "halo_out_data[68]", "halo_out_data[69]", "halo_out_data[70]",
+    "halo_out_data[96]", "halo_out_data[97]", "halo_out_data[98]", "halo_out_data[99]", "halo_out_data[100]", "halo_out_data[101]", "halo_out_data[102]",
+]
+reason = "bits 6:0 of each halo slot are 0 by the specification"
+
+[[allow]]
+what = "unread_input"
+names = [
+    "halo_in_data[0]", "halo_in_data[1]", "halo_in_data[2]", "halo_in_data[3]", "halo_in_data[4]", "halo_in_data[5]", "halo_in_data[6]",
+    "halo_in_data[32]", "halo_in_data[33]", "halo_in_data[34]", "halo_in_data[35]", "halo_in_data[36]", "halo_in_data[37]", "halo_in_data[38]",
+    "halo_in_data[64]", "halo_in_data[65]", "halo_in_data[66]", "halo_in_data[67]", "halo_in_data[68]", "halo_in_data[69]", "halo_in_data[70]",
+    "halo_in_data[96]", "halo_in_data[97]", "halo_in_data[98]", "halo_in_data[99]", "halo_in_data[100]", "halo_in_data[101]", "halo_in_data[102]",
+]
+reason = "bits 6:0 of each halo slot are 0 by the specification and carry nothing"
+
+[[allow]]
+what = "constant_output"
+names = ["halo_out_data[30]", "halo_out_data[94]"]
+reason = "bit 6 of the sender's local number is 0 in the slots of lane 0, which owns locals 0 to 47"
+
+[[allow]]
+what = "unread_input"
+names = ["halo_in_data[27]", "halo_in_data[59]", "halo_in_data[91]", "halo_in_data[123]"]
+reason = "the shadow cache finds a sender by its module and column, so bit 3 of the sender's local number is not read"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the partition's clock gates open on scan_en, and test_mode stays in the port list that both levels share"
+
 # CROSSINGS
 [[crossing]]
 scheme = "static"

@@ -49,7 +49,7 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 name = "clu_part"
 lef = "build/clu_part/views/clu_part.lef"
 gds = "build/clu_part/results/ihp-sg13g2/clu_part/base/6_final.gds"
-lib = { slow = "build/clu_part/views/clu_part_slow.lib", typical = "build/clu_part/views/clu_part_typ.lib", fast = "build/clu_part/views/clu_part_fast.lib" }
+lib = { slow = "build/clu_part/views/clu_part_slow_1p08V_125C.lib", typical = "build/clu_part/views/clu_part_typ_1p20V_25C.lib", fast = "build/clu_part/views/clu_part_fast_1p32V_m40C.lib" }
 
 # SCAN
 [[inserted]]
@@ -59,6 +59,27 @@ stage = "layout"
 reason = "the top's flops are swapped for scan flops and stitched behind the partition chains after placement"
 
 # CROSSINGS
+# The SPI target on clk_reg reaches the core through a four-phase handshake in u_cross.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cross.request"]
+reason = "the request is raised on clk_reg and held until the synchronised acknowledge comes back"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cross.core_ack", "u_cross.core_busy"]
+reason = "acknowledge and busy are raised on clk_core and held until the request falls"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cross.hold_write", "u_cross.hold_addr", "u_cross.hold_wdata"]
+reason = "direction, address and data are held while the request is up and are taken only after the synchronised request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cross.core_answer"]
+reason = "the read answer is held while the acknowledge is up and is taken only after the synchronised acknowledge"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_core_n", "rst_reg_n"]
@@ -66,10 +87,7 @@ modes = ["func", "mbist"]
 reason = "both resets assert asynchronously and are released through a synchroniser on their own clock"
 
 # POWER
-# Feed points on the TopMetal2 ring at the five taps of each supply: three on the west edge at 1/6,
-# 1/2 and 5/6 of the die height, two on the east edge at 1/4 and 3/4.
-[power]
-sources.VDD = [["TopMetal2", 8.5, 346.67], ["TopMetal2", 8.5, 1040.0], ["TopMetal2", 8.5, 1733.33],
-               ["TopMetal2", 2591.5, 520.0], ["TopMetal2", 2591.5, 1560.0]]
-sources.VSS = [["TopMetal2", 23.5, 346.67], ["TopMetal2", 23.5, 1040.0], ["TopMetal2", 23.5, 1733.33],
-               ["TopMetal2", 2576.5, 520.0], ["TopMetal2", 2576.5, 1560.0]]
+# The five VDD and five VSS taps (three on the west edge at 1/6, 1/2 and 5/6 of the die height, two on
+# the east edge at 1/4 and 3/4) are the top's only supply pins, placed on the ring by the floorplan.
+# The IR analysis feeds each net over its pin shapes, so no power.sources are given, and the feed
+# points follow the die when its size changes.

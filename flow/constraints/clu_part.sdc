@@ -1,6 +1,7 @@
 # MODE
 # Sign-off names the mode in SIGNOFF_MODE. The flow leaves it unset and gets the functional clock with
-# scan_en and bist_mode free, so that placement and repair also see the shift and BIST paths.
+# scan_en and bist_mode free, so that placement and repair also see the shift and BIST paths, and the
+# clock gates' test pins.
 set sdc_mode flow
 if {[info exists ::env(SIGNOFF_MODE)] && $::env(SIGNOFF_MODE) ne ""} {
     set sdc_mode $::env(SIGNOFF_MODE)
@@ -21,35 +22,28 @@ set_clock_uncertainty -setup 0.2 [get_clocks $clock]
 set_clock_uncertainty -hold 0.05 [get_clocks $clock]
 
 # TEST CONTROLS
+# The partition's clock gates open on scan_en. test_mode is not read inside the partition and gets an
+# ordinary port budget below.
 switch $sdc_mode {
     func {
-        # Functional operation: clock gates follow their enables.
-        set_case_analysis 0 [get_ports test_mode]
         # No memory test runs in functional operation.
         set_case_analysis 0 [get_ports bist_mode]
-        # Scan flops load their functional data.
+        # Scan flops load their functional data and the clock gates follow their enables.
         set_case_analysis 0 [get_ports scan_en]
     }
     mbist {
-        # Memory test runs at speed on the functional clock.
-        set_case_analysis 0 [get_ports test_mode]
         # The memory test is selected before the core reset is released and held.
         set_case_analysis 1 [get_ports bist_mode]
-        # Scan flops load their functional data.
+        # Scan flops load their functional data and the clock gates follow their enables.
         set_case_analysis 0 [get_ports scan_en]
     }
     shift {
-        # Test mode holds the clock gates open.
-        set_case_analysis 1 [get_ports test_mode]
         # No memory test runs during scan.
         set_case_analysis 0 [get_ports bist_mode]
         # The tester holds the core reset inactive while it shifts, and the top passes it straight through.
         set_case_analysis 1 [get_ports rst_n]
     }
-    flow {
-        # The flow times the functional clock gating.
-        set_case_analysis 0 [get_ports test_mode]
-    }
+    flow {}
     default {
         error "unknown SIGNOFF_MODE $sdc_mode"
     }
@@ -112,9 +106,9 @@ port_budget $reference [get_ports {cfg_valid cfg_write cfg_addr* cfg_wdata*}] \
 
 # Scan and BIST
 if {$sdc_mode in {shift flow}} {
-    port_budget $reference [get_ports {scan_in* scan_en}] [get_ports {scan_out* bist_done bist_fail}] $outside
+    port_budget $reference [get_ports {test_mode scan_in* scan_en}] [get_ports {scan_out* bist_done bist_fail}] $outside
 } else {
-    port_budget $reference [get_ports scan_in*] [get_ports {scan_out* bist_done bist_fail}] $outside
+    port_budget $reference [get_ports {test_mode scan_in*}] [get_ports {scan_out* bist_done bist_fail}] $outside
 }
 
 # STATIC INPUTS

@@ -68,6 +68,38 @@ switch $sdc_mode {
     }
 }
 
+# PARTITION CONSTANTS
+# Some halo bits never change, and the partition ties them, so its timing view has no arc for them and
+# the halo switch registers that take them would be left unconstrained. Bits 6:0 of every 32-bit slot
+# are 0, and in the sender's local number (bits 30:24) the upper bits that are equal over the range of
+# cells of the slot's lane are fixed. Slot s carries lane s mod LANES, and the bus is 64 bits a lane.
+set halo_bits [llength [get_pins u_part_nw/halo_out_data*]]
+set lanes [expr {$halo_bits / 64}]
+set lane_cells [expr {96 / $lanes}]
+set tied_low {}
+set tied_high {}
+foreach pin [get_pins u_part_*/halo_out_data*] {
+    regexp {\[(\d+)\]$} [get_full_name $pin] -> bit
+    set field [expr {$bit % 32}]
+    set first [expr {($bit / 32 % $lanes) * $lane_cells}]
+    set last [expr {$first + $lane_cells - 1}]
+    if {$field < 7} {
+        lappend tied_low $pin
+    } elseif {$field >= 24 && $field <= 30 && ($first >> ($field - 24)) == ($last >> ($field - 24))} {
+        if {($first >> ($field - 24)) & 1} {
+            lappend tied_high $pin
+        } else {
+            lappend tied_low $pin
+        }
+    }
+}
+# Halo bits that the partitions tie to 0 hold 0 in every mode.
+set_case_analysis 0 $tied_low
+if {[llength $tied_high]} {
+    # Halo bits that the partitions tie to 1 hold 1 in every mode.
+    set_case_analysis 1 $tied_high
+}
+
 # DRIVERS AND LOADS
 # Timing views are written without driving cells, because write_timing_model would add the clock port's
 # driver to every arc.
@@ -118,19 +150,17 @@ if {$sdc_mode eq "shift"} {
     # SPI target
     port_budget $reg [get_ports {spi_cs_n spi_mosi}] [get_ports spi_miso] 16.0
 
-    # Scan and BIST ports are read by the tester and get 40% of the core period.
+    # Scan and BIST ports are read by the tester and get 40% of the core period. In the flow scan_en
+    # is timed too, and bist_mode is bounded like a static input.
     if {$sdc_mode eq "flow"} {
         port_budget $core $test_inputs $test_outputs [expr {0.4 * $core_period}]
-    } else {
-        port_budget $core [get_ports scan_in*] $test_outputs [expr {0.4 * $core_period}]
-    }
-
-    if {$sdc_mode eq "flow"} {
         port_budget $core [get_ports bist_mode] {} 0.0
         # bist_mode is set before the core reset is released and held, so one core period bounds it.
         set_max_delay -ignore_clock_latency $core_period -from [get_ports bist_mode]
         # Hold on a held input would only add buffers.
         set_false_path -hold -from [get_ports bist_mode]
+    } else {
+        port_budget $core [get_ports scan_in*] $test_outputs [expr {0.4 * $core_period}]
     }
 
     # RESETS
