@@ -13,8 +13,8 @@ The specification is `doc/specification.rst` and the port tables are in `doc/int
 | figure | target | measured |
 | --- | --- | --- |
 | clock `clk_core` | 150 MHz (6.666 ns) at the slow corner | |
-| cells per partition | 29,000 planned | 96,695 at the first synthesis |
-| cells at the top | 20,000 planned | |
+| cells per partition | 29,000 planned | 47,233 at synthesis |
+| cells at the top | 20,000 planned | 29,223 at synthesis |
 | event interval | 640 cycles at most | |
 
 ## Building
