@@ -20,8 +20,8 @@ name = "mbist"
 sdc = ["flow/constraints/clu_top.sdc"]
 
 # PORT BUDGETS
-# The specification's budgets for the event, cluster and SPI ports come first. The scan and BIST ports
-# get 40% of the period of their clock in each mode.
+# The event, cluster and SPI budgets come from the included limits and bind first. These entries give
+# every other port 40% of the period of its clock, and every port its driver and load.
 [[timing.port]]
 name = "*"
 modes = ["func", "mbist"]
