@@ -294,6 +294,24 @@ package clu_stim;
       return evt;
     endfunction
 
+    // A cluster of 0xFFFF over lane 1 of partitions 1 to 3 and two rows of partition 2's lane 0.
+    // Seeds with faint cells around them fill the rest, so a long run of other labels comes
+    // between the cluster's first contributions and its last, and every sum saturates.
+    function event_t split_cluster_event();
+      event_t evt;
+      evt.energy = '{default: 0};
+      for (int c = 0; c < COLUMNS * ROWS; c++) begin
+        int x = c % COLUMNS;
+        int y = c / COLUMNS;
+        bit seed = x % 2 == 0 && y % 2 == 0;
+        if ((y >= 6 && x >= 8) || (y >= 12 && y <= 13))
+          evt.energy[cell_at(x, y)] = 16'hFFFF;
+        else if (y <= 5 || (y <= 10 && x <= 6) || (y >= 15 && x <= 6))
+          evt.energy[cell_at(x, y)] = seed ? 16'(random_range(100, 65535)) : 16'd5;
+      end
+      return evt;
+    endfunction
+
     function event_t random_event(int active_percent);
       event_t evt;
       for (int c = 0; c < REGION_CELLS; c++)

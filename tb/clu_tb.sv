@@ -127,7 +127,7 @@ module clu_tb;
   // ERRORS AND WATCHDOG
   string test_name = "sustained";
   int errors = 0;
-  real watchdog_ns = 1.0e6;
+  real watchdog_ns = 0.8e6;
   bit verbose = 0;
 
   function automatic void fail(string message);
@@ -809,6 +809,7 @@ module clu_tb;
     bit [15:0] default_thresholds [PARTS] = '{THRESHOLD_RESET, THRESHOLD_RESET, THRESHOLD_RESET, THRESHOLD_RESET};
     int watched_cell = cell_at(5, 8);
     int started;
+    int not_ready = 0;
 
     spi_require_ready = 1;
     power_up();
@@ -930,6 +931,31 @@ module clu_tb;
     wait (sent_events >= base + 2);
     rewrite_during_traffic(watched_cell, table_entry('{cell_at(4, 8)}));
     rewrite_during_traffic(watched_cell, cfg.table_word[1][watched_cell % 96 / LANE_CELLS][watched_cell % 96 % LANE_CELLS]);
+
+    // Table reads at a fast register clock while events run. Each starts one core cycle later
+    // than the last, so the answer lands on every edge around the ready bit in turn.
+    /* verilator unroll_disable */
+    for (int k = 0; k < 10; k++)
+      send_event(stim.sparse_event(3, 10));
+    spi_require_ready = 0;
+    reg_follows_core = 1;
+    for (int offset = 0; offset < PASS_CYCLES; offset++) begin
+      int target = stim.random_below(REGION_CELLS);
+      int half = offset % 2;
+      bit [63:0] word = entry_of(active_config, target);
+      bit ready;
+      repeat (offset) @(posedge clk_core);
+      spi_read_once(table_address(target / 96, target % 96 / LANE_CELLS, target % 96 % LANE_CELLS, half), ready, data);
+      if (ready && data !== word[32 * half +: 32])
+        fail($sformatf("table half %0d of cell %0d reads %08h at a fast register clock, expected %08h",
+                       half, target, data, word[32 * half +: 32]));
+      not_ready += !ready;
+    end
+    reg_follows_core = 0;
+    spi_require_ready = 1;
+    $display("%0d of %0d fast table reads not ready", not_ready, PASS_CYCLES);
+    if (not_ready == 0)
+      fail("no table read waited past the ready bit, so the sweep missed its purpose");
     wait_drained(20000);
     for (int w = 1; w <= window_id; w++)
       if (window_distinct[w] == 0)
@@ -941,6 +967,8 @@ module clu_tb;
   task automatic run_reset_core();
     config_t cfg;
     event_t evt;
+    int started;
+    int stalled;
     power_up();
     cfg = hex_table();
     configure(cfg);
@@ -992,15 +1020,23 @@ module clu_tb;
     wait_drained(10000);
     check_counters();
 
-    // reset while the cluster stream is held by the sink
+    // Reset while the cluster stream is held by the sink. Two events fit the two accumulator
+    // tables and five more the input queue, so at least seven are taken before evt_tready stays low.
     sink_ready_percent = 0;
+    started = tlast_cycles.size();
     /* verilator unroll_disable */
-    for (int k = 0; k < 3; k++) begin
+    for (int k = 0; k < 9; k++) begin
       evt = stim.sparse_event(5, 10);
       send_event(evt);
     end
-    wait (clu_tvalid === 1'b1 && source_active == 0);
-    repeat (50) @(posedge clk_core);
+    stalled = 0;
+    while (stalled < 2000 && (source_active || source_queue.size() != 0)) begin
+      @(posedge clk_core);
+      stalled = evt_tready === 1'b1 ? 0 : stalled + 1;
+    end
+    $display("%0d events taken while the sink is held", tlast_cycles.size() - started);
+    if (tlast_cycles.size() - started < 7)
+      fail($sformatf("%0d events taken while the sink is held, expected at least 7", tlast_cycles.size() - started));
     assert_core_reset();
     sink_ready_percent = 100;
     repeat (10) @(posedge clk_core);
@@ -1114,9 +1150,38 @@ module clu_tb;
     send_event(evt);
     evt = block_event(0, 15, 0, 23, 16'hFFFF);
     send_event(evt);
-    evt = block_event(0, 15, 0, 23, 16'hF000);
-    evt.energy[100] = 16'hFFFF;
+    // Saturating clusters among many isolated seeds, which evict their cache lines before they saturate.
+    evt = block_event(11, 15, 0, 23, 16'hFFFF);
+    /* verilator unroll_disable */
+    for (int c = 0; c < 120; c++)
+      if (c % 2 == 0 && c / 10 % 2 == 0)
+        evt.energy[cell_at(c % 10, c / 10 * 2 % 24)] = 16'(stim.random_range(100, 65535));
     send_event(evt);
+    evt = block_event(0, 15, 18, 23, 16'hFFFF);
+    /* verilator unroll_disable */
+    for (int c = 0; c < 144; c++)
+      if (c % 2 == 0 && c / 16 % 2 == 0)
+        evt.energy[cell_at(c % 16, c / 16)] = 16'(stim.random_range(100, 65535));
+    send_event(evt);
+    evt = block_event(8, 15, 0, 23, 16'hFFFF);
+    /* verilator unroll_disable */
+    for (int c = 0; c < 168; c++)
+      if (c % 2 == 0 && c / 7 % 2 == 0)
+        evt.energy[cell_at(c % 7, c / 7)] = 16'(stim.random_range(100, 65535));
+    send_event(evt);
+
+    send_event(stim.split_cluster_event());
+
+    // Blocks of random extent and energy move the addition that first saturates.
+    /* verilator unroll_disable */
+    for (int k = 0; k < 4; k++) begin
+      evt = block_event(stim.random_range(0, 9), 15, stim.random_range(0, 12), 23, 16'hFFFF);
+      /* verilator unroll_disable */
+      for (int c = 0; c < REGION_CELLS; c++)
+        if (evt.energy[c] != 0)
+          evt.energy[c] = 16'(stim.random_range(40000, 65535));
+      send_event(evt);
+    end
     wait_drained(30000);
     if (model_overflow < 4 || !saw_esum_saturated || !saw_xsum_saturated || !saw_ysum_saturated)
       fail("overflow events did not reach every limit in the model");
@@ -1222,8 +1287,8 @@ module clu_tb;
     start = core_cycle;
     while (bist_done !== 1'b1) begin
       @(posedge clk_core);
-      if (core_cycle - start > 200000) begin
-        fail("bist_done not high after 200000 cycles");
+      if (core_cycle - start > 40000) begin
+        fail("bist_done not high after 40000 cycles");
         break;
       end
     end
@@ -1302,13 +1367,13 @@ module clu_tb;
       fail($sformatf("reference model self-check: %0d errors", model_errors));
 
     case (test_name)
-      "sustained":  watchdog_ns = 1.5e6;
-      "virus":      watchdog_ns = 1.5e6;
-      "idle":       watchdog_ns = 1.2e6;
-      "spi":        watchdog_ns = 4.0e6;
-      "mbist":      watchdog_ns = 3.0e6;
-      "accworst":   watchdog_ns = 2.0e6;
-      default:      watchdog_ns = 1.5e6;
+      "spi":        watchdog_ns = 2.0e6;
+      "reset_core": watchdog_ns = 1.0e6;
+      "reset_reg":  watchdog_ns = 1.0e6;
+      "idle":       watchdog_ns = 0.4e6;
+      "mbist":      watchdog_ns = 0.4e6;
+      "malformed":  watchdog_ns = 0.4e6;
+      default:      watchdog_ns = 0.8e6;
     endcase
 
     case (test_name)
