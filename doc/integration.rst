@@ -72,8 +72,9 @@ A core reset alone stops the partitions and the top's core logic.
 - ``evt_tready`` and ``clu_tvalid`` stay low, and events in flight are lost.
 - SPI reads of core registers return ready and the word 0x80000000
   (``STATUS`` with only the core-reset bit).
-- Configuration returns to its reset values. The neighbor tables have no reset
-  value, so software loads them again before sending events.
+- Registers return to their reset values and staged or pending table words
+  are lost. The neighbor tables keep their contents, but they have no value
+  after power-up, so software loads them before the first event.
 - ``evt_tready`` rises within 8 cycles of the release.
 
 A register-domain reset alone aborts any SPI frame and leaves event
@@ -178,18 +179,20 @@ Known limits
 ------------
 
 - LANES = 3 is supported in the RTL and checked by lint and elaboration
-  only. Its event takes 420 cycles plus the start handshake against the 427
-  that the rate needs, and it is not signed off.
-- The accumulator serves one table update every two cycles on a cache miss.
-  Events of many narrow clusters interleaved across partitions can take longer
-  than 640 cycles. The output queues then fill and ``evt_tready`` holds the
+  only. The split pass then shares the second output-queue port between two
+  lanes, so an event takes about 452 cycles against the 427 that the rate
+  needs, and it is not signed off.
+- The accumulator merges two contributions a cycle and absorbs cache misses
+  in the background, but its single-port tables still bound events of many
+  narrow clusters interleaved across partitions (about 660 merge cycles for 64
+  such clusters). The output queues then fill and ``evt_tready`` holds the
   next event, so no event is lost, but the rate drops for that stretch.
 - At most 64 clusters are kept in an event. Further labels are dropped,
   counted in the header and flagged as overflow.
 - Exactly eight iterations run. An event that has not settled by then is sent
   with the unsettled flag.
-- A neighbor in another partition must be one of that partition's two row
-  neighbors, and its own table entry must carry the export flag toward the
+- A neighbor in another partition must lie in the facing boundary row of a row
+  neighbor, and its own table entry must carry the export flag toward the
   reading partition. Otherwise the value read is undefined.
 - A table word takes effect at the next event boundary of its partition.
 - No level has been synthesised, laid out or signed off yet. Every size and
