@@ -113,15 +113,16 @@ if {$sdc_mode in {shift flow}} {
 
 # STATIC INPUTS
 # part_id is tied at the top and never changes. It gets an input delay only so that its paths are
-# timed at all.
-port_budget $reference [get_ports part_id*] {} 0.0
+# timed at all. The delay is on the clock itself and not at the mean arrival, because the bound below
+# ignores clock latency and would otherwise be charged the whole insertion delay of the tree.
+set_input_delay -clock $clock 0.0 [get_ports part_id*]
 # One period bounds it like an asynchronous input.
 set_max_delay -ignore_clock_latency $period -from [get_ports part_id*]
 # Hold on a tied input would only add buffers.
 set_false_path -hold -from [get_ports part_id*]
 
 if {$sdc_mode eq "flow"} {
-    port_budget $reference [get_ports bist_mode] {} 0.0
+    set_input_delay -clock $clock 0.0 [get_ports bist_mode]
     # bist_mode is set before the core reset is released and held, so it gets the same bound as part_id.
     set_max_delay -ignore_clock_latency $period -from [get_ports bist_mode]
     # Hold on a held input would only add buffers.
