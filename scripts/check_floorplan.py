@@ -14,7 +14,7 @@ UTILISATION = 63.0          # percent, cells and macros over the core
 UTILISATION_TOLERANCE = 2.0
 PIN_KEEPOUT = 15.0          # um in front of an SRAM's pin edge
 SIDE_KEEPOUT = 5.0          # um along the other free edges
-TABLE_GAP = 5.0             # most space between tables that stand back to back
+TABLE_GAP = 5.0             # most space between two macros that stand side by side
 MAX_CHANNEL = 40.0          # plain channel between north and south partitions
 RING = 30.0                 # supply ring along the west and east die edges
 SPINE_FLOOR = 340.0         # the spine is kept this wide even when its cells need less
@@ -25,6 +25,7 @@ GRID_LAYERS = {"part": {"Metal1", "Metal5", "TopMetal1"},
 SUPPLY_PIN_LAYERS = {"part": {"TopMetal1"}, "top": {"TopMetal1", "TopMetal2"}}
 HOOKS = ["PRE_FLOORPLAN_TCL", "POST_FLOORPLAN_TCL", "IO_CONSTRAINTS", "MACRO_PLACEMENT_TCL",
          "PDN_TCL", "POST_CTS_TCL"]
+STITCH_HOOK = "POST_GLOBAL_PLACE_TCL"   # a level that sets it stitches its chains and has them checked
 
 LEVELS = {"part": ("clu_part", "flow/part/config.mk"), "top": ("clu_top", "flow/top/config.mk")}
 
@@ -115,6 +116,7 @@ class Def:
         self.pins = []
         self.blockages = []
         self.special = []
+        self.nets = {}
         position = 0
         while position < len(tokens):
             token = tokens[position]
@@ -125,7 +127,7 @@ class Def:
                 self.die = tuple(n / self.units for n in numbers[:4])
             elif token == "ROW":
                 self.rows.append(self.row(tokens, position, sizes))
-            elif token in ("COMPONENTS", "PINS", "BLOCKAGES", "SPECIALNETS") and tokens[position + 2] == ";":
+            elif token in ("COMPONENTS", "PINS", "BLOCKAGES", "SPECIALNETS", "NETS") and tokens[position + 2] == ";":
                 end = tokens.index("END", position)
                 while tokens[end + 1] != token:
                     end = tokens.index("END", end + 1)
@@ -227,6 +229,11 @@ class Def:
                     layer, width, points = words[index + 1], float(words[index + 2]) / self.units, []
                     index += 3
                     continue
+                # Patches that keep a via's metal above the minimum area belong to the via.
+                if word == "SHAPE" and words[index + 1] == "DRCFILL":
+                    layer = None
+                    index += 2
+                    continue
                 if word == "(" and layer:
                     x, y = words[index + 1], words[index + 2]
                     last = points[-1] if points else (None, None)
@@ -240,9 +247,18 @@ class Def:
                 index += 1
             self.flush_wire(net, layer, width, points)
 
+    def read_nets(self, statements, sizes):
+        for words in statements:
+            connections = []
+            index = 2
+            while index + 3 < len(words) and words[index] == "(":
+                connections.append((words[index + 1], words[index + 2]))
+                index += 4
+            self.nets[words[1]] = connections
+
     def flush_wire(self, net, layer, width, points):
         # A point with no width is a via, which is not a wire of its layer.
-        if not width:
+        if not width or not layer:
             return
         half = width / 2
         for start, end in zip(points, points[1:]):
@@ -288,15 +304,18 @@ def keepout(box, orient, core):
     pins_south = orient in ("R0", "MY")
     bottom = box[1] - (PIN_KEEPOUT if pins_south else SIDE_KEEPOUT)
     top = box[3] + (SIDE_KEEPOUT if pins_south else PIN_KEEPOUT)
-    return (box[0], max(core[1], bottom), box[2] + SIDE_KEEPOUT, min(core[3], top))
+    return (max(core[0], box[0] - SIDE_KEEPOUT), max(core[1], bottom),
+            min(core[2], box[2] + SIDE_KEEPOUT), min(core[3], top))
 
 
-def check_part(report, floorplan, placed, sizes, blocks):
+def check_part(report, floorplan, placed, sizes, blocks, stitched=False, chain_report=None):
     level = "clu_part"
-    core = floorplan.core
     die = floorplan.die
     cells = sum(c["area"] for c in floorplan.components if c["master"] not in blocks)
     macros = floorplan.macros(sizes, blocks)
+    # Rows are cut under the macro rows, so the core is the extent of the rows and the macros.
+    boxes = [floorplan.core] + [m["box"] for m in macros if m["box"]]
+    core = (min(b[0] for b in boxes), min(b[1] for b in boxes), max(b[2] for b in boxes), max(b[3] for b in boxes))
     macro_area = sum(c["area"] for c in macros)
     utilisation = 100.0 * (cells + macro_area) / area(core)
     report.check(level, "utilisation", abs(utilisation - UTILISATION) <= UTILISATION_TOLERANCE,
@@ -304,11 +323,13 @@ def check_part(report, floorplan, placed, sizes, blocks):
                  f"(target {UTILISATION:.0f} +- {UTILISATION_TOLERANCE:.0f})")
 
     # Macros
+    # Each lane's table stands at the west end of its edge and its queue at the east end.
     roles = {part_role(m["name"]): m for m in macros}
-    expected = {"input queue": "R0", "lane 0 table": "MX", "lane 1 table": "R0", "output queue": "MX"}
+    expected = {"lane 0 table": ("R0", "north", "west"), "input queue": ("R0", "north", "east"),
+                "lane 1 table": ("MX", "south", "west"), "output queue": ("MX", "south", "east")}
     report.check(level, "macro count", len(macros) == 4 and set(roles) == set(expected),
                  f"{len(macros)} macros: " + ", ".join(sorted(str(r) for r in roles)))
-    for role, orient in expected.items():
+    for role, (orient, edge, end) in expected.items():
         macro = roles.get(role)
         if not macro or not macro["box"]:
             report.check(level, f"{role}", False, "not found or not placed")
@@ -317,21 +338,15 @@ def check_part(report, floorplan, placed, sizes, blocks):
         report.check(level, f"{role} orientation", macro["orient"] == orient,
                      f"{macro['orient']}, expected {orient}")
         report.check(level, f"{role} inside core", contains(core, box), f"{box}")
-        report.check(level, f"{role} on west edge", abs(box[0] - core[0]) < 0.01,
-                     f"{box[0] - core[0]:.3f} um from the core edge")
-    if set(expected) <= set(roles):
-        inq, outq = roles["input queue"]["box"], roles["output queue"]["box"]
-        upper, lower = roles["lane 0 table"]["box"], roles["lane 1 table"]["box"]
-        report.check(level, "input queue on north edge", abs(inq[3] - core[3]) < 0.01,
-                     f"{core[3] - inq[3]:.3f} um below the core edge")
-        report.check(level, "output queue on south edge", abs(outq[1] - core[1]) < 0.01,
-                     f"{outq[1] - core[1]:.3f} um above the core edge")
-        gap = upper[1] - lower[3]
-        middle = (core[1] + core[3]) / 2
-        report.check(level, "tables back to back", 0 <= gap <= TABLE_GAP,
-                     f"lane 0 table {gap:.2f} um above lane 1 table")
-        report.check(level, "tables across the middle", lower[3] <= middle + 4 and upper[1] >= middle - 4,
-                     f"gap at {(upper[1] + lower[3]) / 2 - middle:+.2f} um from the middle")
+        distance = core[3] - box[3] if edge == "north" else box[1] - core[1]
+        report.check(level, f"{role} on {edge} edge", abs(distance) < 0.01, f"{distance:.3f} um from the core edge")
+        distance = box[0] - core[0] if end == "west" else core[2] - box[2]
+        report.check(level, f"{role} on {end} edge", abs(distance) < 0.01, f"{distance:.3f} um from the core edge")
+    for edge, table, queue in (("north", "lane 0 table", "input queue"), ("south", "lane 1 table", "output queue")):
+        if table in roles and queue in roles and roles[table]["box"] and roles[queue]["box"]:
+            gap = roles[queue]["box"][0] - roles[table]["box"][2]
+            report.check(level, f"{edge} macro row", 0 <= gap <= TABLE_GAP,
+                         f"{queue} {gap:.2f} um east of {table}")
 
     # Keep-outs
     zones = [keepout(m["box"], m["orient"], core) for m in macros if m["box"]]
@@ -353,13 +368,20 @@ def check_part(report, floorplan, placed, sizes, blocks):
     report.check(level, "pin layer", not wrong_layer,
                  "Metal3" if not wrong_layer else f"{len(wrong_layer)} not on Metal3, first {wrong_layer[0]}")
     check_part_groups(report, level, pins, die)
+    if macros:
+        band = max(m["box"][3] - m["box"][1] for m in macros if m["box"]) + PIN_KEEPOUT
+        facing = [p["name"] for p in pins if p["ports"]
+                  and not core[1] + band <= (p["ports"][0][1][1] + p["ports"][0][1][3]) / 2 <= core[3] - band]
+        report.check(level, "pins clear of macro rows", not facing,
+                     f"{len(facing)} pins within {band:.1f} um of the north or south core edge"
+                     + (f", first {facing[0]}" if facing else ""))
 
     supply = [port[0] for p in floorplan.pins if p["use"] in ("POWER", "GROUND") for port in p["ports"]]
     report.check(level, "supply pins", supply and set(supply) <= SUPPLY_PIN_LAYERS["part"],
                  f"{len(supply)} shapes on {' '.join(sorted(set(supply))) or 'nothing'}")
     check_grid(report, level, floorplan, macros, "part")
     if placed:
-        check_scan(report, level, placed)
+        check_scan(report, level, placed, stitched, chain_report)
 
 
 def check_part_groups(report, level, pins, die):
@@ -404,11 +426,181 @@ def check_grid(report, level, layout, macros, kind):
                      f"{layer} straps of {' '.join(sorted(nets)) or 'no net'} cross it")
 
 
-def check_scan(report, level, placed):
+# SCAN CHAINS
+# Cells that a chain may pass on its way from one scan flop to the next, with their input
+# and output pins and whether they invert.
+PASS_CELLS = [(re.compile(r"sg13g2_(buf|dlygate\w*)_\d+$"), "A", "X", False),
+              (re.compile(r"sg13g2_inv_\d+$"), "A", "Y", True)]
+SCAN_FLOP = re.compile(r"sg13g2_sdfrbpq?_")
+LOCKUP = re.compile(r"sg13g2_dllrq_")
+
+
+class Netlist:
+    def __init__(self, layout):
+        self.masters = {c["name"]: c["master"] for c in layout.components}
+        self.pin_net = {}
+        self.members = layout.nets
+        for net, connections in layout.nets.items():
+            for inst, pin in connections:
+                self.pin_net[(inst, pin)] = net
+
+    def reach(self, net, skip=()):
+        """Loads that NET reaches through buffers and inverters, each with its inversion."""
+        found = []
+        frontier = [(net, False)]
+        seen = set()
+        while frontier:
+            net, inverted = frontier.pop()
+            if net in seen:
+                continue
+            seen.add(net)
+            for inst, pin in self.members.get(net, []):
+                if (inst, pin) in skip:
+                    continue
+                master = self.masters.get(inst, "")
+                passed = False
+                for pattern, input_pin, output_pin, inverting in PASS_CELLS:
+                    if pattern.match(master) and pin == input_pin:
+                        passed = True
+                        if (inst, output_pin) in self.pin_net:
+                            frontier.append((self.pin_net[(inst, output_pin)], inverted ^ inverting))
+                if not passed and not (inst != "PIN" and pin in ("Q", "X", "Y", "L_HI", "L_LO", "GCLK")):
+                    found.append((inst, pin, inverted))
+        return found
+
+
+def trace_chain(netlist, index, blocks):
+    """Elements of chain INDEX from scan_in to scan_out: (kind, name, clock net) tuples."""
+    net = netlist.pin_net.get(("PIN", f"scan_in[{index}]"))
+    elements = []
+    visited = set()
+    while net is not None:
+        steps = [(inst, pin) for inst, pin, inverted in netlist.reach(net)
+                 if (inst == "PIN" and pin.startswith("scan_out"))
+                 or (SCAN_FLOP.match(netlist.masters.get(inst, "")) and pin == "SCD")
+                 or (LOCKUP.match(netlist.masters.get(inst, "")) and pin == "D")
+                 or (netlist.masters.get(inst) in blocks and pin.startswith("scan_in"))]
+        if len(steps) != 1:
+            return elements, f"{len(steps)} next elements after net {net}"
+        inst, pin = steps[0]
+        if inst == "PIN":
+            return elements, pin
+        if inst in visited:
+            return elements, f"{inst} is passed twice"
+        visited.add(inst)
+        master = netlist.masters[inst]
+        if master in blocks:
+            elements.append(("block", inst, None))
+            net = netlist.pin_net.get((inst, pin.replace("scan_in", "scan_out")))
+        elif LOCKUP.match(master):
+            elements.append(("latch", inst, netlist.pin_net.get((inst, "GATE_N"))))
+            net = netlist.pin_net.get((inst, "Q"))
+        else:
+            elements.append(("flop", inst, netlist.pin_net.get((inst, "CLK"))))
+            net = netlist.pin_net.get((inst, "Q"))
+    return elements, "an open chain"
+
+
+def read_chain_report(path):
+    counts = {}
+    for line in Path(path).read_text().splitlines():
+        words = line.split()
+        if len(words) == 5 and words[0].isdigit():
+            counts[int(words[0])] = (int(words[3]), int(words[4]))
+    return counts
+
+
+def check_scan(report, level, placed, stitched=False, chain_report=None):
     plain = [c["name"] for c in placed.components if re.match(r"sg13g2_dfrbpq?_", c["master"])]
-    scan = sum(1 for c in placed.components if re.match(r"sg13g2_sdfrbpq?_", c["master"]))
-    report.check(level, "scan flops", not plain and scan > 0,
-                 f"{scan} scan flops, {len(plain)} plain" + (f", first {plain[0]}" if plain else ""))
+    scan = [c["name"] for c in placed.components if SCAN_FLOP.match(c["master"])]
+    report.check(level, "scan flops", not plain and scan,
+                 f"{len(scan)} scan flops, {len(plain)} plain" + (f", first {plain[0]}" if plain else ""))
+    if not stitched:
+        return
+    if not placed.nets:
+        report.check(level, "scan chains", False, "the placed DEF holds no nets")
+        return
+    netlist = Netlist(placed)
+    blocks = {c["master"] for c in placed.components if c["master"].startswith("clu_")}
+    ports = sorted(int(p["name"][8:-1]) for p in placed.pins if re.fullmatch(r"scan_in\[\d+\]", p["name"]))
+
+    # Chains
+    chains = {}
+    faults = []
+    for index in ports:
+        elements, end = trace_chain(netlist, index, blocks)
+        chains[index] = elements
+        if end != f"scan_out[{index}]":
+            faults.append(f"chain {index} ends at {end}")
+    on_chains = {name for elements in chains.values() for kind, name, clock in elements if kind == "flop"}
+    missing = [name for name in scan if name not in on_chains]
+    lengths = {index: sum(1 for kind, *_ in elements if kind == "flop") for index, elements in chains.items()}
+    report.check(level, "scan chains", ports and not faults and not missing,
+                 "; ".join(faults) if faults else
+                 (f"{len(missing)} scan flops on no chain, first {missing[0]}" if missing else
+                  f"{len(ports)} chains of " + " ".join(str(lengths[i]) for i in ports) + " flops"))
+    if ports and lengths:
+        spread = max(lengths.values()) - min(lengths.values())
+        report.check(level, "scan chain balance", spread <= 0.01 * len(scan) / len(ports) + 2,
+                     f"lengths differ by {spread} flops")
+
+    # A flop that feeds only other flops' data pins may be a synchroniser's first stage.
+    ends = []
+    for index, elements in chains.items():
+        flops = [name for kind, name, clock in elements if kind == "flop"]
+        if not flops:
+            continue
+        output = netlist.pin_net.get((flops[-1], "Q"))
+        loads = [(inst, pin) for inst, pin, inverted in netlist.reach(output)
+                 if not (inst == "PIN" or pin == "SCD" or LOCKUP.match(netlist.masters.get(inst, "")))]
+        if loads and all(pin == "D" and re.match(r"sg13g2_s?dfrbpq?_", netlist.masters.get(inst, ""))
+                         for inst, pin in loads):
+            ends.append(flops[-1])
+    report.check(level, "chain ends", not ends,
+                 f"{len(ends)} chains end on a flop that feeds only flops, first {ends[0]}" if ends
+                 else "no chain ends on a flop that feeds only flops")
+
+    # Lockup latches
+    # Clock nets are those of the placed design, one for each clock gate's branch.
+    crossings = 0
+    unlatched = []
+    for elements in chains.values():
+        previous = None
+        latch = None
+        for kind, name, clock in elements:
+            if kind == "latch":
+                latch = clock
+            elif kind == "block":
+                previous = latch = None
+            else:
+                if previous is not None and clock != previous:
+                    crossings += 1
+                    if latch != previous:
+                        unlatched.append(name)
+                previous, latch = clock, None
+    latches = sum(1 for elements in chains.values() for kind, *_ in elements if kind == "latch")
+    report.check(level, "lockup latches", not unlatched,
+                 f"{crossings} changes of clock branch, {latches} latches"
+                 + (f", {len(unlatched)} without a latch on the launching branch, first before {unlatched[0]}"
+                    if unlatched else ""))
+
+    # Scan enable
+    enable = netlist.pin_net.get(("PIN", "scan_en"))
+    reached = {(inst, pin): inverted for inst, pin, inverted in netlist.reach(enable)} if enable else {}
+    wrong = [name for name in scan if reached.get((name, "SCE")) is not False]
+    report.check(level, "scan enable", enable and not wrong,
+                 f"{len(wrong)} SCE pins not driven by scan_en through buffers, first {wrong[0]}" if wrong
+                 else f"all {len(scan)} SCE pins on the scan_en tree")
+
+    if chain_report:
+        if not Path(chain_report).is_file():
+            report.check(level, "chain report", False, f"missing {chain_report}")
+            return
+        listed = read_chain_report(chain_report)
+        traced = {index: (lengths[index], sum(1 for kind, *_ in chains[index] if kind == "latch")) for index in ports}
+        report.check(level, "chain report", listed == traced,
+                     f"{chain_report} lists {len(listed)} chains as traced" if listed == traced
+                     else f"{chain_report} lists {listed}, traced {traced}")
 
 
 # TOP
@@ -526,11 +718,13 @@ def main():
     parser.add_argument("--floorplan", help="floorplan DEF (default: the flow's 2_floorplan.def)")
     parser.add_argument("--placed", help="placed DEF (default: the flow's 3_place.def)")
     parser.add_argument("--config", help="flow configuration (default: the level's config.mk)")
+    parser.add_argument("--chain-report", help="scan chain report of the placed DEF (default: the flow's "
+                        "scan_chains.rpt when the DEF is the flow's)")
     args = parser.parse_args()
 
     levels = args.level or [level for level, (_, config) in LEVELS.items() if (REPO / config).is_file()]
-    if (args.floorplan or args.placed or args.config) and len(levels) != 1:
-        parser.error("--floorplan, --placed and --config need exactly one --level")
+    if (args.floorplan or args.placed or args.config or args.chain_report) and len(levels) != 1:
+        parser.error("--floorplan, --placed, --config and --chain-report need exactly one --level")
     report = Report()
     for level in levels:
         design, default_config = LEVELS[level]
@@ -538,8 +732,10 @@ def main():
         results = REPO / "build" / design / "results" / KIT / design / "base"
         floorplan_def = Path(args.floorplan or results / "2_floorplan.def")
         placed_def = Path(args.placed) if args.placed else (None if args.floorplan else results / "3_place.def")
+        reports = REPO / "build" / design / "reports" / KIT / design / "base"
+        chain_report = args.chain_report or (None if args.placed or args.floorplan else reports / "scan_chains.rpt")
         try:
-            values = read_config(config, HOOKS + ["MAX_ROUTING_LAYER", "MIN_ROUTING_LAYER", "FILL_CELLS",
+            values = read_config(config, HOOKS + [STITCH_HOOK, "MAX_ROUTING_LAYER", "MIN_ROUTING_LAYER", "FILL_CELLS",
                                                   "CORNERS", "TECH_LEF", "SC_LEF", "ADDITIONAL_LEFS"])
             lefs = values["TECH_LEF"] + values["SC_LEF"] + values["ADDITIONAL_LEFS"]
             missing = [path for path in lefs + [floorplan_def] + ([placed_def] if placed_def else [])
@@ -555,7 +751,7 @@ def main():
             continue
         check_settings(report, design, config, values)
         if level == "part":
-            check_part(report, floorplan, placed, sizes, blocks)
+            check_part(report, floorplan, placed, sizes, blocks, bool(values.get(STITCH_HOOK)), chain_report)
         else:
             check_top(report, floorplan, placed, sizes, blocks)
 

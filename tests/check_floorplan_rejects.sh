@@ -13,7 +13,7 @@ if [ $status -ne 1 ]; then
   echo "0 passed, 1 failed"
   exit 1
 fi
-for item in "utilisation" "input queue orientation" "lane 1 table on west edge" "tables back to back" \
+for item in "utilisation" "input queue orientation" "lane 1 table on west edge" "south macro row" \
             "keep-out blockages" "keep-outs clear" "pins on east edge" "pin layer" "pin groups" \
             "supply pins" "grid layers" "scan flops"; do
   if ! grep -q "^FAIL clu_part: $item:" <<< "$output"; then

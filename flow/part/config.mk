@@ -45,14 +45,22 @@ export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal4
 
 # PLACEMENT
-export PLACE_DENSITY         = 0.70
+export PLACE_DENSITY         = 0.62
 export GPL_TIMING_DRIVEN     = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(COMMON_DIR)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(COMMON_DIR)/post_place.tcl
 
 # CLOCK TREE
 export CTS_CLUSTER_SIZE       = 8
-export CTS_BUF_DISTANCE       = 100
+export CTS_BUF_DISTANCE       = 500
+export CTS_BUF_LIST           = sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+export CTS_MAX_SKEW           = 0.2
+# CTS_ARGS replaces the flow's own flags, so the cluster size, buffer distance and buffers are given again.
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets \
+                                -sink_clustering_size $(CTS_CLUSTER_SIZE) \
+                                -distance_between_buffers $(CTS_BUF_DISTANCE) \
+                                -buf_list {$(CTS_BUF_LIST)} -max_skew $(CTS_MAX_SKEW)
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(COMMON_DIR)/post_cts.tcl
 export HOLD_SLACK_MARGIN      = 0.1

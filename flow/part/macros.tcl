@@ -3,9 +3,9 @@ set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 set core [$block getCoreArea]
 set core_left [expr {[$core xMin] / double($dbu)}]
+set core_right [expr {[$core xMax] / double($dbu)}]
 set core_bottom [expr {[$core yMin] / double($dbu)}]
 set core_top [expr {[$core yMax] / double($dbu)}]
-set row_height 3.78
 
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -24,41 +24,41 @@ foreach inst [$block getInsts] {
   }
 }
 
+proc macro_width {inst} {
+  expr {[[$inst getMaster] getWidth] / double([[$inst getBlock] getDefUnits])}
+}
+
 proc macro_height {inst} {
-  set master [$inst getMaster]
-  return [expr {[$master getHeight] / double([[$inst getBlock] getDefUnits])}]
+  expr {[[$inst getMaster] getHeight] / double([[$inst getBlock] getDefUnits])}
 }
 
 # PLACEMENT
-# Pins lie on the bottom edge in R0, so MX turns them north. The tables stand 1 um apart
-# because both layouts carry Metal2 within 0.03 um of the edge they would share.
-set middle [expr {$core_bottom + round(($core_top - $core_bottom) / 2.0 / $row_height) * $row_height}]
-set table_gap 1.0
-
+# Lane 0 and the input queue take the north edge, lane 1 and the output queue the south
+# edge, so that no macro stands between the lanes and the snapshot that both of them read.
+# The queues sit at the east end, next to the ingress and egress ports. Pins lie on the
+# bottom edge in R0, so MX turns the southern pair's pins north.
+place_macro -macro_name [$table(0) getName] -orientation R0 -exact \
+  -location [list $core_left [expr {$core_top - [macro_height $table(0)]}]]
 place_macro -macro_name [$input_queue getName] -orientation R0 -exact \
-  -location [list $core_left [expr {$core_top - [macro_height $input_queue]}]]
-place_macro -macro_name [$output_queue getName] -orientation MX -exact \
+  -location [list [expr {$core_right - [macro_width $input_queue]}] [expr {$core_top - [macro_height $input_queue]}]]
+place_macro -macro_name [$table(1) getName] -orientation MX -exact \
   -location [list $core_left $core_bottom]
-place_macro -macro_name [$table(0) getName] -orientation MX -exact \
-  -location [list $core_left [expr {$middle + $table_gap / 2}]]
-place_macro -macro_name [$table(1) getName] -orientation R0 -exact \
-  -location [list $core_left [expr {$middle - $table_gap / 2 - [macro_height $table(1)]}]]
+place_macro -macro_name [$output_queue getName] -orientation MX -exact \
+  -location [list [expr {$core_right - [macro_width $output_queue]}] $core_bottom]
 
 # KEEP-OUTS
 set pin_keepout 15.0
 set side_keepout 5.0
 foreach inst [list $input_queue $output_queue $table(0) $table(1)] {
   set box [$inst getBBox]
-  set left [expr {[$box xMin] / double($dbu)}]
-  set right [expr {[$box xMax] / double($dbu) + $side_keepout}]
+  set left [expr {max($core_left, [$box xMin] / double($dbu) - $side_keepout)}]
+  set right [expr {min($core_right, [$box xMax] / double($dbu) + $side_keepout)}]
   set bottom [expr {[$box yMin] / double($dbu)}]
   set top [expr {[$box yMax] / double($dbu)}]
   if {[$inst getOrient] eq "R0"} {
-    set bottom [expr {max($core_bottom, $bottom - $pin_keepout)}]
-    set top [expr {min($core_top, $top + $side_keepout)}]
+    set bottom [expr {$bottom - $pin_keepout}]
   } else {
-    set bottom [expr {max($core_bottom, $bottom - $side_keepout)}]
-    set top [expr {min($core_top, $top + $pin_keepout)}]
+    set top [expr {$top + $pin_keepout}]
   }
   create_blockage -region [list $left $bottom $right $top]
 }

@@ -19,7 +19,10 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width 4.0 -pitch 75.6 -offset 20.0
-add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+# Each stack from a rail to a strap takes two cuts in a row. A stack as wide as the strap
+# blocks about nine Metal2 and Metal4 tracks under every strap, which left global routing
+# short of tracks along the straps.
+add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns 2
 
 # SRAM GRID
 # The flow's grid does not reach the SRAMs' upright Metal4 supply pins, so Metal5 straps

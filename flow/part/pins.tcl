@@ -53,14 +53,22 @@ if {$placed != [llength [$block getBTerms]]} {
 
 # TRACKS
 # The clock, reset and halo groups are centred on the edge, because the north and south
-# partitions of a side are the same block placed the same way up.
+# partitions of a side are the same block placed the same way up. No port faces a macro
+# row: the slots end at the tallest macro and its pin keep-out.
 set dbu [$block getDefUnits]
 set die [$block getDieArea]
 set core [$block getCoreArea]
 set track 0.42
 set pitch 4
-set top_slot [expr {int(floor([$core yMax] / double($dbu) / $track)) - $pitch}]
-set bottom_slot [expr {int(ceil([$core yMin] / double($dbu) / $track)) + $pitch}]
+set tallest_macro 0.0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set tallest_macro [expr {max($tallest_macro, [[$inst getMaster] getHeight] / double($dbu))}]
+  }
+}
+set band [expr {$tallest_macro + 15.0}]
+set top_slot [expr {int(floor(([$core yMax] / double($dbu) - $band) / $track)) - $pitch}]
+set bottom_slot [expr {int(ceil(([$core yMin] / double($dbu) + $band) / $track)) + $pitch}]
 set middle_slot [expr {int(round(([$core yMin] + [$core yMax]) / 2.0 / $dbu / $track))}]
 set x [expr {[$die xMax] / double($dbu) - 0.5}]
 
