@@ -74,7 +74,7 @@ switch $sdc_mode {
 # are 0, and in the sender's local number (bits 30:24) the upper bits that are equal over the range of
 # cells of the slot's lane are fixed. Slot s carries lane s mod LANES, and the bus is 64 bits a lane.
 set halo_bits [llength [get_pins u_part_nw/halo_out_data*]]
-set lanes [expr {$halo_bits / 64}]
+set lanes [expr {max(1, $halo_bits / 64)}]
 set lane_cells [expr {96 / $lanes}]
 set tied_low {}
 set tied_high {}
@@ -93,8 +93,10 @@ foreach pin [get_pins u_part_*/halo_out_data*] {
         }
     }
 }
-# Halo bits that the partitions tie to 0 hold 0 in every mode.
-set_case_analysis 0 $tied_low
+if {[llength $tied_low]} {
+    # Halo bits that the partitions tie to 0 hold 0 in every mode.
+    set_case_analysis 0 $tied_low
+}
 if {[llength $tied_high]} {
     # Halo bits that the partitions tie to 1 hold 1 in every mode.
     set_case_analysis 1 $tied_high
@@ -154,7 +156,7 @@ if {$sdc_mode eq "shift"} {
     # is timed too, and bist_mode is bounded like a static input.
     if {$sdc_mode eq "flow"} {
         port_budget $core $test_inputs $test_outputs [expr {0.4 * $core_period}]
-        port_budget $core [get_ports bist_mode] {} 0.0
+        set_input_delay -clock clk_core 0.0 [get_ports bist_mode]
         # bist_mode is set before the core reset is released and held, so one core period bounds it.
         set_max_delay -ignore_clock_latency $core_period -from [get_ports bist_mode]
         # Hold on a held input would only add buffers.
@@ -164,9 +166,11 @@ if {$sdc_mode eq "shift"} {
     }
 
     # RESETS
-    # The reset inputs get an input delay only so that their paths are timed at all.
-    port_budget $core [get_ports rst_core_n] {} 0.0
-    port_budget $reg [get_ports rst_reg_n] {} 0.0
+    # The reset inputs get an input delay only so that their paths are timed at all. The delay is on
+    # the clock itself and not at the mean arrival, because the bounds below ignore clock latency and
+    # would otherwise be charged the whole insertion delay of the tree.
+    set_input_delay -clock clk_core 0.0 [get_ports rst_core_n]
+    set_input_delay -clock clk_reg 0.0 [get_ports rst_reg_n]
     # rst_core_n asserts asynchronously and is released through a synchroniser on clk_core, so one
     # core period bounds its route to the synchroniser.
     set_max_delay -ignore_clock_latency $core_period -from [get_ports rst_core_n]
