@@ -4,7 +4,7 @@ SIGNOFF_ARGS := -j $(THREADS)
 
 include tools/flow.mk
 
-.PHONY: all synth place early ci signoff signoff-lock floorplan-check views-clu_part clean FORCE
+.PHONY: all synth place early ci signoff signoff-lock signoff-part floorplan-check views-clu_part clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -58,9 +58,41 @@ $$($(1)_placed): build/$(1)/stamps/place
 	cp $$($(1)_sdc) $$($(1)_results)/1_2_yosys.sdc
 	$$($(1)_flow) place
 
-.PHONY: synth-$(1) place-$(1) early-$(1)
+# Each later stage starts from the database of the one before, so it is redone exactly when an
+# earlier stage was. The ECO stage writes the database that the final report reads, in place of
+# the flow's own fill step, and the flow's run target hides a failing script, so the recipes test
+# for their outputs.
+$(1)_cts := $$($(1)_results)/4_cts.odb
+$(1)_routed := $$($(1)_results)/5_route.odb
+$(1)_eco := $$($(1)_results)/6_1_fill.odb
+$(1)_final := $$($(1)_results)/6_final.def
+$(1)_gds := $$($(1)_results)/6_final.gds
+
+$$($(1)_cts): $$($(1)_placed)
+	$$($(1)_flow) cts
+
+$$($(1)_routed): $$($(1)_cts)
+	$$($(1)_flow) route
+
+$$($(1)_eco): $$($(1)_routed)
+	rm -f $$@
+	$$($(1)_flow) RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run
+	test -f $$@
+
+$$($(1)_final): $$($(1)_eco)
+	$$($(1)_flow) do-6_final.sdc do-6_report
+
+$$($(1)_gds): $$($(1)_final)
+	$$($(1)_flow) do-gds
+
+.PHONY: synth-$(1) place-$(1) cts-$(1) route-$(1) eco-$(1) final-$(1) gds-$(1) early-$(1)
 synth-$(1): $$($(1)_synth)
 place-$(1): $$($(1)_placed)
+cts-$(1): $$($(1)_cts)
+route-$(1): $$($(1)_routed)
+eco-$(1): $$($(1)_eco)
+final-$(1): $$($(1)_final)
+gds-$(1): $$($(1)_gds)
 
 # The early check reads the placed DEF where the level has a flow, else the synthesized netlist.
 early-$(1): $$(if $$(wildcard $$($(1)_config)),$$($(1)_placed),$$($(1)_synth))
@@ -68,22 +100,27 @@ early-$(1): $$(if $$(wildcard $$($(1)_config)),$$($(1)_placed),$$($(1)_synth))
 endef
 
 # PARTITION VIEWS
-# The top is placed against the partition's abstract and one timing view for each corner, each
-# written in a session of its own.
+# The top is placed against the routed partition's abstract and one timing view for each corner,
+# each written in a session of its own. The netlist, wires and constraints go beside them.
 PART_VIEWS := $(foreach corner,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C,build/clu_part/views/clu_part_$(corner).lib) \
     build/clu_part/views/clu_part.lef
+PART_HANDOFF := $(foreach kind,v spef sdc,build/clu_part/views/clu_part.$(kind))
 
-$(PART_VIEWS) &: $(CURDIR)/build/clu_part/results/$(KIT)/clu_part/base/3_place.def
+$(PART_VIEWS) $(PART_HANDOFF) &: $(CURDIR)/build/clu_part/results/$(KIT)/clu_part/base/6_final.def
 	rm -rf build/clu_part/views
 	for corner in slow typ fast; do \
 	    $(clu_part_flow) RUN_SCRIPT=$(CURDIR)/flow/part/abstract.tcl CORNER=$$corner \
 	        RUN_LOG_NAME_STEM=abstract_$$corner run || exit 1; \
 	done
+	cp $(clu_part_results)/6_final.v build/clu_part/views/clu_part.v
+	cp $(clu_part_results)/6_final.spef build/clu_part/views/clu_part.spef
+	cp $(clu_part_sdc) build/clu_part/views/clu_part.sdc
+	ls $(PART_VIEWS) $(PART_HANDOFF) > /dev/null
 
 $(eval $(call level,clu_part,designs/clu_part.json,flow/part,,))
 $(eval $(call level,clu_top,design.json,flow/top,clu_part,$(PART_VIEWS)))
 
-views-clu_part: $(PART_VIEWS)
+views-clu_part: $(PART_VIEWS) $(PART_HANDOFF)
 
 synth: synth-clu_part synth-clu_top
 place: $(foreach name,clu_part clu_top,$(if $(wildcard $($(name)_config)),place-$(name)))
@@ -101,6 +138,10 @@ design-bench-%:
 
 floorplan-check: place
 	python3 scripts/check_floorplan.py
+
+# The partition's own run, which the top's hardened-block check reads.
+signoff-part: $(clu_part_final) $(clu_part_gds)
+	signoff run signoff/clu_part.toml $(SIGNOFF_ARGS) --out build/signoff/clu_part
 
 signoff: place
 	signoff run signoff/clu_part.toml $(SIGNOFF_ARGS)

@@ -13,7 +13,7 @@ export SDC_FILE            ?= $(REPO_DIR)/flow/constraints/clu_part.sdc
 export CLU_SDC_FILE        ?= $(SDC_FILE)
 
 # VIEWS FOR THE TOP
-export ABSTRACT_SOURCE ?= 3_place
+export ABSTRACT_SOURCE ?= 6_final
 export CLU_VIEWS_DIR   ?= $(WORK_HOME)/views
 
 # SRAM VIEWS
@@ -67,3 +67,9 @@ export HOLD_SLACK_MARGIN      = 0.1
 
 # ROUTING AND FILL
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+
+# ECO
+# The routed design is repaired where extracted slack falls below these margins. They cover
+# the sign-off extraction, which reads the slow corner with about 11% more wire RC.
+export ECO_SETUP_MARGIN ?= 0.05
+export ECO_HOLD_MARGIN  ?= 0.02

@@ -1,0 +1,114 @@
+# ECO ON THE ROUTED DESIGN
+# Runs between routing and the final report and writes the database that the final report
+# reads. Setup, hold, slew, capacitance and fanout are judged on extracted wires. With nothing
+# left to fix the routed database goes on unchanged.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_route.odb 5_route.sdc
+
+set ::clock_tree_built 1
+read_sdc $::env(CLU_SDC_FILE)
+set_propagated_clock [all_clocks]
+
+# The timer takes extracted wires only from a SPEF, read once for each corner. ECO_SPEF_DIR can
+# name a folder with a SPEF of each corner's own extraction (CORNER.spef) instead.
+proc eco_extract {} {
+  if {[info exists ::env(ECO_SPEF_DIR)] && $::env(ECO_SPEF_DIR) ne ""} {
+    foreach corner $::env(CORNERS) {
+      read_spef -corner $corner $::env(ECO_SPEF_DIR)/$corner.spef
+    }
+    return
+  }
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set spef $::env(OBJECTS_DIR)/6_0_eco.spef
+  write_spef $spef
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
+}
+
+proc eco_misses {} {
+  dict create \
+    setup [expr {[worst_slack -max] < $::env(ECO_SETUP_MARGIN)}] \
+    hold [expr {[worst_slack -min] < $::env(ECO_HOLD_MARGIN)}] \
+    slew [sta::max_slew_violation_count] \
+    capacitance [sta::max_capacitance_violation_count] \
+    fanout [sta::max_fanout_violation_count]
+}
+
+proc eco_report {when} {
+  puts [format "ECO %s: setup %.3f ns, hold %.3f ns, %d slew, %d capacitance, %d fanout" $when \
+    [worst_slack -max] [worst_slack -min] [sta::max_slew_violation_count] \
+    [sta::max_capacitance_violation_count] [sta::max_fanout_violation_count]]
+}
+
+eco_extract
+eco_report "before"
+set misses [eco_misses]
+set results $::env(RESULTS_DIR)
+
+if {![tcl::mathop::+ {*}[dict values $misses]]} {
+  puts "ECO: nothing to fix"
+  # The copies get a time of their own, since make judges the stage by it.
+  foreach kind {odb sdc} {
+    file copy -force $results/5_route.$kind $results/6_1_fill.$kind
+    file mtime $results/6_1_fill.$kind [clock seconds]
+  }
+  exit
+}
+
+# REPAIR
+# Cells that exist now are recorded, so that the nets of new, resized or moved cells can be
+# rerouted.
+set block [ord::get_db_block]
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+
+remove_fillers
+global_route -start_incremental
+if {[dict get $misses slew] || [dict get $misses capacitance] || [dict get $misses fanout]} {
+  repair_design
+}
+if {[dict get $misses setup]} {
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
+}
+if {[dict get $misses hold]} {
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+}
+detailed_placement
+check_placement
+
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name]
+      || [dict get $before $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+}
+foreach net [dict values $touched] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "ECO: [dict size $touched] nets to route again"
+global_route -end_incremental
+
+# ROUTE AND FILL
+detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -verbose 1
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+eco_extract
+eco_report "after"
+
+write_db $results/6_1_fill.odb
+write_sdc -no_timestamp $results/6_1_fill.sdc
