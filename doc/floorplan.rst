@@ -37,54 +37,59 @@ RM_IHPSG13_2P_256x32_c2_bm_bist  2      702.83 x 136.97   192,533
 total                                                     293,511
 ===============================  =====  ================  ============
 
-``A_cells`` is the cell area of the first synthesis of ``clu_part``. Until we
-have it, the outline is planned at 1,100 x 1,000 (1.10 mm2), which leaves
-0.63 x 1.10 - 0.294 = 0.40 mm2 for standard cells, or 13.8 um2 for each of
-29,000 cells.
+``A_cells`` is the cell area at the floorplan: the synthesized cells with
+every flop grown to its scan twin and the tie cells that the flow adds. For
+the current partition netlist (47,233 cells) it is 886,563 um2, so
+``A_part`` = 1.873 mm2.
 
-The width is set by the macro column and the strip of port-side logic:
+The width is set by the two macro rows. Each holds a lane table and a queue
+side by side, 1 apart:
 
 ::
 
-   W_part = 784.48 (widest macro) + 5 (keep-out) + 310 (strip) = 1,100
+   W_part = 784.48 (table) + 1 + 702.83 (queue) = 1,488.31, rounded to 1,488.48
 
-The height then follows from the area, ``H_part = A_part / W_part``. The
-width is rounded up to whole sites (0.48) and the height to whole rows
-(3.78).
+The height then follows from the area, ``H_part = A_part / W_part`` =
+1,258.74 (333 rows). The width is rounded up to whole sites (0.48) and the
+height to whole rows (3.78). With the margins of 10 sites and one row, the
+die is 1,498.08 x 1,266.30.
 
 Macros and logic
 ~~~~~~~~~~~~~~~~
 
-The partition is drawn for the west side. All four macros are flush with the
-outer (west) edge and stacked from north to south. Their pins sit on one long
-edge, which always faces the lane that uses the macro.
+The partition is drawn for the west side. The macros stand in two rows along
+the north and south edges, with the tables at the west end and the queues at
+the east end, next to the ingress and egress ports. Their pins sit on one
+long edge, which faces the middle of the partition.
 
-==============  ===================  ==================  ===========  ======================
-macro           instance             place               orientation  pins face
-==============  ===================  ==================  ===========  ======================
-input queue     ``u_inq``            north edge          R0           south, lane 0 band
-lane 0 table    ``u_lane0/u_table``  just above middle   MX           north, lane 0 band
-lane 1 table    ``u_lane1/u_table``  just below middle   R0           south, lane 1 band
-output queue    ``u_outq``           south edge          MX           north, lane 1 band
-==============  ===================  ==================  ===========  ======================
+==============  ===================  ======================  ===========  ==========
+macro           instance             place                   orientation  pins face
+==============  ===================  ======================  ===========  ==========
+lane 0 table    ``u_lane0/u_table``  north edge, west end    R0           south
+input queue     ``u_inq``            north edge, east end    R0           south
+lane 1 table    ``u_lane1/u_table``  south edge, west end    MX           north
+output queue    ``u_outq``           south edge, east end    MX           north
+==============  ===================  ======================  ===========  ==========
 
-The two tables stand back to back. Cells keep 15 um clear of each pin edge,
-where the pins need room to escape, and 5 um clear of the other free edges.
-The macros are 402.66 high together, so the two lane bands get
-(1,000 - 402.66 - 4 x 15) / 2 = 269 each, across the 784 um of the macro
-column. Lane 0 fills the band above the tables and lane 1 the band below. The
-strip of about 310 along the east edge holds the halo caches, ingress,
-egress, configuration and BIST next to the ports.
+Cells keep 15 clear of each pin edge, where the pins need room to escape, and
+5 clear of the other free edges. Lane 0 fills the northern half of the band
+between the rows and lane 1 the southern half, with the snapshot, the halo
+caches, ingress, egress, configuration and BIST between them and toward the
+east edge.
 
 The macros block Metal1 to Metal4, which are also the partition's only signal
-layers, so no signal can cross a macro. Keeping them flush with the outer
-edge leaves every route free to run east toward the strip and the pins.
+layers, so no signal can cross a macro. The lanes read each other's states
+through the snapshot in every cycle, so no macro may stand between them. With
+the tables back to back across the middle of the partition, over 2,000 nets
+had to pass a 310 wide strip beside them and global routing overflowed.
 
 Pins
 ~~~~
 
 Every signal pin is on the spine-side edge (east in the drawn view), on
-Metal3, the horizontal signal layer. The groups run from north to south:
+Metal3, the horizontal signal layer, between the two macro rows and their
+pin keep-outs. That leaves 1,258.74 - 2 x (136.97 + 15) = 955 of the edge.
+The groups run from north to south:
 
 ==================  ===================================================  =====  ===========
 group               ports                                                pins   place
@@ -99,11 +104,24 @@ test and identity   ``test_mode``, ``scan_*``, ``bist_*``, ``part_id``   15     
 ==================  ===================================================  =====  ===========
 
 The north and south partitions of a side are the same block, placed the same
-way up, so the halo and clock pins go in the middle of the edge. There they
-are 520 from the spine centre for both. Pins sit on every fourth Metal3 track
-(1.68), and the spare tracks are shared out between the groups. The 430 pins
-take 722 of the 1,000 um edge. The 558 pins of a LANES = 3 build would take
-937, which leaves almost no room between the groups.
+way up, so the halo and clock pins go in the middle of the edge. Pins sit on
+every fourth Metal3 track (1.68), and the spare tracks are shared out between
+the groups. The 430 pins take 722 of the 955 free. The 558 pins of a
+LANES = 3 build would take 937, which leaves almost no room between the
+groups.
+
+Scan chains
+~~~~~~~~~~~
+
+The partition's 6,889 flops form four chains from ``scan_in[i]`` to
+``scan_out[i]``, stitched by location after the first global placement. A
+chain takes all flops of one clock gate's branch before it moves to the
+nearest next branch, and a lockup latch (``sg13g2_dllrq_1``, clocked by the
+branch that the chain leaves) stands at each change of branch, because each
+gated branch is a tree of its own. The 151 branches give 150 latches. No
+chain ends on a flop that feeds only other flops' data pins, which could be
+the first stage of a synchroniser. The chain lengths are written to the
+layout's scan chain report.
 
 Top
 ---
@@ -148,6 +166,11 @@ the 340 um of each end. At two tracks (0.96) the south end needs 91 um.
 
 Die
 ~~~
+
+The die below is planned with the 1,100 x 1,000 partition outline. The laid
+out partition is 1,498.08 x 1,266.30 (Partition, Size), and the die, the
+partition corners, the taps and the grid estimate follow it once the top is
+laid out against the partition's views.
 
 ::
 
@@ -222,7 +245,10 @@ top        Metal5, TopMetal1     both        spine grid, as in the partition    
 =========  ====================  ==========  ==================================  ==================
 
 Widths and pitches are for each rail, with VDD and VSS straps alternating.
-The ring is 2 + 13 + 2 + 13 = 30 with the edge gap. The SRAMs' supply pins
+In the partition each via stack from a rail to a TopMetal1 strap has two cuts
+in a row. A stack as wide as the strap blocks about nine Metal2 and Metal4
+tracks under every strap, which global routing could not spare. The ring is
+2 + 13 + 2 + 13 = 30 with the edge gap. The SRAMs' supply pins
 (``VDD!``, ``VDDARRAY!``, ``VSS!``) run north-south on Metal4, and the Metal5
 straps cross them. Turned by 90 degrees, the accumulator tables have these
 pins running east-west, so the spine's TopMetal1 straps cross them instead,
