@@ -20,7 +20,7 @@ foreach entry [lsort -index 0 $flops] {
   lassign $entry name inst
   if {$count % $flops_per_tie == 0} {
     set tie [odb::dbInst_create $block $tie_master scan_tie_[expr {$count / $flops_per_tie}]]
-    set tie_net [odb::dbNet_create $block scan_tie_[expr {$count / $flops_per_tie}]]
+    set tie_net [odb::dbNet_create $block scan_tie_net_[expr {$count / $flops_per_tie}]]
     [$tie findITerm L_LO] connect $tie_net
   }
 
