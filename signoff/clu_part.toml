@@ -52,6 +52,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flops are swapped for scan flops and stitched into four chains after placement"
 
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one clock gate's branch to another's, clocked by the branch it leaves"
+
 # STRUCTURE
 # Bits 6:0 of every 32-bit halo slot carry no state and are 0, so they are tied on the way out and
 # not read on the way in. The bit lists are those of a two-lane build.
