@@ -1,0 +1,17 @@
+Runs
+====
+
+Each run that decided something about the layout has a record here. WNS and
+TNS are setup at the slow corner, hold is the worst over both corners, and
+overflow is counted in tracks over the adjusted capacity at global route.
+Area counts standard cells and macros, and utilisation divides it by the core.
+
+================  =========  =============  ========  =======  ========  ========  =====  =============  ====
+run               level      stage reached  WNS (ns)  TNS      hold      overflow  DRC    area (um2)     util
+================  =========  =============  ========  =======  ========  ========  =====  =============  ====
+part_place_1      clu_part   placement      +0.08     0        --        --        --     1,187,080      63%
+part_cts_1        clu_part   clock tree     -1.27     -198     +0.08     --        --     1,244,253      66%
+part_grt_1        clu_part   global route   --        --       --        54,485    --     1,232,275      66%
+part_cts_2        clu_part   clock tree     +0.20     0        +0.10     --        --     1,220,895      65%
+part_route_1      clu_part   GDS, views     +0.31     0        +0.04     6         0      1,261,938      67%
+================  =========  =============  ========  =======  ========  ========  =====  =============  ====
