@@ -109,10 +109,10 @@ package clu_model;
         bit [63:0] word = word_of(cfg, p, i);
         if (word[63:62] != 2'b00)
           return $sformatf("partition %0d local %0d: bits 63:62 set", p, i);
-        if (p == 0 && word[60])
-          return $sformatf("partition 0 local %0d: export north", i);
-        if (p == PARTS - 1 && word[61])
-          return $sformatf("partition %0d local %0d: export south", p, i);
+        if (word[60] && (p == 0 || i % 48 >= 8))
+          return $sformatf("partition %0d local %0d: export north off row 0", p, i);
+        if (word[61] && (p == PARTS - 1 || i % 48 < 40))
+          return $sformatf("partition %0d local %0d: export south off row 5", p, i);
         for (int s = 0; s < 6; s++) begin
           bit [8:0] number;
           int other;
@@ -132,6 +132,8 @@ package clu_model;
             return $sformatf("partition %0d local %0d: cell %0d lacks export north", p, i, number);
           if (other != p - 1 && other != p + 1)
             return $sformatf("partition %0d local %0d: cell %0d not in a row neighbor", p, i, number);
+          if (other == p - 1 ? number[6:0] % 48 < 40 : number[6:0] % 48 >= 8)
+            return $sformatf("partition %0d local %0d: cell %0d not in the facing boundary row", p, i, number);
         end
       end
     return "";

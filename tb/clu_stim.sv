@@ -122,23 +122,8 @@ package clu_stim;
       end
       put_entry(cfg, c, table_entry(neighbors));
     end
-
-    // Two links across partitions to cells off the boundary rows, each sharing its column with
-    // a boundary cell that the hex links export in the same direction.
-    add_neighbor(cfg, cell_at(2, 8), cell_at(2, 14));
-    add_neighbor(cfg, cell_at(5, 15), cell_at(5, 9));
     set_exports(cfg);
     return cfg;
-  endfunction
-
-  function automatic void add_neighbor(ref config_t cfg, input int reader, input int neighbor);
-    bit [63:0] word = entry_of(cfg, reader);
-    for (int s = 0; s < 6; s++)
-      if (word[10 * s + 9]) begin
-        word[10 * s +: 10] = {1'b0, cell_number(neighbor / 96, neighbor % 96)};
-        put_entry(cfg, reader, word);
-        return;
-      end
   endfunction
 
   // FIXED EVENTS

@@ -783,7 +783,7 @@ module clu_tb;
     end
     wait_drained(40000);
     $display("FIGURE virus_end_ns %0.0f", $realtime);
-    $display("FIGURE virus_event_interval_cycles %0.1f", mean_interval(5));
+    $display("FIGURE event_interval_cycles %0.1f", mean_interval(5));
     if (model_unsettled != model_events)
       fail("virus events are expected to be unsettled");
     check_counters();
@@ -1073,12 +1073,16 @@ module clu_tb;
     rst_reg_n = 1'b0;
   endtask
 
-  task automatic pulse_register_reset_release();
+  task automatic release_register_reset();
     repeat (4) @(posedge clk_reg);
     @(negedge clk_reg);
     rst_reg_n = 1'b1;
-    // The target's reset synchroniser releases on the second rising edge, so the first
-    // frame that it can see starts on the third.
+  endtask
+
+  // The target leaves reset two clk_reg edges after the release, so the first frame that it
+  // decodes starts on the third.
+  task automatic pulse_register_reset_release();
+    release_register_reset();
     @(posedge clk_reg);
     @(posedge clk_reg);
   endtask
@@ -1139,8 +1143,11 @@ module clu_tb;
       reset_register_domain_at(40, REG_PERIOD_NS / 4.0);
     join
 
-    // access in the first cycle after release, configuration untouched
-    pulse_register_reset_release();
+    // A write begun in the first cycle after the release, before the target leaves reset, is
+    // ignored as a whole and the next frame is taken. The configuration is untouched.
+    release_register_reset();
+    spi_write(SCRATCH, 32'h5EED0001);
+    expect_register(SCRATCH, old_value);
     spi_write(SCRATCH, 32'hC0FFEE11);
     expect_register(SCRATCH, 32'hC0FFEE11);
     expect_register(part_address(2, THRESHOLD), 32'h30);
@@ -1282,7 +1289,7 @@ module clu_tb;
       send_event(evt);
     end
     wait_drained(60000);
-    $display("FIGURE accworst_event_interval_cycles %0.1f", mean_interval(4));
+    $display("FIGURE event_interval_cycles %0.1f", mean_interval(4));
     check_counters();
   endtask
 
