@@ -100,3 +100,9 @@ reason = "the partition's clock gates open on scan_en, and test_mode stays in th
 scheme = "static"
 from = ["part_id"]
 reason = "part_id is tied to a constant at the top for each instance"
+
+# The virus run loads the tables first. Power, and the drop that follows from it, are taken over the
+# event window that the run marks.
+[power]
+from_ns = "virus_start_ns"
+to_ns = "virus_end_ns"

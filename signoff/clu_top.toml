@@ -91,3 +91,9 @@ reason = "both resets assert asynchronously and are released through a synchroni
 # the east edge at 1/4 and 3/4) are the top's only supply pins, placed on the ring by the floorplan.
 # The IR analysis feeds each net over its pin shapes, so no power.sources are given, and the feed
 # points follow the die when its size changes.
+
+# The virus run loads the tables first. Power, and the drop that follows from it, are taken over the
+# event window that the run marks.
+[power]
+from_ns = "virus_start_ns"
+to_ns = "virus_end_ns"
