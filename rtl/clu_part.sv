@@ -82,6 +82,7 @@ module clu_part
   part_seq u_seq (
     .clk            (clk),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
     .bist_mode      (bist_mode),
     .seq_start      (seq_start),
     .seq_room       (seq_room),

@@ -39,6 +39,7 @@ module egress
 
   logic [7:0]  next_base;
   logic [8:0]  records_used;
+  logic [8:0]  records_next;
   logic [7:0]  record_pointer;
   logic [1:0]  events_ready;
   logic [2:0]  slot;
@@ -80,25 +81,41 @@ module egress
   logic        pop;
   logic [32:0] first_word;
   logic [32:0] second_word;
+  logic        control_clk;
+
+  // EGRESS CLOCK
+  // Between events nothing is queued, issued or in the pipeline. The clock also runs during
+  // reset, so that the registers are reset where rst_n never falls in simulation.
+  clock_gate u_control_gate (
+    .clk         (clk),
+    .enable      (!rst_n || run_start || split_done || (events_ready != 2'd0) || stage1_valid ||
+                  stage2_valid || stage3_valid || (fill != 4'd0) || egr_valid),
+    .test_enable (scan_en),
+    .clk_gated   (control_clk)
+  );
 
   // OUTPUT QUEUE SPACE
-  always_ff @(posedge clk or negedge rst_n) begin
+  // records_room is registered from the next count, because seq_room leaves the partition through
+  // it and the gated clock launches it late.
+  assign records_next = records_used + (run_start ? 9'(CELLS) : 9'd0) - 9'(issue && !terminator);
+
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       next_base <= 8'd0;
       split_base <= 8'd0;
       records_used <= 9'd0;
+      records_room <= 1'b1;
       events_ready <= 2'd0;
     end else begin
       if (run_start) begin
         split_base <= next_base;
         next_base <= next_base + EVENT_RECORDS;
       end
-      records_used <= records_used + (run_start ? 9'(CELLS) : 9'd0) - 9'(issue && !terminator);
+      records_used <= records_next;
+      records_room <= (records_next <= ROOM_LIMIT);
       events_ready <= events_ready + 2'(split_done) - 2'(issue && terminator);
     end
   end
-
-  assign records_room = (records_used <= ROOM_LIMIT);
 
   // ISSUE
   // Every item in flight may still push two words, so the FIFO keeps room for them.
@@ -109,7 +126,7 @@ module egress
   assign slot_free = issue && terminator;
   assign slot_base = {slot, 5'd0} + {1'b0, slot, 4'd0};
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       current <= 7'd0;
       slot <= 3'd0;
@@ -130,7 +147,7 @@ module egress
   assign outq_addr = record_pointer;
 
   // PIPELINE VALID
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       stage1_valid <= 1'b0;
       stage2_valid <= 1'b0;
@@ -146,7 +163,7 @@ module egress
   logic data_clk;
 
   clock_gate u_gate (
-    .clk         (clk),
+    .clk         (control_clk),
     .enable      (issue || stage1_valid || stage2_valid || push_first || pop),
     .test_enable (scan_en),
     .clk_gated   (data_clk)
@@ -195,7 +212,7 @@ module egress
   // The output word has a register of its own, loaded from the FIFO when it is empty or taken.
   assign pop = (fill != 4'd0) && (!egr_valid || egr_ready);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       write_pointer <= 3'd0;
       read_pointer <= 3'd0;

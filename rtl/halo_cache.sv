@@ -20,9 +20,20 @@ module halo_cache
   logic                        slot_clk;
   logic [ENTRIES-1:0][KEY_W-1:0] shadow;
   logic                        active_clk;
+  logic                        cache_clk;
+
+  // CACHE CLOCK
+  // The clock runs while halo words arrive, for the cycle after, and at the swaps. It also runs
+  // during reset, so that the slot flags are reset where rst_n never falls in simulation.
+  clock_gate u_cache_gate (
+    .clk         (clk),
+    .enable      (!rst_n || halo_valid || (|slot_valid) || swap),
+    .test_enable (scan_en),
+    .clk_gated   (cache_clk)
+  );
 
   // INPUT REGISTER
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge cache_clk or negedge rst_n) begin
     if (!rst_n) begin
       slot_valid <= '0;
     end else begin
@@ -33,7 +44,7 @@ module halo_cache
   end
 
   clock_gate u_slot_gate (
-    .clk         (clk),
+    .clk         (cache_clk),
     .enable      (halo_valid),
     .test_enable (scan_en),
     .clk_gated   (slot_clk)
@@ -58,7 +69,7 @@ module halo_cache
     end
 
     clock_gate u_gate (
-      .clk         (clk),
+      .clk         (cache_clk),
       .enable      (|hit),
       .test_enable (scan_en),
       .clk_gated   (entry_clk)
@@ -79,7 +90,7 @@ module halo_cache
 
   // ACTIVE
   clock_gate u_active_gate (
-    .clk         (clk),
+    .clk         (cache_clk),
     .enable      (swap),
     .test_enable (scan_en),
     .clk_gated   (active_clk)

@@ -33,6 +33,7 @@ module ingress
   logic [2:0] load_slot;
   logic       take;
   logic       complete;
+  logic       control_clk;
 
   function automatic logic [2:0] next_slot(input logic [2:0] slot);
     return (slot == SLOTS - 3'd1) ? 3'd0 : slot + 3'd1;
@@ -48,8 +49,18 @@ module ingress
   assign complete = take && ing_last;
   assign event_ready = (slots_ready != 3'd0);
 
+  // INGRESS CLOCK
+  // The clock also runs during reset, so that the registers are reset where rst_n never falls in
+  // simulation.
+  clock_gate u_control_gate (
+    .clk         (clk),
+    .enable      (!rst_n || ing_valid || ing_abort || write_en || run_start || slot_free),
+    .test_enable (scan_en),
+    .clk_gated   (control_clk)
+  );
+
   // SLOTS
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       write_slot <= 3'd0;
       word_count <= 6'd0;
@@ -77,7 +88,7 @@ module ingress
 
   // QUEUE WRITE
   // The write is registered so that the queue pins see no path from the partition inputs.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       write_en <= 1'b0;
     end else begin
@@ -88,7 +99,7 @@ module ingress
   logic write_clk;
 
   clock_gate u_gate (
-    .clk         (clk),
+    .clk         (control_clk),
     .enable      (take),
     .test_enable (scan_en),
     .clk_gated   (write_clk)

@@ -75,12 +75,24 @@ module lane
     return first * (2 * CANDIDATES - first - 1) / 2 + other - first - 1;
   endfunction
 
+  // LANE CLOCK
+  // The lane clock runs while an event is in flight and for table reads between events. It also
+  // runs during reset, so that the valid flags are reset where rst_n never falls in simulation.
+  logic        lane_clk;
+  logic        read_issued;
+
+  clock_gate u_lane_gate (
+    .clk         (clk),
+    .enable      (!rst_n || busy || table_read || read_issued),
+    .test_enable (scan_en),
+    .clk_gated   (lane_clk)
+  );
+
   // TABLE
   logic        table_men;
   logic        table_ren;
   logic        table_wen;
   logic [5:0]  table_port_addr;
-  logic        read_issued;
   logic        word_clk;
 
   assign table_free = !issue_valid;
@@ -105,7 +117,7 @@ module lane
     .bist_din  (bist_din)
   );
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge lane_clk or negedge rst_n) begin
     if (!rst_n) begin
       read_issued <= 1'b0;
     end else begin
@@ -114,7 +126,7 @@ module lane
   end
 
   clock_gate u_word_gate (
-    .clk         (clk),
+    .clk         (lane_clk),
     .enable      (read_issued),
     .test_enable (scan_en),
     .clk_gated   (word_clk)
@@ -126,7 +138,6 @@ module lane
   end
 
   // PIPELINE CONTROL
-  logic       pipe_clk;
   logic       read_valid;
   logic       select_valid;
   logic       compare_valid;
@@ -137,14 +148,7 @@ module lane
   logic [5:0] last_cell;
   logic [5:0] record_stage_cell;
 
-  clock_gate u_pipe_gate (
-    .clk         (clk),
-    .enable      (busy),
-    .test_enable (scan_en),
-    .clk_gated   (pipe_clk)
-  );
-
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge lane_clk or negedge rst_n) begin
     if (!rst_n) begin
       read_valid <= 1'b0;
       select_valid <= 1'b0;
@@ -164,7 +168,7 @@ module lane
 
   logic [5:0] read_cell;
 
-  always_ff @(posedge pipe_clk) begin
+  always_ff @(posedge lane_clk) begin
     read_cell <= issue_cell;
     select_cell <= read_cell;
     compare_cell <= select_cell;
@@ -187,7 +191,7 @@ module lane
     key_t value;
 
     clock_gate u_gate (
-      .clk         (clk),
+      .clk         (lane_clk),
       .enable      (write_back && (last_cell == 6'(entry))),
       .test_enable (scan_en),
       .clk_gated   (cell_clk)
@@ -201,7 +205,7 @@ module lane
   end
 
   clock_gate u_nonzero_gate (
-    .clk         (clk),
+    .clk         (lane_clk),
     .enable      (last_valid && mode_load),
     .test_enable (scan_en),
     .clk_gated   (nonzero_clk)
@@ -280,7 +284,7 @@ module lane
   logic                         compare_nonzero;
   logic [1:0]                   compare_export;
 
-  always_ff @(posedge pipe_clk) begin
+  always_ff @(posedge lane_clk) begin
     compare_key <= select_key;
     compare_near2 <= |select_near2;
     compare_near1 <= |select_near1;
@@ -344,13 +348,13 @@ module lane
   logic split_clk;
 
   clock_gate u_split_gate (
-    .clk         (clk),
+    .clk         (lane_clk),
     .enable      (mode_split),
     .test_enable (scan_en),
     .clk_gated   (split_clk)
   );
 
-  always_ff @(posedge pipe_clk) begin
+  always_ff @(posedge lane_clk) begin
     last_best <= best;
     last_self <= compare_self;
     last_active <= compare_active;
@@ -377,7 +381,7 @@ module lane
     logic early_clk;
 
     clock_gate u_early_gate (
-      .clk         (clk),
+      .clk         (lane_clk),
       .enable      (capture_even),
       .test_enable (scan_en),
       .clk_gated   (early_clk)
@@ -407,7 +411,7 @@ module lane
   end
 
   clock_gate u_load_gate (
-    .clk         (clk),
+    .clk         (lane_clk),
     .enable      (capture_odd),
     .test_enable (scan_en),
     .clk_gated   (load_clk)
@@ -442,7 +446,7 @@ module lane
   logic [6:0] wb_local;
   logic [1:0] wb_export;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge lane_clk or negedge rst_n) begin
     if (!rst_n) begin
       wb_valid <= 1'b0;
       changed <= 1'b0;
@@ -452,7 +456,7 @@ module lane
     end
   end
 
-  always_ff @(posedge pipe_clk) begin
+  always_ff @(posedge lane_clk) begin
     wb_key <= new_key;
     wb_cell <= last_cell;
     wb_export <= last_export;

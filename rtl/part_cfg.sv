@@ -104,6 +104,16 @@ module part_cfg
 
   assign cfg_ready = (state == IDLE);
 
+  // CONFIGURATION CLOCK
+  // The clock also runs during reset, so that the registers are reset where rst_n never falls in
+  // simulation.
+  clock_gate u_gate (
+    .clk         (clk),
+    .enable      (!rst_n || cfg_valid || (state != IDLE) || cfg_rvalid || table_pending || run_start),
+    .test_enable (scan_en),
+    .clk_gated   (cfg_clk)
+  );
+
   always_comb begin
     write_threshold = (state == EXECUTE) && request_write && (request_addr == ADDR_THRESHOLD);
     write_low = (state == EXECUTE) && request_write && is_table && !request_high;
@@ -114,7 +124,7 @@ module part_cfg
                    && !(is_table && request_write && request_high && table_pending);
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge cfg_clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= IDLE;
       table_pending <= 1'b0;
@@ -150,7 +160,7 @@ module part_cfg
   end
 
   // REGISTERS
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge cfg_clk or negedge rst_n) begin
     if (!rst_n) begin
       threshold_reg <= THRESHOLD_RESET;
       threshold <= THRESHOLD_RESET;
@@ -168,16 +178,8 @@ module part_cfg
     end
   end
 
-  // The request, pending word and read data are clocked only while a request is open.
-  clock_gate u_gate (
-    .clk         (clk),
-    .enable      (cfg_valid || (state != IDLE)),
-    .test_enable (scan_en),
-    .clk_gated   (cfg_clk)
-  );
-
   always_ff @(posedge cfg_clk) begin
-    if (state == IDLE) begin
+    if ((state == IDLE) && cfg_valid) begin
       request_write <= cfg_write;
       request_addr <= cfg_addr;
       request_data <= cfg_wdata;

@@ -4,6 +4,7 @@ module part_seq
 (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  scan_en,
   input  logic                  bist_mode,
 
   input  logic                  seq_start,
@@ -49,13 +50,24 @@ module part_seq
   logic [CYCLE_W-1:0] cycle;
   logic               pass_end;
   logic               changed;
+  logic               seq_clk;
+
+  // SEQUENCE CLOCK
+  // Between events the schedule only waits for seq_start. The clock also runs during reset and
+  // for the cycle after seq_done, which clears the pulse.
+  clock_gate u_gate (
+    .clk         (clk),
+    .enable      (!rst_n || busy || seq_start || seq_done),
+    .test_enable (scan_en),
+    .clk_gated   (seq_clk)
+  );
 
   // START AND SCHEDULE
   assign seq_room = !busy && !bist_mode && event_ready && records_room && !table_pending;
   assign run_start = seq_start && seq_room;
   assign pass_end = (pass == 4'(SPLIT_PASS)) ? (cycle == SPLIT_END) : (cycle == PASS_END);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge seq_clk or negedge rst_n) begin
     if (!rst_n) begin
       busy <= 1'b0;
       pass <= 4'd0;
@@ -110,7 +122,7 @@ module part_seq
   end
 
   // RESULT
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge seq_clk or negedge rst_n) begin
     if (!rst_n) begin
       changed <= 1'b0;
       seq_done <= 1'b0;
