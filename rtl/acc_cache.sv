@@ -24,7 +24,8 @@ module acc_cache
   input  logic [54:0]             table_q,        // sums of the word registered at the SRAM pins
 
   input  logic                    handoff_ready,
-  output logic                    handoff
+  output logic                    handoff,
+  output logic                    active          // lines or the table port still at work
 );
 
   localparam int LINES = 8;
@@ -215,6 +216,7 @@ module acc_cache
   end
 
   assign handoff = (state == HANDOFF) && handoff_ready;
+  assign active = (state != RUN) || (spill_count != 3'd0) || (phase != 2'd0);
 
   assign head_pops = {go[1] || (go[0] && same_slot), go[0] || handoff};
 

@@ -47,6 +47,10 @@ module accumulator
     logic [10:0]        y_share;
   } entry_t;
 
+  // UNIT CLOCK
+  logic                        clk_unit;
+  logic                        cache_active;
+
   // INPUT BUFFERS
   logic                        clk_stage;
   logic                        stage_active;
@@ -126,8 +130,18 @@ module accumulator
   // merge may take a word from a partition other than the one whose turn it is.
   assign stage_active = (|egr_valid) || (|buffer_count) || pair_valid || (queue_count != 3'd0);
 
-  clock_gate u_stage_gate (
+  // The accumulator is idle between events. Its clock runs while contributions or table reads
+  // are under way, when a partition finishes an event, and during reset, so that the registers
+  // are reset where rst_n never falls in simulation.
+  clock_gate u_unit_gate (
     .clk         (clk),
+    .enable      (!rst_n || stage_active || cache_active || sort_read || (|read_issued) || (|seq_done)),
+    .test_enable (scan_en),
+    .clk_gated   (clk_unit)
+  );
+
+  clock_gate u_stage_gate (
+    .clk         (clk_unit),
     .enable      (stage_active),
     .test_enable (scan_en),
     .clk_gated   (clk_stage)
@@ -252,7 +266,7 @@ module accumulator
 
   // LABEL LOOKUP
   acc_labels u_labels (
-    .clk           (clk),
+    .clk           (clk_unit),
     .rst_n         (rst_n),
     .scan_en       (scan_en),
     .step          (stage_step),
@@ -317,7 +331,7 @@ module accumulator
   end
 
   acc_cache u_cache (
-    .clk           (clk),
+    .clk           (clk_unit),
     .rst_n         (rst_n),
     .scan_en       (scan_en),
     .head_valid    ({queue_count >= 3'd2, queue_count != 3'd0}),
@@ -336,7 +350,8 @@ module accumulator
     .table_din     (cache_din),
     .table_q       (dout_pins[acc_table][54:0]),
     .handoff_ready (handoff_ready),
-    .handoff       (handoff)
+    .handoff       (handoff),
+    .active        (cache_active)
   );
 
   // UNSETTLED FLAGS
@@ -345,7 +360,7 @@ module accumulator
   assign flag_push = &done_next;
   assign flag_value = changed_seen || (|(seq_done & seq_changed));
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_unit or negedge rst_n) begin
     if (!rst_n) begin
       done_seen <= '0;
       changed_seen <= 1'b0;
@@ -376,7 +391,7 @@ module accumulator
   assign handoff_dropped = queue[0].share[9:0];
   assign handoff_unsettled = flags[0];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_unit or negedge rst_n) begin
     if (!rst_n) begin
       acc_table <= 1'b0;
     end else if (handoff) begin
@@ -434,7 +449,7 @@ module accumulator
   );
 
   // Read data is registered at the macro pins and used in the following cycle.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_unit or negedge rst_n) begin
     if (!rst_n) begin
       read_issued <= '0;
     end else begin
@@ -443,7 +458,7 @@ module accumulator
   end
 
   clock_gate u_pins_gate (
-    .clk         (clk),
+    .clk         (clk_unit),
     .enable      (|read_issued),
     .test_enable (scan_en),
     .clk_gated   (clk_pins)

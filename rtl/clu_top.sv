@@ -421,6 +421,7 @@ module clu_top
   top_cfg u_cfg (
     .clk            (clk_core_int),
     .rst_n          (rst_core_sync_n),
+    .scan_en        (scan_en),
     .req_valid      (core_req_valid),
     .req_write      (core_req_write),
     .req_addr       (core_req_addr),

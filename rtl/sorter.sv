@@ -60,6 +60,18 @@ module sorter
   logic [BATCH-1:0]        above;
   logic [BATCH-1:0]        clk_entry;
   logic                    pop;
+  logic                    clk_sort;
+
+  // SORTER CLOCK
+  // Idle between events. The clock runs for the cycle after the last beat, which clears
+  // event_sent, and during reset, so that the registers are reset where rst_n never falls in
+  // simulation.
+  clock_gate u_sort_gate (
+    .clk         (clk),
+    .enable      (!rst_n || handoff || (state != IDLE) || event_sent),
+    .test_enable (scan_en),
+    .clk_gated   (clk_sort)
+  );
 
   // SEQUENCE
   // After the header, each scan reads all kept words and keeps the largest BATCH of those
@@ -73,7 +85,7 @@ module sorter
   assign transfer = clu_tvalid && clu_tready;
   assign pop = (state == EMIT) && transfer;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_sort or negedge rst_n) begin
     if (!rst_n) begin
       header_shown <= 1'b0;
     end else if (state == IDLE) begin
@@ -83,7 +95,7 @@ module sorter
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_sort or negedge rst_n) begin
     if (!rst_n) begin
       state <= IDLE;
       kept <= '0;
@@ -139,7 +151,7 @@ module sorter
   // The batch stays ordered by {esum, ~label}, largest first. A word goes in front of the
   // first entry below it, the entries behind move down and the last one falls out. In
   // EMIT the batch moves up by one with each cluster sent.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_sort or negedge rst_n) begin
     if (!rst_n) begin
       insert <= 1'b0;
       incoming <= '0;
@@ -161,7 +173,7 @@ module sorter
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_sort or negedge rst_n) begin
     if (!rst_n) begin
       batch_valid <= '0;
       threshold <= '0;
@@ -187,7 +199,7 @@ module sorter
     logic [63:0] stored;
 
     clock_gate u_gate (
-      .clk         (clk),
+      .clk         (clk_sort),
       .enable      (pop || (insert && above[i])),
       .test_enable (scan_en),
       .clk_gated   (clk_entry[i])
@@ -217,7 +229,7 @@ module sorter
   assign clu_tlast = header_shown ? (kept == 7'd0) : (remaining == 7'd1);
 
   // The counters see a sent event one cycle late, which keeps clu_tready off their adders.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_sort or negedge rst_n) begin
     if (!rst_n) begin
       event_sent <= 1'b0;
       sent_unsettled <= 1'b0;

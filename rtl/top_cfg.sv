@@ -4,6 +4,7 @@ module top_cfg
 (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   scan_en,
 
   input  logic                   req_valid,
   input  logic                   req_write,
@@ -52,6 +53,18 @@ module top_cfg
   logic [15:0] abort_count;
   logic [3:0]  in_flight;                  // events accepted and not yet sent
   logic        busy;
+  logic        cfg_clk;
+
+  // REGISTER CLOCK
+  // The registers change only for a request and when an event enters, is discarded or leaves.
+  // The clock also runs during reset, so that they are reset where rst_n never falls in
+  // simulation.
+  clock_gate u_gate (
+    .clk         (clk),
+    .enable      (!rst_n || req_valid || (state != IDLE) || event_in || event_abort || event_sent),
+    .test_enable (scan_en),
+    .clk_gated   (cfg_clk)
+  );
 
   // DECODE
   assign block = req_addr[15:12];
@@ -76,7 +89,7 @@ module top_cfg
 
   // ACCESS SEQUENCE
   // FINISH holds req_done for one cycle and lets the request drop before the next one.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge cfg_clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= IDLE;
       part <= 2'd0;
@@ -125,7 +138,7 @@ module top_cfg
   assign req_done = (state == FINISH);
 
   // WRITABLE REGISTERS
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge cfg_clk or negedge rst_n) begin
     if (!rst_n) begin
       enable <= 1'b1;
       scratch <= '0;
@@ -140,7 +153,7 @@ module top_cfg
   end
 
   // COUNTERS
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge cfg_clk or negedge rst_n) begin
     if (!rst_n) begin
       event_count <= '0;
       unsettled_count <= '0;
