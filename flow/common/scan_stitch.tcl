@@ -48,7 +48,8 @@ foreach index $ports {
   }
 }
 
-# Port nets get a buffer of their own, and scan_out loses the tie cell that drives it.
+# Port nets get a buffer of their own, and scan_out loses the tie cell that drives it. The
+# buffers are kept from repair, which once removed one and left a flop on a bare port.
 if {![info exists ::scan_heads]} {
   set ::scan_heads {}
   set ::scan_tails {}
@@ -59,6 +60,7 @@ if {![info exists ::scan_heads]} {
     set head [scan_net $block scan_in_buffered_$index]
     [$buffer findITerm X] connect $head
     scan_place $buffer [scan_centre $bterm]
+    $buffer setDoNotTouch 1
     lappend ::scan_heads $head
 
     set tail [[$block findBTerm "scan_out\[$index\]"] getNet]
@@ -236,6 +238,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   [$buffer findITerm X] connect $tail
   if {[llength [$tail getBTerms]]} {
     scan_place $buffer [scan_centre [lindex [$tail getBTerms] 0]]
+    $buffer setDoNotTouch 1
   } else {
     scan_place $buffer $previous_place
   }
