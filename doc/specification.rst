@@ -164,7 +164,7 @@ The kept clusters are sent in order of decreasing ``esum``, and at equal
 =============  ========  ==========================================
 beat           bits      field
 =============  ========  ==========================================
-header         15:0      event number, from 0 after a core reset, modulo 2^16
+header         15:0      event number: events sent since a core reset, modulo 2^16
 header         22:16     clusters kept, 0 to 64
 header         24        unsettled
 header         25        overflow (at least one label dropped)
@@ -427,12 +427,14 @@ Partition registers (``cfg_addr``):
 cfg_addr                               name        type  reset     content
 =====================================  ==========  ====  ========  =====================================
 0x000                                  THRESHOLD   rw    0x0010    15:0 activity threshold
-0x001                                  PSTATUS     ro    0         0 busy, 1 pending, 2 bist_done, 3 bist_fail, 5:4 part_id
+0x001                                  PSTATUS     ro    part_id   0 busy, 1 pending, 2 bist_done, 3 bist_fail, 5:4 part_id
 0x400 + lane*128 + word*2 + half       TABLE       rw    --        neighbor table half, low (0) or high (1)
 =====================================  ==========  ====  ========  =====================================
 
 Reading a table half returns the committed table, not the staging or
-pending register.
+pending register. THRESHOLD is taken when an event starts, so a write
+during an event applies from the next one. Register bits without a name
+read as 0.
 
 Partition configuration port
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
