@@ -4,7 +4,8 @@ SIGNOFF_ARGS := -j $(THREADS)
 
 include tools/flow.mk
 
-.PHONY: all synth place early ci signoff signoff-lock signoff-part floorplan-check views-clu_part clean FORCE
+.PHONY: all synth place early ci signoff signoff-lock signoff-part signoff-top ir-clu_top floorplan-check views-clu_part \
+    clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -142,6 +143,18 @@ floorplan-check: place
 # The partition's own run, which the top's hardened-block check reads.
 signoff-part: $(clu_part_final) $(clu_part_gds)
 	signoff run signoff/clu_part.toml $(SIGNOFF_ARGS) --out build/signoff/clu_part
+
+# TOP
+# The top's GDS takes in the routed partition's, so it is merged again when that one changes.
+$(clu_top_gds): $(clu_part_gds)
+
+# Static drop of the routed top, fed only at its ten taps.
+ir-clu_top: $(clu_top_final)
+	$(clu_top_flow) RUN_SCRIPT=$(CURDIR)/flow/top/ir_drop.tcl RUN_LOG_NAME_STEM=ir_drop run
+	grep -q '^PASS' build/clu_top/reports/$(KIT)/clu_top/base/ir/ir_drop.rpt
+
+signoff-top: $(clu_top_final) $(clu_top_gds)
+	signoff run signoff/clu_top.toml $(SIGNOFF_ARGS) --out build/signoff/clu_top
 
 signoff: place
 	signoff run signoff/clu_part.toml $(SIGNOFF_ARGS)
