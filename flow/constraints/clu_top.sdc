@@ -161,6 +161,14 @@ if {$sdc_mode eq "shift"} {
         set_max_delay -ignore_clock_latency $core_period -from [get_ports bist_mode]
         # Hold on a held input would only add buffers.
         set_false_path -hold -from [get_ports bist_mode]
+        # scan_en is timed here on clk_core, so its paths into the clk_reg flops would take the
+        # crossing's bound of one core period with the whole tree charged to them. They are
+        # shift paths on the 40 ns scan clock, which the shift mode times.
+        set_false_path -from [get_ports scan_en] -to [get_clocks clk_reg]
+        # scan_en switches only between shift and capture at the 40 ns scan clock, so its buffer
+        # tree across the die may take two core periods here, with hold kept at the same edge.
+        set_multicycle_path -setup 2 -from [get_ports scan_en]
+        set_multicycle_path -hold 1 -from [get_ports scan_en]
     } else {
         port_budget $core [get_ports scan_in*] $test_outputs [expr {0.4 * $core_period}]
     }
