@@ -14,11 +14,12 @@ export CLU_SDC_FILE        ?= $(SDC_FILE)
 
 # PARTITION AND SRAM VIEWS
 PART_VIEWS ?= $(REPO_DIR)/build/clu_part/views
+PART_GDS   ?= $(REPO_DIR)/build/clu_part/results/ihp-sg13g2/clu_part/base/6_final.gds
 SRAM_DIR    = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 SRAM_CELL   = RM_IHPSG13_1P_64x64_c2_bm_bist
 
 export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/$(SRAM_CELL).lef $(PART_VIEWS)/clu_part.lef
-export ADDITIONAL_GDS  = $(SRAM_DIR)/gds/$(SRAM_CELL).gds
+export ADDITIONAL_GDS  = $(SRAM_DIR)/gds/$(SRAM_CELL).gds $(PART_GDS)
 
 export CORNERS             = slow fast
 export SLOW_LIB_FILES      = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
@@ -39,7 +40,7 @@ export MACRO_PLACE_HALO    = 0 0    # keep-outs come from the macro script
 export PDN_TCL             = $(TOP_DIR)/pdn.tcl
 export POST_PDN_TCL        = $(TOP_DIR)/taps.tcl
 export MAKE_TRACKS         = $(COMMON_DIR)/tracks.tcl
-export FASTROUTE_TCL       = $(COMMON_DIR)/fastroute.tcl
+export FASTROUTE_TCL       = $(TOP_DIR)/fastroute.tcl
 
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal4
@@ -48,14 +49,31 @@ export MAX_ROUTING_LAYER = Metal4
 export PLACE_DENSITY          = 0.70
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL  = $(TOP_DIR)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL  = $(COMMON_DIR)/post_place.tcl
 
 # CLOCK TREE
+# The tree starts at the clock mux at the spine centre and is balanced against the
+# partitions' internal latency, which their timing views carry.
 export CTS_CLUSTER_SIZE       = 8
-export CTS_BUF_DISTANCE       = 100
+export CTS_BUF_DISTANCE       = 500
+export CTS_BUF_LIST           = sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+export CTS_MAX_SKEW           = 0.2
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets \
+                                -sink_clustering_size $(CTS_CLUSTER_SIZE) \
+                                -distance_between_buffers $(CTS_BUF_DISTANCE) \
+                                -buf_list {$(CTS_BUF_LIST)} -max_skew $(CTS_MAX_SKEW)
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(COMMON_DIR)/post_cts.tcl
 export HOLD_SLACK_MARGIN      = 0.1
 
 # ROUTING AND FILL
-export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_DIR)/antennas.tcl
+export FILL_CELLS           = sg13g2_fill_1 sg13g2_fill_2
+
+# ECO
+# Hold pads that the top's ECO moves onto a short path keep 0.1 ns of hold, as the flow's
+# repair does at the SRAM pins.
+export ECO_SETUP_MARGIN ?= 0.05
+export ECO_HOLD_MARGIN  ?= 0.02
+export ECO_PAD_MARGIN   ?= 0.1

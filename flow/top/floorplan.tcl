@@ -26,10 +26,11 @@ set core_height [expr {ceil((2 * $part_height + $channel) / $row_height) * $row_
 set die_height [expr {$core_height + 2 * $margin}]
 
 # SPINE
-# The spine is kept at 340 um or more, because its columns beside the tables carry the
-# routes to the south partitions' pins.
+# The spine is kept at 500 um or more, because its columns beside the tables carry the
+# routes from the south partitions' pins to the spine centre. At 420 um they overflowed
+# at global routing.
 set utilisation 0.63
-set spine_floor 340.0
+set spine_floor 500.0
 set spine_area [expr {($cell_area + $table_area) / $utilisation}]
 set spine_width [expr {ceil(max($spine_floor, $spine_area / $core_height) / $site_width) * $site_width}]
 set die_width [expr {2 * $ring + 2 * $part_width + $spine_width}]

@@ -53,9 +53,11 @@ foreach row [$block getRows] {
 }
 
 # ACCUMULATOR TABLES
-# R90 turns the pin edge east and MXR90 west, so the tables stand back to back.
+# R90 turns the pin edge east and MXR90 west, so the tables stand back to back. They end
+# 60 um below the channel between the partitions, which leaves the whole width of the
+# spine's south end to the sorter and the south pins.
 set spine_centre [expr {($core_left + $part_width + $east_left) / 2.0}]
-set south_centre [expr {$core_bottom + ($core_top - $core_bottom) / 4.0}]
+set table_top [expr {$channel_bottom - 60.0}]
 set table_gap 1.0
 set pin_keepout 15.0
 set side_keepout 5.0
@@ -64,7 +66,7 @@ foreach inst $tables {
   set master [$inst getMaster]
   set width [expr {[$master getHeight] / double($dbu)}]
   set length [expr {[$master getWidth] / double($dbu)}]
-  set bottom [expr {round(($south_centre - $length / 2.0) / 0.005) * 0.005}]
+  set bottom [expr {round(($table_top - $length) / 0.005) * 0.005}]
   if {[string match *ping* [$inst getName]]} {
     set left [expr {$spine_centre - $table_gap / 2 - $width}]
     place_macro -macro_name [$inst getName] -orientation MXR90 -exact -location [list $left $bottom]
@@ -76,4 +78,28 @@ foreach inst $tables {
   }
   create_blockage -region [list [lindex $keepout 0] [expr {$bottom - $side_keepout}] \
     [lindex $keepout 1] [expr {$bottom + $length + $side_keepout}]]
+}
+
+# CLOCK ROOT
+# The test clock mux of clk_core is the root of the tree. It is fixed at the spine centre,
+# level with the channel, so that the four branches to the partitions' clock pins are alike.
+set root [$block findInst u_clk_core_mux.u_cell]
+if {$root eq "NULL"} {
+  utl::error FLW 914 "No clock mux u_clk_core_mux.u_cell to place at the clock root."
+}
+set root_y [expr {round(($core_bottom + $core_top) / 2.0 * $dbu)}]
+set root_x [expr {round($spine_centre * $dbu)}]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] <= $root_y && $root_y < [$box yMax] && [$box xMin] <= $root_x && $root_x < [$box xMax]} {
+    set site_width [[$row getSite] getWidth]
+    set root_x [expr {[$box xMin] + ($root_x - [$box xMin]) / $site_width * $site_width}]
+    $root setOrient [$row getOrient]
+    $root setLocation $root_x [$box yMin]
+    $root setPlacementStatus FIRM
+    break
+  }
+}
+if {[$root getPlacementStatus] ne "FIRM"} {
+  utl::error FLW 915 "No row under the spine centre for the clock root."
 }

@@ -15,12 +15,60 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name top -voltage_domains CORE
 add_pdn_ring -grid top -layers {TopMetal2 TopMetal1} -widths {9.0 13.0} -spacings {2.0 2.0} \
   -core_offsets {2.0 2.0}
-add_pdn_stripe -grid top -layer TopMetal2 -width 10.0 -pitch 50.0 -offset 20.0 -extend_to_core_ring
+# TopMetal2 carries the whole die's current from the rings to the spine, and no signal uses
+# it, so each rail takes 20 um of every 50.
+add_pdn_stripe -grid top -layer TopMetal2 -width 20.0 -pitch 50.0 -offset 20.0 -extend_to_core_ring
 
 # SPINE GRID
+# The spine's TopMetal1 straps come in VSS and VDD pairs. The tables' keep-outs cut the
+# rows, so the spine is taken as spans between the keep-out edges, each with a pair just
+# inside both of its ends, so that no rail runs on for long past its last strap.
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set core_left [expr {[[$block getCoreArea] xMin] / double($dbu)}]
+set pin_keepout 15.0
+set side_keepout 5.0
+set edges {}
+set keepouts {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set box [$inst getBBox]
+  set left [expr {[$box xMin] / double($dbu)}]
+  set right [expr {[$box xMax] / double($dbu)}]
+  if {[$master getName] eq "clu_part"} {
+    lappend edges [expr {[string match *w [$inst getName]] ? $right : $left}]
+  } elseif {[$master isBlock]} {
+    set pins_east [expr {[$inst getOrient] eq "R90"}]
+    lappend keepouts [list [expr {$left - ($pins_east ? $side_keepout : $pin_keepout)}] \
+      [expr {$right + ($pins_east ? $pin_keepout : $side_keepout)}]]
+  }
+}
+# Keep-outs that overlap, as those of tables back to back do, count as one.
+set merged {}
+foreach keepout [lsort -real -index 0 $keepouts] {
+  if {[llength $merged] && [lindex $keepout 0] <= [lindex $merged end 1]} {
+    lset merged end 1 [expr {max([lindex $merged end 1], [lindex $keepout 1])}]
+  } else {
+    lappend merged $keepout
+  }
+}
+set edges [lsort -real [concat $edges {*}$merged]]
+set strap_width 4.0
+set strap_spacing 2.0
+set edge_gap 5.0
+set pair [expr {2 * $strap_width + $strap_spacing}]
 add_pdn_stripe -grid top -layer Metal1 -width 0.44 -followpins
-add_pdn_stripe -grid top -layer TopMetal1 -width 4.0 -pitch 75.6 -offset 20.0
-add_pdn_connect -grid top -layers {Metal1 TopMetal1}
+foreach low [lrange $edges 0 end-1] high [lrange $edges 1 end] {
+  set span [expr {$high - $low - 2 * $edge_gap - $pair}]
+  set gaps [expr {max(1, int(ceil($span / 75.6)))}]
+  set pitch [expr {floor($span / $gaps / 0.01) * 0.01}]
+  set offset [expr {round(($low + $edge_gap + $strap_width / 2 - $core_left) / 0.01) * 0.01}]
+  add_pdn_stripe -grid top -layer TopMetal1 -width $strap_width -spacing $strap_spacing -pitch $pitch \
+    -offset $offset -number_of_straps [expr {$gaps + 1}]
+}
+# Each stack from a rail to a strap takes two cuts in a row, as in the partition, to leave
+# Metal2 and Metal4 tracks for the routes that pass the tables.
+add_pdn_connect -grid top -layers {Metal1 TopMetal1} -max_columns 2
 add_pdn_connect -grid top -layers {TopMetal1 TopMetal2}
 
 # PARTITIONS

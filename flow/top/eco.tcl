@@ -1,0 +1,211 @@
+# ECO ON THE ROUTED DESIGN
+# The partition's ECO stage with one more step for the top: hold pads that sit behind a gate
+# where a short path meets a long one are moved onto the short path's own input of that gate.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_route.odb 5_route.sdc
+
+set ::clock_tree_built 1
+read_sdc $::env(CLU_SDC_FILE)
+set_propagated_clock [all_clocks]
+
+# The timer takes extracted wires only from a SPEF, read once for each corner. ECO_SPEF_DIR can
+# name a folder with a SPEF of each corner's own extraction (CORNER.spef) instead.
+proc eco_extract {} {
+  if {[info exists ::env(ECO_SPEF_DIR)] && $::env(ECO_SPEF_DIR) ne ""} {
+    foreach corner $::env(CORNERS) {
+      read_spef -corner $corner $::env(ECO_SPEF_DIR)/$corner.spef
+    }
+    return
+  }
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set spef $::env(OBJECTS_DIR)/6_0_eco.spef
+  write_spef $spef
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
+}
+
+proc eco_misses {} {
+  dict create \
+    setup [expr {[worst_slack -max] < $::env(ECO_SETUP_MARGIN)}] \
+    hold [expr {[worst_slack -min] < $::env(ECO_HOLD_MARGIN)}] \
+    slew [sta::max_slew_violation_count] \
+    capacitance [sta::max_capacitance_violation_count] \
+    fanout [sta::max_fanout_violation_count]
+}
+
+proc eco_report {when} {
+  puts [format "ECO %s: setup %.3f ns, hold %.3f ns, %d slew, %d capacitance, %d fanout" $when \
+    [worst_slack -max] [worst_slack -min] [sta::max_slew_violation_count] \
+    [sta::max_capacitance_violation_count] [sta::max_fanout_violation_count]]
+}
+
+eco_extract
+eco_report "before"
+set misses [eco_misses]
+set results $::env(RESULTS_DIR)
+
+if {![tcl::mathop::+ {*}[dict values $misses]]} {
+  puts "ECO: nothing to fix"
+  # The copies get a time of their own, since make judges the stage by it.
+  foreach kind {odb sdc} {
+    file copy -force $results/5_route.$kind $results/6_1_fill.$kind
+    file mtime $results/6_1_fill.$kind [clock seconds]
+  }
+  exit
+}
+
+# REPAIR
+# Cells that exist now are recorded, so that the nets of new, resized or moved cells can be
+# rerouted.
+set block [ord::get_db_block]
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+
+remove_fillers
+global_route -start_incremental
+
+# HOLD PADS
+# Hold repair pads an SRAM input at the pin itself, behind the gate where the accumulator's
+# sum and the cache's spill data meet, so the sum's long path pays the spill path's padding.
+# For every end that misses setup, the pads between that gate and the end are removed and
+# delay cells go onto the input of the gate that the worst hold path takes, until hold is met
+# with ECO_PAD_MARGIN again. An end whose two paths enter the gate by the same pin keeps
+# its pads.
+proc eco_single_input {inst} {
+  set inputs 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr inputs
+    }
+  }
+  expr {$inputs == 1}
+}
+
+proc eco_behind_merge {end_pin path} {
+  set pins [lmap point [get_property $path points] {get_property $point pin}]
+  set pads {}
+  for {set index [expr {[llength $pins] - 2}]} {$index >= 1} {incr index -2} {
+    set inst [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects [lindex $pins $index]]]]
+    if {$inst eq "NULL" || [[$inst getMaster] isBlock] || [[$inst getMaster] isSequential]} {
+      return ""
+    }
+    if {![eco_single_input $inst]} {
+      return [list $inst [get_full_name [lindex $pins [expr {$index - 1}]]] $pads]
+    }
+    if {[string match sg13g2_dlygate* [[$inst getMaster] getName]]
+        || ([string match hold* [$inst getName]] && [string match sg13g2_buf_* [[$inst getMaster] getName]])} {
+      lappend pads $inst
+    }
+  }
+  return ""
+}
+
+proc eco_hold_path {end_pin} {
+  lindex [find_timing_paths -to $end_pin -path_delay min] 0
+}
+
+set pad_margin $::env(ECO_PAD_MARGIN)
+set pad_master sg13g2_dlygate4sd3_1
+set moved_nets {}
+set moved 0
+set pad_count 0
+set ends [lmap path [find_timing_paths -path_delay max -group_path_count 500 -endpoint_path_count 1 \
+  -slack_max $::env(ECO_SETUP_MARGIN) -sort_by_slack] {get_full_name [get_property $path endpoint]}]
+foreach end_pin $ends {
+  set path [lindex [find_timing_paths -to $end_pin -path_delay max] 0]
+  if {$path eq ""} {
+    continue
+  }
+  set merge [eco_behind_merge $end_pin $path]
+  if {$merge eq "" || ![llength [lindex $merge 2]]} {
+    continue
+  }
+  lassign $merge merge_inst setup_pin pads
+  set hold_path [eco_hold_path $end_pin]
+  if {$hold_path eq ""} {
+    continue
+  }
+  set hold_merge [eco_behind_merge $end_pin $hold_path]
+  if {$hold_merge eq "" || [lindex $hold_merge 0] ne $merge_inst || [lindex $hold_merge 1] eq $setup_pin} {
+    continue
+  }
+  foreach pad $pads {
+    foreach iterm [$pad getITerms] {
+      if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
+        lappend moved_nets [[$iterm getNet] getName]
+      }
+    }
+  }
+  remove_buffers {*}[lmap pad $pads {$pad getName}]
+  for {set count 0} {$count < 6} {incr count} {
+    set hold_path [eco_hold_path $end_pin]
+    if {$hold_path eq "" || [get_property $hold_path slack] >= $pad_margin} {
+      break
+    }
+    set hold_merge [eco_behind_merge $end_pin $hold_path]
+    if {$hold_merge eq "" || [lindex $hold_merge 1] eq $setup_pin} {
+      break
+    }
+    set name hold_moved_$pad_count
+    insert_buffer -buffer_cell $pad_master -load_pins [get_pins [lindex $hold_merge 1]] \
+      -buffer_name $name -net_name ${name}_net
+    incr pad_count
+  }
+  incr moved
+}
+puts "ECO: pads moved off $moved ends, $pad_count delay cells on the short paths"
+
+if {[dict get $misses slew] || [dict get $misses capacitance] || [dict get $misses fanout]} {
+  repair_design
+}
+if {[dict get $misses setup]} {
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
+}
+if {[dict get $misses hold]} {
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+}
+detailed_placement
+check_placement
+
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name]
+      || [dict get $before $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+}
+foreach name $moved_nets {
+  set net [$block findNet $name]
+  if {$net ne "NULL"} {
+    dict set touched $name $net
+  }
+}
+foreach net [dict values $touched] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "ECO: [dict size $touched] nets to route again"
+global_route -end_incremental
+
+# ROUTE AND FILL
+detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -verbose 1
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+eco_extract
+eco_report "after"
+
+write_db $results/6_1_fill.odb
+write_sdc -no_timestamp $results/6_1_fill.sdc
