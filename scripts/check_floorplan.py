@@ -17,7 +17,7 @@ SIDE_KEEPOUT = 5.0          # um along the other free edges
 TABLE_GAP = 5.0             # most space between two macros that stand side by side
 MAX_CHANNEL = 40.0          # plain channel between north and south partitions
 RING = 30.0                 # supply ring along the west and east die edges
-SPINE_FLOOR = 340.0         # the spine is kept this wide even when its cells need less
+SPINE_FLOOR = 500.0         # the spine is kept this wide even when its cells need less
 TAP_TOLERANCE = 10.0
 SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4"]
 GRID_LAYERS = {"part": {"Metal1", "Metal5", "TopMetal1"},
@@ -485,10 +485,12 @@ def trace_chain(netlist, index, blocks):
         inst, pin = steps[0]
         if inst == "PIN":
             return elements, pin
-        if inst in visited:
-            return elements, f"{inst} is passed twice"
-        visited.add(inst)
         master = netlist.masters[inst]
+        # A block holds several chains, so it is passed once for each of its scan inputs.
+        key = (inst, pin) if master in blocks else inst
+        if key in visited:
+            return elements, f"{inst} is passed twice"
+        visited.add(key)
         if master in blocks:
             elements.append(("block", inst, None))
             net = netlist.pin_net.get((inst, pin.replace("scan_in", "scan_out")))
@@ -562,22 +564,30 @@ def check_scan(report, level, placed, stitched=False, chain_report=None):
 
     # Lockup latches
     # Clock nets are those of the placed design, one for each clock gate's branch.
+    # A chain that leaves a hardened block needs a latch before its next flop, whatever the
+    # clock net, because the block's leaves sit behind a tree of its own.
     crossings = 0
     unlatched = []
     for elements in chains.values():
         previous = None
         latch = None
+        after_block = False
         for kind, name, clock in elements:
             if kind == "latch":
                 latch = clock
             elif kind == "block":
                 previous = latch = None
+                after_block = True
             else:
-                if previous is not None and clock != previous:
+                if after_block:
+                    crossings += 1
+                    if latch is None:
+                        unlatched.append(name)
+                elif previous is not None and clock != previous:
                     crossings += 1
                     if latch != previous:
                         unlatched.append(name)
-                previous, latch = clock, None
+                previous, latch, after_block = clock, None, False
     latches = sum(1 for elements in chains.values() for kind, *_ in elements if kind == "latch")
     report.check(level, "lockup latches", not unlatched,
                  f"{crossings} changes of clock branch, {latches} latches"
@@ -604,7 +614,7 @@ def check_scan(report, level, placed, stitched=False, chain_report=None):
 
 
 # TOP
-def check_top(report, floorplan, placed, sizes, blocks):
+def check_top(report, floorplan, placed, sizes, blocks, stitched=False, chain_report=None):
     level = "clu_top"
     die = floorplan.die
     width, height = die[2] - die[0], die[3] - die[1]
@@ -707,7 +717,7 @@ def check_top(report, floorplan, placed, sizes, blocks):
                      ", ".join(f"{edge} {y:.0f}" for edge, y in taps) or "none")
     check_grid(report, level, floorplan, tables, "top")
     if placed:
-        check_scan(report, level, placed)
+        check_scan(report, level, placed, stitched, chain_report)
 
 
 # MAIN
@@ -753,7 +763,7 @@ def main():
         if level == "part":
             check_part(report, floorplan, placed, sizes, blocks, bool(values.get(STITCH_HOOK)), chain_report)
         else:
-            check_top(report, floorplan, placed, sizes, blocks)
+            check_top(report, floorplan, placed, sizes, blocks, bool(values.get(STITCH_HOOK)), chain_report)
 
     print(f"{report.passed} passed, {report.failed} failed")
     return 1 if report.failed or not report.passed else 0
