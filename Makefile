@@ -62,7 +62,8 @@ $$($(1)_placed): build/$(1)/stamps/place
 # Each later stage starts from the database of the one before, so it is redone exactly when an
 # earlier stage was. The ECO stage writes the database that the final report reads, in place of
 # the flow's own fill step, and the flow's run target hides a failing script, so the recipes test
-# for their outputs.
+# for their outputs. A level whose flow folder holds an eco.tcl runs that one instead of the
+# shared ECO script.
 $(1)_cts := $$($(1)_results)/4_cts.odb
 $(1)_routed := $$($(1)_results)/5_route.odb
 $(1)_eco := $$($(1)_results)/6_1_fill.odb
@@ -77,7 +78,8 @@ $$($(1)_routed): $$($(1)_cts)
 
 $$($(1)_eco): $$($(1)_routed)
 	rm -f $$@
-	$$($(1)_flow) RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run
+	$$($(1)_flow) RUN_SCRIPT=$(CURDIR)/$(if $(wildcard $(3)/eco.tcl),$(3),flow/common)/eco.tcl \
+	    RUN_LOG_NAME_STEM=6_0_eco run
 	test -f $$@
 
 $$($(1)_final): $$($(1)_eco)
