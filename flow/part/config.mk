@@ -55,7 +55,7 @@ export POST_DETAIL_PLACE_TCL = $(COMMON_DIR)/post_place.tcl
 export CTS_CLUSTER_SIZE       = 8
 export CTS_BUF_DISTANCE       = 500
 export CTS_BUF_LIST           = sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
-export CTS_MAX_SKEW           = 0.2
+export CTS_MAX_SKEW           = 0.1
 # CTS_ARGS replaces the flow's own flags, so the cluster size, buffer distance and buffers are given again.
 export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets \
                                 -sink_clustering_size $(CTS_CLUSTER_SIZE) \
