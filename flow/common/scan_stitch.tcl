@@ -159,13 +159,16 @@ while {[dict size $branches]} {
 }
 
 # SPLIT
-# Chains are cut into equal lengths, each cut moved on past any flop that may not end one.
+# Chains are cut into equal lengths, each cut moved to the nearest flop that may end a chain.
 set length [expr {($flop_count + $chain_count - 1) / $chain_count}]
 set cuts {0}
 for {set chain 1} {$chain < $chain_count} {incr chain} {
-  set cut [expr {max($chain * $length, [lindex $cuts end] + 1)}]
-  while {$cut < $flop_count && [lindex $order [expr {$cut - 1}] 2]} {
-    incr cut
+  set target [expr {round(double($chain) * $flop_count / $chain_count)}]
+  for {set step 0} {$step < $flop_count} {incr step} {
+    set cut [expr {$target + ($step % 2 ? -($step + 1) / 2 : $step / 2)}]
+    if {$cut > [lindex $cuts end] && $cut < $flop_count && ![lindex $order [expr {$cut - 1}] 2]} {
+      break
+    }
   }
   lappend cuts $cut
 }
