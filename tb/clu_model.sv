@@ -41,6 +41,7 @@ package clu_model;
     bit        overflow;
     int        kept;
     int        dropped;
+    int        dropped_repeats;                 // contributions to a label already dropped
     int        contributions;
   } result_t;
 
@@ -284,6 +285,7 @@ package clu_model;
     slots = 0;
     dropped = 0;
     result.contributions = 0;
+    result.dropped_repeats = 0;
     begin
       int next_entry [PARTS];
       bit finished [PARTS];
@@ -302,6 +304,8 @@ package clu_model;
           bit [8:0] label = contribution_label[p][k];
           int slot;
           result.contributions++;
+          if (label_dropped[label])
+            result.dropped_repeats++;
           if (slot_of_label[label] < 0 && !label_dropped[label]) begin
             if (slots < MAX_CLUSTERS) begin
               slot_of_label[label] = slots;

@@ -312,6 +312,65 @@ package clu_stim;
       return evt;
     endfunction
 
+    // Seeds on one colour of a three-colouring of the hexagonal grid, faint cells on the other
+    // two. A faint cell touches three seeds and gives shares to the best two, so each of the 128
+    // seed labels comes back up to six times, across boundary rows too, and about half of them
+    // are dropped. Over the three colourings every cell is a seed once.
+    function event_t lattice_event(int colour);
+      event_t evt;
+      for (int c = 0; c < COLUMNS * ROWS; c++) begin
+        int x = c % COLUMNS;
+        int y = c / COLUMNS;
+        int q = x - y / 2 + 2 * ROWS;               // axial column, kept positive
+        bit seed = (q - y + 3 * ROWS) % 3 == colour;
+        evt.energy[cell_at(x, y)] = seed ? 16'(random_range(100, 65535)) : 16'(random_range(1, 15));
+      end
+      return evt;
+    endfunction
+
+    // Links to cells of the other lanes of the own partition fill the free slots of a table. The
+    // targets come in turn from a shuffled list of the partition's cells, so that every cell is
+    // read through the snapshot by some cell of another lane.
+    function config_t add_cross_lane_links(config_t cfg);
+      for (int p = 0; p < PARTS; p++) begin
+        int order [CELLS];
+        int next = 0;
+        foreach (order[i])
+          order[i] = i;
+        for (int i = CELLS - 1; i > 0; i--) begin
+          int j = random_below(i + 1);
+          int swapped = order[i];
+          order[i] = order[j];
+          order[j] = swapped;
+        end
+        for (int i = 0; i < CELLS; i++) begin
+          bit [63:0] word = entry_of(cfg, 96 * p + i);
+          int neighbors [$];
+          for (int s = 0; s < 6; s++)
+            if (!word[10 * s + 9])
+              neighbors.push_back(96 * int'(word[10 * s + 7 +: 2]) + int'(word[10 * s +: 7]));
+          while (neighbors.size() < 6) begin
+            int target = order[next % CELLS];
+            next++;
+            if (target / LANE_CELLS != i / LANE_CELLS)
+              neighbors.push_back(96 * p + target);
+          end
+          put_entry(cfg, 96 * p + i, table_entry(neighbors) | (word & (64'h3 << 60)));
+        end
+      end
+      return cfg;
+    endfunction
+
+    // Ranks spread evenly over the active range, where uniform energies would give mostly ranks
+    // above 192.
+    function event_t rank_spread_event(int active_percent);
+      event_t evt;
+      for (int c = 0; c < REGION_CELLS; c++)
+        evt.energy[c] = random_below(100) < active_percent ? energy_for_rank(random_range(64, 255), random_below(2) == 1)
+                                                            : 16'(random_below(16));
+      return evt;
+    endfunction
+
     function event_t random_event(int active_percent);
       event_t evt;
       for (int c = 0; c < REGION_CELLS; c++)

@@ -177,6 +177,7 @@ module clu_tb;
   int model_unsettled = 0;
   int model_overflow = 0;
   int model_events = 0;
+  int model_dropped_repeats = 0;
   bit saw_esum_saturated = 0;
   bit saw_xsum_saturated = 0;
   bit saw_ysum_saturated = 0;
@@ -191,6 +192,7 @@ module clu_tb;
     model_events++;
     model_unsettled += result.unsettled;
     model_overflow += result.overflow;
+    model_dropped_repeats += result.dropped_repeats;
     for (int b = 1; b < result.beats; b++) begin
       if (result.beat[b][54:32] == 23'h7FFFFF)
         saw_esum_saturated = 1;
@@ -470,7 +472,7 @@ module clu_tb;
     bit        write;
     bit [15:0] address;
     bit [31:0] data;
-    int        bits;                            // write frames cut short for tests
+    int        bits;                            // write frames cut short, read frames held long
     int        attempts;                        // reads repeated while not ready
     bit        check;
     bit [31:0] mask;
@@ -494,21 +496,21 @@ module clu_tb;
   // The frame is abandoned when the register reset asserts, as a host in the same reset would do.
   task automatic spi_frame(input spi_request_t request);
     bit [65:0] frame = request.write ? {1'b1, request.address, request.data, 17'd0} : {1'b0, request.address, 49'd0};
-    int edges = request.write ? request.bits : 66;
+    int edges = request.write || request.bits > 66 ? request.bits : 66;
     logic ready_bit = 1'b0;
     spi_answer = '0;
     spi_frame_active = 1;
     @(negedge clk_reg);
     spi_cs_n = 1'b0;
     for (int e = 0; e < edges; e++) begin
-      spi_mosi = frame[65 - e];
+      spi_mosi = e < 66 ? frame[65 - e] : 1'b0;
       @(posedge clk_reg);
       spi_edge = e;
-      if ((request.write || e < 33) && spi_miso !== 1'b0 && rst_reg_n === 1'b1)
+      if ((request.write || e < 33 || e > 65) && spi_miso !== 1'b0 && rst_reg_n === 1'b1)
         fail($sformatf("spi_miso not 0 at edge %0d of a %s frame", e, request.write ? "write" : "read"));
       if (!request.write && e == 33)
         ready_bit = spi_miso;
-      if (!request.write && e > 33) begin
+      if (!request.write && e > 33 && e <= 65) begin
         if (spi_miso !== 1'b0 && spi_miso !== 1'b1)
           fail($sformatf("spi_miso unknown at edge %0d of a read of %04h", e, request.address));
         spi_answer = {spi_answer[30:0], spi_miso === 1'b1};
@@ -589,8 +591,8 @@ module clu_tb;
   endtask
 
   task automatic expect_register(input bit [15:0] address, input bit [31:0] value,
-                                 input bit [31:0] mask = '1);
-    spi_request(0, address, value, 66, 20, 1, mask);
+                                 input bit [31:0] mask = '1, input int edges = 66);
+    spi_request(0, address, value, edges, 20, 1, mask);
   endtask
 
   function automatic bit [15:0] part_address(int part, bit [11:0] offset);
@@ -599,6 +601,10 @@ module clu_tb;
 
   function automatic bit [15:0] table_address(int part, int lane, int word, int half);
     return part_address(part, TABLE + 12'(lane * 128 + word * 2 + half));
+  endfunction
+
+  function automatic bit [15:0] cell_table_address(int cell_index, int half);
+    return table_address(cell_index / 96, cell_index % 96 / LANE_CELLS, cell_index % 96 % LANE_CELLS, half);
   endfunction
 
   // CONFIGURATION
@@ -818,6 +824,7 @@ module clu_tb;
     int watched_cell = cell_at(5, 8);
     int started;
     int not_ready = 0;
+    int rotated [$];
 
     power_up();
 
@@ -874,6 +881,10 @@ module clu_tb;
     spi_write(SCRATCH, 32'h12345678, 48);
     spi_write(SCRATCH, 32'h12345678, 20);
     expect_register(SCRATCH, 32'h80000001);
+
+    // a read frame held past the end of the target's edge count
+    expect_register(SCRATCH, 32'h80000001, '1, 140);
+    expect_register(SCRATCH, 32'h80000001);
     reg_follows_core = 0;
     spi_require_ready = 1;
 
@@ -893,6 +904,40 @@ module clu_tb;
             fail($sformatf("table word %0d of partition %0d lane %0d reads %016h, expected %016h",
                            word, p, l, {high_half, low_half}, cfg.table_word[p][l][word]));
         end
+
+    // Other accesses to the same partition between the two halves of a word must leave the
+    // staged low half alone. Rotating the six neighbor fields changes every bit pattern but
+    // not the neighbors.
+    reg_follows_core = 1;
+    /* verilator unroll_disable */
+    for (int p = 0; p < PARTS; p++)
+      for (int between = 0; between < 4; between++) begin
+        int target = 96 * p + 24 * between + stim.random_below(24);
+        int other = 96 * p + (target % 96 + 48) % 96;
+        bit [63:0] word = entry_of(active_config, target);
+        word[59:0] = {word[49:0], word[59:50]};
+        spi_write(cell_table_address(target, 0), word[31:0]);
+        case (between)
+          0: spi_read(part_address(p, THRESHOLD), data);
+          1: spi_write(part_address(p, THRESHOLD), 32'(active_config.threshold[p]));
+          2: spi_read(cell_table_address(other, 1), data);
+          default: spi_read(part_address(p, PSTATUS), data);
+        endcase
+        spi_write(cell_table_address(target, 1), word[63:32]);
+        put_entry(active_config, target, word);
+        rotated.push_back(target);
+      end
+    wait_no_pending();
+    foreach (rotated[k]) begin
+      bit [31:0] low_half;
+      bit [31:0] high_half;
+      spi_read(cell_table_address(rotated[k], 0), low_half);
+      spi_read(cell_table_address(rotated[k], 1), high_half);
+      if ({high_half, low_half} !== entry_of(active_config, rotated[k]))
+        fail($sformatf("table word of cell %0d reads %016h after a split write, expected %016h",
+                       rotated[k], {high_half, low_half}, entry_of(active_config, rotated[k])));
+    end
+    reg_follows_core = 0;
 
     // thresholds per partition
     set_thresholds(low_thresholds);
@@ -1092,6 +1137,7 @@ module clu_tb;
     event_t evt;
     bit [31:0] old_value = 32'h0BADF00D;
     bit [31:0] data;
+    int started;
     power_up();
     cfg = hex_table();
     configure(cfg);
@@ -1155,6 +1201,28 @@ module clu_tb;
     wait_drained(30000);
     check_counters();
     check_idle_status();
+
+    // A register reset while a core access waits: one table word stays pending until the lone
+    // event ends, the next waits in partition 1, and a threshold write waits at the top. The
+    // core finishes that write after the reset, and a write posted after the release must wait
+    // for it instead of taking its acknowledge. The words and threshold are rewritten unchanged.
+    reg_follows_core = 1;
+    source_gap_percent = 0;
+    started = tlast_cycles.size();
+    send_event(stim.sparse_event(4, 10));
+    wait (tlast_cycles.size() > started);
+    write_table_word(1, 0, 5, cfg.table_word[1][0][5]);
+    write_table_word(1, 0, 6, cfg.table_word[1][0][6]);
+    fork
+      spi_write(part_address(1, THRESHOLD), 32'(THRESHOLD_RESET));
+      reset_register_domain_at(48, 8 * core_period_ns);
+    join
+    pulse_register_reset_release();
+    spi_write(SCRATCH, 32'h600DF00D);
+    expect_register(SCRATCH, 32'h600DF00D);
+    reg_follows_core = 0;
+    wait_drained(5000);
+    check_counters();
   endtask
 
   task automatic run_overflow();
@@ -1202,9 +1270,16 @@ module clu_tb;
           evt.energy[c] = 16'(stim.random_range(40000, 65535));
       send_event(evt);
     end
+
+    // labels dropped and seen again
+    /* verilator unroll_disable */
+    for (int colour = 0; colour < 3; colour++)
+      send_event(stim.lattice_event(colour));
     wait_drained(30000);
     if (model_overflow < 4 || !saw_esum_saturated || !saw_xsum_saturated || !saw_ysum_saturated)
       fail("overflow events did not reach every limit in the model");
+    if (model_dropped_repeats < 500)
+      fail($sformatf("dropped labels came back only %0d times in the model", model_dropped_repeats));
     check_counters();
   endtask
 
@@ -1240,7 +1315,7 @@ module clu_tb;
     config_t cfg;
     event_t evt;
     power_up();
-    cfg = forwarding_table();
+    cfg = stim.add_cross_lane_links(forwarding_table());
     cfg.threshold = '{16'd16, 16'd16, 16'd100, 16'd16};
     configure(cfg);
     /* verilator unroll_disable */
@@ -1248,6 +1323,9 @@ module clu_tb;
       evt = stim.random_event(k < 3 ? 60 : 90);
       send_event(evt);
     end
+    /* verilator unroll_disable */
+    for (int k = 0; k < 3; k++)
+      send_event(stim.rank_spread_event(70));
 
     // High-rank labels left on the boundary rows must not reach the next event, in either direction.
     /* verilator unroll_disable */
@@ -1290,6 +1368,14 @@ module clu_tb;
     end
     wait_drained(60000);
     $display("FIGURE event_interval_cycles %0.1f", mean_interval(4));
+
+    // A sink far slower than the partitions keeps egress waiting for the accumulator, so it
+    // resumes at every point of the schedule, the split included.
+    sink_ready_percent = 6;
+    /* verilator unroll_disable */
+    for (int k = 0; k < 6; k++)
+      send_event(stim.lattice_event(k % 3));
+    wait_drained(60000);
     check_counters();
   endtask
 
