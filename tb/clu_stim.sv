@@ -139,14 +139,19 @@ package clu_stim;
     return energy;
   endfunction
 
-  // Rank rises by row and by column, so every label moves one cell an iteration against the update order.
+  // Rank rises by eight a row and by one every second column, so every label moves one cell an
+  // iteration against the update order and every lane still changes in iteration 8. The cells end
+  // with 96 labels, of which 64 are kept, and most cells are shared. The bits below the
+  // rank alternate between 0101 and 1010 patterns from cell to cell and from event to event.
   function automatic event_t virus_event(bit phase);
     /* verilator no_inline_task */
     event_t evt;
     for (int c = 0; c < COLUMNS * ROWS; c++) begin
       int x = c % COLUMNS;
       int y = c / COLUMNS;
-      evt.energy[cell_at(x, y)] = energy_for_rank(64 + 8 * y + (phase ? 4 : 0) + (x % 8) / 2, phase);
+      int rank = 64 + 8 * y + x / 2;
+      bit [15:0] fill = (x + y + int'(phase)) % 2 == 1 ? 16'h5555 : 16'hAAAA;
+      evt.energy[cell_at(x, y)] = energy_for_rank(rank, 0) | (fill & 16'((1 << (rank / 16 - 4)) - 1));
     end
     return evt;
   endfunction

@@ -27,6 +27,10 @@ module clu_tb;
   localparam real REG_PERIOD_NS = 40.0;
   localparam real REG_RESTART_NS = 7.3;
 
+  // events whose last beats bound the power windows
+  localparam int STEADY_FIRST = 7;
+  localparam int STEADY_LAST = 13;
+
   // CLOCKS AND RESETS
   logic clk_core = 1'b0;
   logic clk_reg = 1'b0;
@@ -321,6 +325,8 @@ module clu_tb;
 
   function automatic void item_done(item_t item);
     tlast_cycles.push_back(core_cycle);
+    if (verbose)
+      $display("last beat %0d taken at core cycle %0d", tlast_cycles.size() - 1, core_cycle);
     if (item.shape != NORMAL || item_cut_by_reset)
       expected_aborts++;
     else
@@ -708,6 +714,15 @@ module clu_tb;
     return real'(tlast_cycles[count - 1] - tlast_cycles[skip]) / real'(count - 1 - skip);
   endfunction
 
+  // The power window of a workload runs between the accepted last beats of two events, after
+  // the input queues have filled, so that every unit works on some event throughout.
+  task automatic mark_window(string name, int first, int last);
+    wait (tlast_cycles.size() > first);
+    $display("FIGURE %s_start_ns %0.0f", name, $realtime);
+    wait (tlast_cycles.size() > last);
+    $display("FIGURE %s_end_ns %0.0f", name, $realtime);
+  endtask
+
   function automatic bit pending_in_window(int id);
     foreach (expected_queue[k])
       if (expected_queue[k].has_alternative && expected_queue[k].window == id)
@@ -755,19 +770,22 @@ module clu_tb;
     power_up();
     cfg = hex_table();
     configure(cfg);
-    $display("FIGURE sustained_start_ns %0.0f", $realtime);
     /* verilator unroll_disable */
-    for (int k = 0; k < 14; k++) begin
+    for (int k = 0; k < STEADY_LAST + 1; k++) begin
       evt = stim.sparse_event(stim.random_range(2, 6), 10);
       send_event(evt);
     end
-    wait (items_started >= 9);
-    spi_read(STATUS, status);
-    if (!status[0])
-      fail($sformatf("STATUS %08h not busy while events run", status));
+    fork
+      mark_window("sustained", STEADY_FIRST, STEADY_LAST);
+      begin
+        wait (items_started >= 9);
+        spi_read(STATUS, status);
+        if (!status[0])
+          fail($sformatf("STATUS %08h not busy while events run", status));
+      end
+    join
     wait_drained(30000);
-    $display("FIGURE sustained_end_ns %0.0f", $realtime);
-    interval = mean_interval(6);
+    interval = mean_interval(STEADY_FIRST);
     $display("FIGURE event_interval_cycles %0.1f", interval);
     if (interval > 640.0)
       fail($sformatf("event interval %0.1f cycles above 640", interval));
@@ -777,19 +795,19 @@ module clu_tb;
 
   task automatic run_virus();
     config_t cfg;
-    event_t evt;
+    real interval;
     power_up();
     cfg = hex_table();
     configure(cfg);
-    $display("FIGURE virus_start_ns %0.0f", $realtime);
     /* verilator unroll_disable */
-    for (int k = 0; k < 10; k++) begin
-      evt = virus_event(k[0]);
-      send_event(evt);
-    end
+    for (int k = 0; k < STEADY_LAST + 1; k++)
+      send_event(virus_event(k[0]));
+    mark_window("virus", STEADY_FIRST, STEADY_LAST);
     wait_drained(40000);
-    $display("FIGURE virus_end_ns %0.0f", $realtime);
-    $display("FIGURE event_interval_cycles %0.1f", mean_interval(5));
+    interval = mean_interval(STEADY_FIRST);
+    $display("FIGURE event_interval_cycles %0.1f", interval);
+    if (interval > 640.0)
+      fail($sformatf("event interval %0.1f cycles above 640", interval));
     if (model_unsettled != model_events)
       fail("virus events are expected to be unsettled");
     check_counters();
