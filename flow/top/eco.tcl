@@ -158,6 +158,10 @@ foreach end_pin $ends {
   incr moved
 }
 puts "ECO: pads moved off $moved ends, $pad_count delay cells on the short paths"
+# A cell left to drive an SRAM pin without its pads can break the pin's slew limit.
+if {$moved} {
+  repair_design
+}
 
 if {[dict get $misses slew] || [dict get $misses capacitance] || [dict get $misses fanout]} {
   repair_design

@@ -52,7 +52,7 @@ foreach keepout [lsort -real -index 0 $keepouts] {
     lappend merged $keepout
   }
 }
-set edges [lsort -real [concat $edges {*}$merged]]
+set edges [lsort -real -unique [concat $edges {*}$merged]]
 set strap_width 4.0
 set strap_spacing 2.0
 set edge_gap 5.0
