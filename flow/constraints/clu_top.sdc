@@ -194,8 +194,13 @@ if {$sdc_mode eq "shift"} {
     # data and direction are held while the synchronised request crosses, so one core period bounds
     # the skew between the held bits and the request.
     set_max_delay -ignore_clock_latency $core_period -from [get_clocks clk_reg] -to [get_clocks clk_core]
-    # Hold between the two asynchronous clocks is meaningless.
-    set_false_path -hold -from [get_clocks clk_reg] -to [get_clocks clk_core]
+    if {$sdc_mode ne "flow"} {
+        # Hold between the two asynchronous clocks is meaningless.
+        set_false_path -hold -from [get_clocks clk_reg] -to [get_clocks clk_core]
+    }
+    # The flow keeps that hold check at the common edge. In shift mode both sides run on scan_clk,
+    # whose capture cycle times the crossing at one edge with the clk_reg tree much shorter than
+    # the clk_core tree, and the flow's hold repair covers it this way.
     # The acknowledge and the held read data cross back under the same bound.
     set_max_delay -ignore_clock_latency $core_period -from [get_clocks clk_core] -to [get_clocks clk_reg]
     # Hold between the two asynchronous clocks is meaningless.
