@@ -23,6 +23,12 @@ SIMULATOR = poppy sim
 EQUIVALENCE_VERSION := $(shell eqcheck --version 2>/dev/null | head -n 1)
 EQUIVALENCE = eqcheck
 
+# $(call prove,DESIGN_JSON,NETLIST,STAGES,WORK,BLACK_BOXES,HELD_INPUTS,DROPPED_OUTPUTS)
+# Prints one line EQUIVALENCE PASS or EQUIVALENCE FAIL with the level's name, and passes only on a proof.
+prove = python3 tools/equivalence.py --design $(1) --netlist $(2) --stages $(3) --work $(4) \
+    $(foreach box,$(5),--blackbox $(box)) $(foreach hold,$(6),--hold $(hold)) \
+    $(foreach port,$(7),--drop-output $(port)) --threads $(THREADS)
+
 # PROJECT CHECKS
 # Command templates for the scripts of scripts/checks.mk, which fill in the fields in braces.
 # -nospecify drops every cell delay, so the scripts give each flop output a delay of its own in
