@@ -162,23 +162,120 @@ signoff: place
 	signoff run signoff/clu_part.toml $(SIGNOFF_ARGS)
 	signoff run signoff/clu_top.toml $(SIGNOFF_ARGS)
 
+# EQUIVALENCE
+# The proof takes the last netlist that a level's flow has written. Stages before the final one are
+# saved only as databases, so their netlist is written from the database. Scan is held off, and the
+# scan outputs, which only the stitched netlist drives, are left out on both sides.
+EQ_HOLD := scan_en=0
+EQ_DROP := scan_out
+eq_stage = $(firstword $(foreach stage,5_route 4_cts 3_place,$(if $(wildcard $($(1)_results)/$(stage).odb),$(stage))))
+eq_source = $(if $(wildcard $($(1)_results)/6_final.v),6_final.v,$(if $(call eq_stage,$(1)),$(call eq_stage,$(1)).odb))
+
+# $(call equivalence,LEVEL,BLACK_BOXES)
+define equivalence
+.PHONY: eqcheck-netlist-$(1) eqcheck-$(1)
+eqcheck-netlist-$(1):
+	rm -rf build/eq/$(1)
+	mkdir -p build/eq/$(1)
+	test -n "$$(call eq_source,$(1))" || { echo "$(1): no placed or later layout in $$($(1)_results)"; exit 1; }
+	$$(if $$(filter %.v,$$(call eq_source,$(1))),cp $$($(1)_results)/6_final.v build/eq/$(1)/netlist.v,\
+	    NETLIST_ODB=$$($(1)_results)/$$(call eq_source,$(1)) NETLIST_OUT=build/eq/$(1)/netlist.v \
+	    $$(subst {script},scripts/write_netlist.tcl,$$(CHECK_TIMER)) > build/eq/$(1)/netlist.log 2>&1)
+	test -f build/eq/$(1)/netlist.v
+	@echo "$(1): proving the netlist of $$(call eq_source,$(1))"
+
+eqcheck-$(1): eqcheck-netlist-$(1)
+	$$(call prove,$$($(1)_json),build/eq/$(1)/netlist.v,build/$(1)/synth/stages,build/eq/$(1)/proof,$(2),$$(EQ_HOLD),$$(EQ_DROP))
+endef
+$(eval $(call equivalence,clu_part,))
+$(eval $(call equivalence,clu_top,clu_part))
+
+# The proof must fail on a copy of the partition netlist whose cfg_ready driver is an inverter.
+INVERTED := build/eq/inverted_port
+eqcheck-rejects-inverted-port: eqcheck-netlist-clu_part
+	rm -rf $(INVERTED)
+	mkdir -p $(INVERTED)
+	python3 tests/cases/equivalence_inverted_port/invert_port.py build/eq/clu_part/netlist.v $(INVERTED)/netlist.v cfg_ready
+	@$(call prove,$(clu_part_json),$(INVERTED)/netlist.v,build/clu_part/synth/stages,$(INVERTED)/proof,,$(EQ_HOLD),$(EQ_DROP)) \
+	    > $(INVERTED)/prove.log 2>&1; status=$$?; sed 's/^/| /' $(INVERTED)/prove.log; \
+	if [ $$status -ne 1 ] || ! grep -q '^EQUIVALENCE FAIL clu_part: .*outputs differ:.* cfg_ready' $(INVERTED)/prove.log; then \
+	    echo "$@: the proof did not reject the inverted cfg_ready (exit $$status)"; exit 1; \
+	fi; \
+	echo "$@: rejected as it must be"
+
+# LAYOUT CHECKS
+# The flow's logs and reports of a level are held to its constraints, placement, grid, routing and
+# slack. A routed level is checked after its final report, which times the extracted wires.
+ROUTED := clu_part
+PLACED := clu_top
+layout_stage = $(if $(filter $(1),$(ROUTED)),final,place)
+
+define layout_check
+.PHONY: layout-check-$(1)
+layout-check-$(1):
+	$$(if $$(filter $(1),$$(ROUTED)),NETLIST_ODB=$$($(1)_results)/6_final.odb \
+	    $$(subst {script},scripts/unrouted_nets.tcl,$$(CHECK_TIMER)) > build/$(1)/unrouted_nets.txt 2>&1)
+	python3 scripts/check_layout.py $(1) $$(if $$(filter $(1),$$(ROUTED)),--stage route --unrouted build/$(1)/unrouted_nets.txt,--stage place)
+endef
+$(foreach level,$(ROUTED) $(PLACED),$(eval $(call layout_check,$(level))))
+
 # CONTINUOUS INTEGRATION
-# Every step runs even after a failure, so that one run reports all of them.
-CI_STEPS := signoff-lock design-bench-clu_top design-bench-clu_part synth-clu_part synth-clu_top \
-    $(filter place-%,$(foreach name,clu_part clu_top,$(if $(wildcard $($(name)_config)),place-$(name)))) \
-    early-clu_part early-clu_top floorplan-check
+# Each step runs in a make of its own with its log in build/ci, and leaves its result there, so every
+# step runs after a failure too. Steps that share a build folder are ordered below, and the others
+# run side by side.
+CI_JOBS ?= 3
+CHECKS_clu_top := lock,design,bench,mutants
+CHECKS_clu_part := lock,design,bench
+
+CI_STEPS := signoff-lock synth-clu_part function-clu_top synth-clu_top function-clu_part coverage-clu_top \
+    check-cases floorplan-rejects \
+    $(foreach level,$(ROUTED) $(PLACED),$(call layout_stage,$(level))-$(level) layout-check-$(level) early-$(level)) \
+    views-clu_part floorplan-check eqcheck-clu_part eqcheck-clu_top eqcheck-rejects-inverted-port
+
+.PHONY: function-clu_top function-clu_part coverage-clu_top floorplan-rejects eqcheck-rejects-inverted-port
+function-%:
+	signoff run signoff/$*.toml --only $(CHECKS_$*) $(SIGNOFF_ARGS)
+
+# A coverage run of its own folder, so that it can run beside the mutants
+coverage-clu_top:
+	signoff run signoff/clu_top.toml --only coverage $(SIGNOFF_ARGS) --out build/signoff/clu_top.coverage
+
+floorplan-rejects:
+	bash tests/check_floorplan_rejects.sh
+
+# STEP ORDER
+ci_after = $(foreach step,$(2),$(eval build/ci/$(1).status: | build/ci/$(step).status))
+$(foreach level,$(ROUTED) $(PLACED),$(call ci_after,$(call layout_stage,$(level))-$(level),synth-$(level)))
+$(foreach level,$(ROUTED) $(PLACED),$(foreach step,layout-check-$(level) early-$(level) eqcheck-$(level),\
+    $(call ci_after,$(step),$(call layout_stage,$(level))-$(level))))
+$(call ci_after,views-clu_part,$(call layout_stage,clu_part)-clu_part)
+$(call ci_after,$(call layout_stage,clu_top)-clu_top,views-clu_part)
+$(call ci_after,floorplan-check,$(foreach level,$(ROUTED) $(PLACED),$(call layout_stage,$(level))-$(level)))
+$(call ci_after,eqcheck-rejects-inverted-port,eqcheck-clu_part)
+
+build/ci/%.status:
+	@start=$$(date +%s); \
+	if $(MAKE) --no-print-directory $* > build/ci/$*.log 2>&1; then result=PASS; else result=FAIL; fi; \
+	echo "$$result $$(($$(date +%s) - start))" > $@; \
+	echo "$$result $* after $$(($$(date +%s) - start)) s"
 
 ci:
+	@rm -rf build/ci
 	@mkdir -p build/ci
-	@passed=0; failed=0; \
+	@-$(MAKE) --no-print-directory -j $(CI_JOBS) $(CI_STEPS:%=build/ci/%.status)
+	@passed=0; failed=0; echo; \
 	for step in $(CI_STEPS); do \
-	    if $(MAKE) --no-print-directory $$step > build/ci/$$step.log 2>&1; then \
-	        passed=$$((passed + 1)); echo "PASS $$step"; \
-	    else \
-	        failed=$$((failed + 1)); echo "FAIL $$step (build/ci/$$step.log)"; tail -n 20 build/ci/$$step.log; \
+	    result=FAIL; seconds=-; \
+	    if [ -f build/ci/$$step.status ]; then read result seconds < build/ci/$$step.status; fi; \
+	    printf '%-32s %s %6s s\n' $$step $$result $$seconds; \
+	    if [ $$result = PASS ]; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	done; \
+	for step in $(CI_STEPS); do \
+	    if ! grep -qs '^PASS' build/ci/$$step.status; then \
+	        echo; echo "FAIL $$step (build/ci/$$step.log)"; tail -n 20 build/ci/$$step.log 2>/dev/null; \
 	    fi; \
 	done; \
-	echo "$$passed passed, $$failed failed"; \
+	echo; echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
 clean:
