@@ -233,7 +233,7 @@ CI_STEPS := signoff-lock synth-clu_part function-clu_top synth-clu_top function-
     views-clu_part floorplan-check eqcheck-clu_part eqcheck-clu_top eqcheck-rejects-inverted-port
 
 .PHONY: function-clu_top function-clu_part coverage-clu_top floorplan-rejects eqcheck-rejects-inverted-port
-function-%:
+function-clu_top function-clu_part: function-%:
 	signoff run signoff/$*.toml --only $(CHECKS_$*) $(SIGNOFF_ARGS)
 
 # A coverage run of its own folder, so that it can run beside the mutants
