@@ -15,10 +15,12 @@ foreach inst [$block getInsts] {
 }
 
 # CORE SIZE
-# The north and south edges each hold a lane table and a queue side by side, 1 um apart,
-# which sets the width. The height follows from the area at 63% utilisation.
+# The north and south edges each hold a lane table and a queue side by side, which sets the
+# width. The height follows from the area at 63% utilisation. Both SRAM layouts carry NWell
+# and nBuLay up to their edges, and the kit wants 2.2 um of PWell between those of different
+# macros, so the two stand 2.4 um apart.
 set utilisation 0.63
-set macro_gap 1.0
+set macro_gap 2.4
 set site_width 0.48
 set row_height 3.78
 set margin_x [expr {10 * $site_width}]
