@@ -222,7 +222,8 @@ $(foreach level,$(ROUTED) $(PLACED),$(eval $(call layout_check,$(level))))
 # CONTINUOUS INTEGRATION
 # Each step runs in a make of its own with its log in build/ci, and leaves its result there, so every
 # step runs after a failure too. Steps that share a build folder are ordered below, and the others
-# run side by side.
+# run side by side. A step's own make is serial, because the flow scripts' makefile loses stages
+# when it shares the job slots (no rule for 2_1_floorplan.sdc).
 CI_JOBS ?= 3
 CHECKS_clu_top := lock,design,bench,mutants
 CHECKS_clu_part := lock,design,bench
@@ -255,7 +256,7 @@ $(call ci_after,eqcheck-rejects-inverted-port,eqcheck-clu_part)
 
 build/ci/%.status:
 	@start=$$(date +%s); \
-	if $(MAKE) --no-print-directory $* > build/ci/$*.log 2>&1; then result=PASS; else result=FAIL; fi; \
+	if $(MAKE) --no-print-directory -j1 $* > build/ci/$*.log 2>&1; then result=PASS; else result=FAIL; fi; \
 	echo "$$result $$(($$(date +%s) - start))" > $@; \
 	echo "$$result $* after $$(($$(date +%s) - start)) s"
 
