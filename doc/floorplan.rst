@@ -39,20 +39,22 @@ total                                                     293,511
 
 ``A_cells`` is the cell area at the floorplan: the synthesized cells with
 every flop grown to its scan twin and the tie cells that the flow adds. For
-the current partition netlist (47,233 cells) it is 886,563 um2, so
-``A_part`` = 1.873 mm2.
+the current partition netlist (47,666 cells) it is 888,007 um2, so
+``A_part`` = 1.875 mm2.
 
 The width is set by the two macro rows. Each holds a lane table and a queue
-side by side, 1 apart:
+side by side, 2.4 apart, because both SRAM layouts carry NWell and nBuLay up
+to their edges and the kit asks for 2.2 of PWell between those of different
+nets:
 
 ::
 
-   W_part = 784.48 (table) + 1 + 702.83 (queue) = 1,488.31, rounded to 1,488.48
+   W_part = 784.48 (table) + 2.4 + 702.83 (queue) = 1,489.71, rounded to 1,489.92
 
 The height then follows from the area, ``H_part = A_part / W_part`` =
-1,258.74 (333 rows). The width is rounded up to whole sites (0.48) and the
+1,262.52 (334 rows). The width is rounded up to whole sites (0.48) and the
 height to whole rows (3.78). With the margins of 10 sites and one row, the
-die is 1,498.08 x 1,266.30.
+die is 1,499.52 x 1,270.08.
 
 Macros and logic
 ~~~~~~~~~~~~~~~~
@@ -88,7 +90,7 @@ Pins
 
 Every signal pin is on the spine-side edge (east in the drawn view), on
 Metal3, the horizontal signal layer, between the two macro rows and their
-pin keep-outs. That leaves 1,258.74 - 2 x (136.97 + 15) = 955 of the edge.
+pin keep-outs. That leaves 1,262.52 - 2 x (136.97 + 15) = 959 of the edge.
 The groups run from north to south:
 
 ==================  ===================================================  =====  ===========
@@ -106,19 +108,19 @@ test and identity   ``test_mode``, ``scan_*``, ``bist_*``, ``part_id``   15     
 The north and south partitions of a side are the same block, placed the same
 way up, so the halo and clock pins go in the middle of the edge. Pins sit on
 every fourth Metal3 track (1.68), and the spare tracks are shared out between
-the groups. The 430 pins take 722 of the 955 free. The 558 pins of a
+the groups. The 430 pins take 722 of the 959 free. The 558 pins of a
 LANES = 3 build would take 937, which leaves almost no room between the
 groups.
 
 Scan chains
 ~~~~~~~~~~~
 
-The partition's 6,889 flops form four chains from ``scan_in[i]`` to
+The partition's 6,890 flops form four chains from ``scan_in[i]`` to
 ``scan_out[i]``, stitched by location after the first global placement. A
 chain takes all flops of one clock gate's branch before it moves to the
 nearest next branch, and a lockup latch (``sg13g2_dllrq_1``, clocked by the
 branch that the chain leaves) stands at each change of branch, because each
-gated branch is a tree of its own. The 151 branches give 150 latches. No
+gated branch is a tree of its own, which takes 155 latches. No
 chain ends on a flop that feeds only other flops' data pins, which could be
 the first stage of a synchroniser. The chain lengths are written to the
 layout's scan chain report.
@@ -168,7 +170,7 @@ Die
 ~~~
 
 The die below is planned with the 1,100 x 1,000 partition outline. The laid
-out partition is 1,498.08 x 1,266.30 (Partition, Size), and the die, the
+out partition is 1,499.52 x 1,270.08 (Partition, Size), and the die, the
 partition corners, the taps and the grid estimate follow it once the top is
 laid out against the partition's views.
 
