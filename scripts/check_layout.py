@@ -80,8 +80,10 @@ def main():
           else f"{len(violations)} placement checks, none illegal")
 
     if args.stage == "place":
-        place = metrics("3_5_place_dp") or {}
-        setup = place.get("detailedplace__timing__setup__ws")
+        # The placement hook repairs setup after the flow's own figures are taken, and reports again.
+        placed = (logs / "3_5_place_dp.log").read_text(errors="replace")
+        reported = re.findall(r"^worst slack max (\S+)", placed, re.M)
+        setup = float(reported[-1]) if reported else (metrics("3_5_place_dp") or {}).get("detailedplace__timing__setup__ws")
         judge("slack", setup is not None and setup >= 0, f"setup {setup} ns after placement, ideal clocks")
         print(f"note  {level}: supply, routing and hold are judged only where the level routes")
     else:
