@@ -230,8 +230,9 @@ CHECKS_clu_part := lock,design,bench
 
 CI_STEPS := signoff-lock synth-clu_part function-clu_top synth-clu_top function-clu_part coverage-clu_top \
     check-cases floorplan-rejects \
-    $(foreach level,$(ROUTED) $(PLACED),$(call layout_stage,$(level))-$(level) layout-check-$(level) early-$(level)) \
-    views-clu_part floorplan-check eqcheck-clu_part eqcheck-clu_top eqcheck-rejects-inverted-port
+    $(call layout_stage,clu_part)-clu_part views-clu_part layout-check-clu_part early-clu_part \
+    $(call layout_stage,clu_top)-clu_top layout-check-clu_top early-clu_top \
+    floorplan-check eqcheck-clu_part eqcheck-clu_top eqcheck-rejects-inverted-port
 
 .PHONY: function-clu_top function-clu_part coverage-clu_top floorplan-rejects eqcheck-rejects-inverted-port
 function-clu_top function-clu_part: function-%:
