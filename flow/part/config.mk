@@ -69,7 +69,9 @@ export HOLD_SLACK_MARGIN      = 0.1
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 
 # ECO
-# The routed design is repaired where extracted slack falls below these margins. They cover
-# the sign-off extraction, which reads the slow corner with about 11% more wire RC.
+# The routed design is repaired where extracted slack falls below these margins, or slew and
+# capacitance come within ECO_LIMIT_MARGIN percent of their limits. They cover the sign-off
+# extraction, which reads the slow corner with 12% more wire capacitance.
 export ECO_SETUP_MARGIN ?= 0.05
 export ECO_HOLD_MARGIN  ?= 0.02
+export ECO_LIMIT_MARGIN ?= 10
