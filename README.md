@@ -6,16 +6,55 @@ every cell with its cluster seed, and the top sums energy and position per clust
 clusters, largest first, on a second stream. It is built on IHP SG13G2 at 150 MHz as one partition
 (`clu_part`), hardened once and placed four times, and a top level (`clu_top`).
 
-The specification is `doc/specification.rst` and the port tables are in `doc/interface.rst`.
+![The routed top: four partitions, two per side of the spine, the east pair mirrored](doc/images/clu_top.png)
+
+The Killinite-CLU specification, the interface, the floorplan, clocking and power plan, the design
+review and the integration notes are in `doc/`. The installed `signoff` command is the project's
+sign-off and a required tool. The synthesis, layout, simulation and equivalence tools, their versions
+and the step each runs are listed in the Tools notes in `tools/`.
+
+## Status
+
+The design is **not signed off**. Both levels reach GDS from committed files, and the functional
+checks pass, but no whole sign-off run has yet given SIGNOFF PASS at either level. What is open
+stands in `signoff/pending` with its figure, and below.
+
+RTL freeze: the RTL is frozen at commit 0c5fd7a. At that commit the partition synthesizes to
+47,666 cells, 0.72 mm2 of standard cells (1.02 mm2 with its four SRAMs), and the top's own logic to
+29,087 cells, 0.49 mm2 (0.59 mm2 with its two SRAMs). At 63% partition utilisation and 40 um channels
+the partition is 1,498 x 1,266 um and the die 3,476 x 2,627 um. A later RTL change needs a reason from
+a report, a review or a failing test, written in its commit.
 
 ## Targets and results
 
-| figure | target | measured |
-| --- | --- | --- |
-| clock `clk_core` | 150 MHz (6.666 ns) at the slow corner | |
-| cells per partition | 29,000 planned | 47,233 at synthesis |
-| cells at the top | 20,000 planned | 29,223 at synthesis |
-| event interval | 640 cycles at most | |
+Figures are from the runs recorded in `runs/` at the commits named there, on the RTL of commit
+0c5fd7a. Power figures are from the synthesized netlists at the typical corner with ideal clocks
+(`make power`), so they are estimates until the final netlists with their wires are measured.
+
+| figure | target | measured | run |
+| --- | --- | --- | --- |
+| clock `clk_core`, setup at slow | 150 MHz, no negative slack | partition +0.08 ns routed; top +0.04 ns routed | part_route_2, top layout through GDS (commit 99a6723) |
+| hold at fast | no negative slack | partition +0.04 ns | part_route_2 |
+| event interval, virus run | 640 cycles at most | 601.7 cycles (sustained 578.2) | bench, `+test=virus` |
+| cells per partition | 29,000 planned, 87,000 at most | 47,666 at synthesis | synthesis at 0c5fd7a |
+| cells at the top | 20,000 planned, 60,000 at most | 29,087 at synthesis | synthesis at 0c5fd7a |
+| cells in all | 136,000 planned | 219,751 (4 x 47,666 + 29,087) | synthesis at 0c5fd7a |
+| LANES | 2 planned, 1 to 3 accepted | 2 | specification, Sizing |
+| partition utilisation at start | 63% | 63% at the floorplan, 66% routed | part_route_2 |
+| channel between partitions | 40 um at most | 40 um | floorplan check |
+| die area | 5.2 mm2 estimated | 9.13 mm2 (3,476 x 2,627 um) | top placement |
+| insertion delay | 6.0 ns at most | 3.46 ns flat at slow | top_cts_1, `make clock-report` |
+| clock skew | 0.7 ns at most | 0.54 ns flat at slow (0.42 ns over registers) | top_cts_1 |
+| idle standard-cell power | 15% of sustained at most | 4.7% (1.63 of 34.74 mW) | `make power`, estimate |
+| virus standard-cell power | 1.3 times sustained at least | 1.52 times (52.65 mW) | `make power`, estimate |
+| static IR drop, partition | 0.48% at virus power | about 2 mV (0.17%), estimate | flow/part/pdn.tcl estimate |
+| static IR drop, top | 1.12% at virus power | 11.5 mV (0.96%) at an upper-bound current | top_ir_1 |
+| mutants | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 | `signoff --only mutants` |
+| coverage | 90% lines and branches | 99.79% lines, 99.39% branches | `signoff --only coverage` |
+
+The die is larger than the plan's estimate because each lane selects six neighbor states a cycle from
+128 candidates, and the partition's flops (arrays, snapshot, halo caches and pipelines) alone take
+0.34 mm2; the boundary-row rule of the specification (Neighbor table) halved it.
 
 ## Building
 
@@ -45,6 +84,6 @@ steps that run side by side (3 by default).
 | `flow/constraints/` | the SDC of each level, with the mode taken from `SIGNOFF_MODE` |
 | `flow/part/`, `flow/top/` | floorplan, pins, power grid and flow settings of each level |
 | `signoff/` | the sign-off configuration of each level and the list of open items |
-| `tools/` | the synthesis script and everything else that depends on our own tools; `tools/README.rst` lists the tool for each step |
+| `tools/` | the synthesis script and everything else that depends on our own tools, with notes that list the tool for each step |
 | `doc/` | specification, interface, floorplan and integration notes |
 | `runs/` | the record of runs |
