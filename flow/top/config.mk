@@ -64,7 +64,7 @@ export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets \
                                 -distance_between_buffers $(CTS_BUF_DISTANCE) \
                                 -buf_list {$(CTS_BUF_LIST)} -max_skew $(CTS_MAX_SKEW)
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL           = $(COMMON_DIR)/post_cts.tcl
+export POST_CTS_TCL           = $(TOP_DIR)/post_cts.tcl
 export HOLD_SLACK_MARGIN      = 0.1
 
 # ROUTING AND FILL
@@ -77,3 +77,4 @@ export FILL_CELLS           = sg13g2_fill_1 sg13g2_fill_2
 export ECO_SETUP_MARGIN ?= 0.05
 export ECO_HOLD_MARGIN  ?= 0.02
 export ECO_PAD_MARGIN   ?= 0.1
+export ECO_LIMIT_MARGIN ?= 10

@@ -9,11 +9,16 @@ read_sdc $::env(CLU_SDC_FILE)
 set_propagated_clock [all_clocks]
 
 # The timer takes extracted wires only from a SPEF, read once for each corner. ECO_SPEF_DIR can
-# name a folder with a SPEF of each corner's own extraction (CORNER.spef) instead.
+# name a folder with a SPEF of each corner's own extraction (CORNER.spef or CORNER_*.spef)
+# instead, such as sign-off's.
 proc eco_extract {} {
   if {[info exists ::env(ECO_SPEF_DIR)] && $::env(ECO_SPEF_DIR) ne ""} {
     foreach corner $::env(CORNERS) {
-      read_spef -corner $corner $::env(ECO_SPEF_DIR)/$corner.spef
+      set spef [lindex [glob -nocomplain $::env(ECO_SPEF_DIR)/$corner.spef $::env(ECO_SPEF_DIR)/${corner}_*.spef] 0]
+      if {$spef eq ""} {
+        utl::error FLW 930 "No SPEF of the $corner corner in $::env(ECO_SPEF_DIR)."
+      }
+      read_spef -corner $corner $spef
     }
     return
   }
@@ -26,19 +31,21 @@ proc eco_extract {} {
   }
 }
 
+# Slew and capacitance count as missed within ECO_LIMIT_MARGIN percent of their limits.
 proc eco_misses {} {
+  set margin [expr {$::env(ECO_LIMIT_MARGIN) / 100.0}]
   dict create \
     setup [expr {[worst_slack -max] < $::env(ECO_SETUP_MARGIN)}] \
     hold [expr {[worst_slack -min] < $::env(ECO_HOLD_MARGIN)}] \
-    slew [sta::max_slew_violation_count] \
-    capacitance [sta::max_capacitance_violation_count] \
+    slew [expr {[sta::max_slew_check_slack_limit] < $margin}] \
+    capacitance [expr {[sta::max_capacitance_check_slack_limit] < $margin}] \
     fanout [sta::max_fanout_violation_count]
 }
 
 proc eco_report {when} {
-  puts [format "ECO %s: setup %.3f ns, hold %.3f ns, %d slew, %d capacitance, %d fanout" $when \
-    [worst_slack -max] [worst_slack -min] [sta::max_slew_violation_count] \
-    [sta::max_capacitance_violation_count] [sta::max_fanout_violation_count]]
+  puts [format "ECO %s: setup %.3f ns, hold %.3f ns, slew and capacitance %.0f%% and %.0f%% below their limits, %d fanout" \
+    $when [worst_slack -max] [worst_slack -min] [expr {100 * [sta::max_slew_check_slack_limit]}] \
+    [expr {100 * [sta::max_capacitance_check_slack_limit]}] [sta::max_fanout_violation_count]]
 }
 
 eco_extract
@@ -160,11 +167,11 @@ foreach end_pin $ends {
 puts "ECO: pads moved off $moved ends, $pad_count delay cells on the short paths"
 # A cell left to drive an SRAM pin without its pads can break the pin's slew limit.
 if {$moved} {
-  repair_design
+  repair_design -slew_margin $::env(ECO_LIMIT_MARGIN) -cap_margin $::env(ECO_LIMIT_MARGIN)
 }
 
 if {[dict get $misses slew] || [dict get $misses capacitance] || [dict get $misses fanout]} {
-  repair_design
+  repair_design -slew_margin $::env(ECO_LIMIT_MARGIN) -cap_margin $::env(ECO_LIMIT_MARGIN)
 }
 if {[dict get $misses setup]} {
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
