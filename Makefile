@@ -206,8 +206,8 @@ eqcheck-rejects-inverted-port: eqcheck-netlist-clu_part
 # LAYOUT CHECKS
 # The flow's logs and reports of a level are held to its constraints, placement, grid, routing and
 # slack. A routed level is checked after its final report, which times the extracted wires.
-ROUTED := clu_part
-PLACED := clu_top
+ROUTED := clu_part clu_top
+PLACED :=
 layout_stage = $(if $(filter $(1),$(ROUTED)),final,place)
 
 define layout_check
