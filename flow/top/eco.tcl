@@ -1,6 +1,7 @@
 # ECO ON THE ROUTED DESIGN
-# The partition's ECO stage with one more step for the top: hold pads that sit behind a gate
-# where a short path meets a long one are moved onto the short path's own input of that gate.
+# The partition's ECO stage with two more steps for the top: hold pads that sit behind a gate
+# where a short path meets a long one are moved onto the short path's own input of that gate,
+# and hold is also judged and repaired in shift mode, where both trees run on scan_clk.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
 
@@ -48,9 +49,24 @@ proc eco_report {when} {
     [expr {100 * [sta::max_capacitance_check_slack_limit]}] [sta::max_fanout_violation_count]]
 }
 
+source [file join [file dirname [info script]] shift_clock.tcl]
+
+# The SDC is read again after the shift mode, which took the functional clocks away.
+proc eco_shift_hold {} {
+  shift_clock 1
+  set slack [worst_slack -min]
+  shift_clock 0
+  read_sdc $::env(CLU_SDC_FILE)
+  set_propagated_clock [all_clocks]
+  return $slack
+}
+
 eco_extract
 eco_report "before"
 set misses [eco_misses]
+set shift_hold [eco_shift_hold]
+puts [format "ECO before: shift hold %.3f ns" $shift_hold]
+dict set misses shift_hold [expr {$shift_hold < $::env(ECO_HOLD_MARGIN)}]
 set results $::env(RESULTS_DIR)
 
 if {![tcl::mathop::+ {*}[dict values $misses]]} {
@@ -179,6 +195,13 @@ if {[dict get $misses setup]} {
 if {[dict get $misses hold]} {
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 }
+if {[dict get $misses shift_hold]} {
+  shift_clock 1
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+  shift_clock 0
+  read_sdc $::env(CLU_SDC_FILE)
+  set_propagated_clock [all_clocks]
+}
 detailed_placement
 check_placement
 
@@ -217,6 +240,7 @@ global_connect
 check_placement
 eco_extract
 eco_report "after"
+puts [format "ECO after: shift hold %.3f ns" [eco_shift_hold]]
 
 write_db $results/6_1_fill.odb
 write_sdc -no_timestamp $results/6_1_fill.sdc

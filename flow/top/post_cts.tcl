@@ -40,7 +40,35 @@ foreach inst $srams {
   }
 }
 
-# SHIFT MODE
+# SCAN CLOCK TRUNK
+# scan_clk is no clock in the flow, so nothing buffers its 1.3 mm run from the south pin to
+# the clock root, and its delay moved by 0.7 ns between stages. A buffer at the pin and
+# repeaters along the way to the root's mux fix it, and the clk_reg mux hangs on the first.
+source [file join [file dirname [info script]] shift_clock.tcl]
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set core_mux [$block findInst u_clk_core_mux.u_cell]
+set pin_box [[lindex [[$block findBTerm scan_clk] getBPins] 0] getBBox]
+set pin_place [list [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}] \
+  [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $dbu}]]
+set mux_place [lmap value [$core_mux getLocation] {expr {$value / double($dbu)}}]
+set trunk_cells [list [insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets scan_clk] \
+  -location [list [lindex $pin_place 0] [expr {[lindex $pin_place 1] + 5.0}]] \
+  -buffer_name scan_clk_pin -net_name scan_clk_pin_net]]
+set span [expr {abs([lindex $mux_place 1] - [lindex $pin_place 1]) + abs([lindex $mux_place 0] - [lindex $pin_place 0])}]
+set repeaters [expr {int(ceil($span / 400.0)) - 1}]
+for {set index 1} {$index <= $repeaters} {incr index} {
+  set share [expr {double($index) / ($repeaters + 1)}]
+  set x [expr {[lindex $pin_place 0] + $share * ([lindex $mux_place 0] - [lindex $pin_place 0])}]
+  set y [expr {[lindex $pin_place 1] + $share * ([lindex $mux_place 1] - [lindex $pin_place 1])}]
+  lappend trunk_cells [insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [get_pins u_clk_core_mux.u_cell/A1] \
+    -location [list $x $y] -buffer_name scan_clk_trunk_$index -net_name scan_clk_trunk_net_$index]
+}
+foreach cell $trunk_cells {
+  [$block findInst [get_full_name $cell]] setDoNotTouch 1
+}
+
+# CLK_REG TREE DELAY
 # In shift mode both trees run on scan_clk, and the clk_reg tree, which has only the SPI
 # target and the crossing behind it, reaches its registers nearly 3 ns before the clk_core
 # tree reaches the top's registers at the slow corner. The crossing would then miss hold
@@ -48,82 +76,9 @@ foreach inst $srams {
 # at the root of the clk_reg tree bring its mean latency in shift mode to that of the top's
 # clk_core registers, and hold is then repaired in shift mode as well. clk_reg is
 # asynchronous to clk_core in operation, so the delay costs it nothing there.
-proc tree_source {net} {
-  for {set depth 0} {$depth < 64} {incr depth} {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-      return ""
-    }
-    set inst [$driver getInst]
-    set master [[$inst getMaster] getName]
-    if {[string match sg13g2_mux2_* $master]} {
-      return [$inst getName]
-    }
-    set input [$inst findITerm [expr {[string match sg13g2_*lgcp_* $master] ? "CLK" : "A"}]]
-    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
-      return ""
-    }
-    set net [$input getNet]
-  }
-  return ""
-}
-
-proc tree_means {block} {
-  set sums [dict create]
-  foreach pin [all_registers -clock scan_clk -edge_triggered -clock_pins] {
-    set name [get_full_name $pin]
-    set slash [string last / $name]
-    set inst [$block findInst [string range $name 0 [expr {$slash - 1}]]]
-    if {$inst eq "NULL" || [[$inst getMaster] isBlock]} {
-      continue
-    }
-    set iterm [$inst findITerm [string range $name [expr {$slash + 1}] end]]
-    set arrival [get_property $pin arrival_max_rise]
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || ![string is double -strict $arrival]
-        || abs($arrival) > 1000.0} {
-      continue
-    }
-    set source [tree_source [$iterm getNet]]
-    if {![dict exists $sums $source]} {
-      dict set sums $source {0.0 0}
-    }
-    lassign [dict get $sums $source] total count
-    dict set sums $source [list [expr {$total + $arrival}] [expr {$count + 1}]]
-  }
-  set means [dict create]
-  dict for {source entry} $sums {
-    dict set means $source [expr {[lindex $entry 0] / [lindex $entry 1]}]
-  }
-  foreach source {u_clk_core_mux.u_cell u_clk_reg_mux.u_cell} {
-    if {![dict exists $means $source]} {
-      utl::error FLW 940 "No register measured behind $source in shift mode."
-    }
-  }
-  expr {[dict get $means u_clk_core_mux.u_cell] - [dict get $means u_clk_reg_mux.u_cell]}
-}
-
-# The flow's SDC has no shift mode, so scan_clk takes the place of the functional clocks
-# here, and the SDC is read again below.
-proc shift_clock {on} {
-  if {$on} {
-    delete_clock [get_clocks {clk_core clk_reg}]
-    unset_case_analysis [get_ports {test_mode scan_clk}]
-    set_case_analysis 1 [get_ports test_mode]
-    create_clock -name scan_clk -period 40.0 [get_ports scan_clk]
-    set_clock_uncertainty -setup 0.2 [get_clocks scan_clk]
-    set_clock_uncertainty -hold 0.05 [get_clocks scan_clk]
-    set_propagated_clock [get_clocks scan_clk]
-  } else {
-    delete_clock [get_clocks scan_clk]
-    unset_case_analysis [get_ports test_mode]
-    set_case_analysis 0 [get_ports {test_mode scan_clk}]
-  }
-}
-
 set ::clock_tree_built 1
-set block [ord::get_db_block]
 set reg_mux [$block findInst u_clk_reg_mux.u_cell]
-set location [lmap value [$reg_mux getLocation] {expr {$value / double([$block getDefUnits])}}]
+set location [lmap value [$reg_mux getLocation] {expr {$value / double($dbu)}}]
 estimate_parasitics -placement
 shift_clock 1
 set shortfall [tree_means $block]
@@ -134,8 +89,9 @@ for {set stage 0} {$stage < 16} {incr stage} {
     break
   }
   set root [[$reg_mux findITerm X] getNet]
-  insert_buffer -buffer_cell sg13g2_dlygate4sd2_1 -net [get_nets [$root getName]] -location $location \
-    -buffer_name clk_reg_delay_$stage -net_name clk_reg_delay_net_$stage
+  set cell [insert_buffer -buffer_cell sg13g2_dlygate4sd2_1 -net [get_nets [$root getName]] -location $location \
+    -buffer_name clk_reg_delay_$stage -net_name clk_reg_delay_net_$stage]
+  [$block findInst [get_full_name $cell]] setDoNotTouch 1
   estimate_parasitics -placement
   set previous $shortfall
   set shortfall [tree_means $block]
