@@ -58,6 +58,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the top's flops are swapped for scan flops and stitched behind the partition chains after placement"
 
+[[allow]]
+what = "latch"
+names = ["scan_lockup_top_*"]
+reason = "lockup latches after each partition, at every change of clock branch and ahead of the clk_reg segment, clocked by the branch that the chain leaves"
+
 # CROSSINGS
 # The SPI target on clk_reg reaches the core through a four-phase handshake in u_cross.
 [[crossing]]
