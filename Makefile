@@ -175,8 +175,8 @@ eq_source = $(if $(wildcard $($(1)_results)/6_final.v),6_final.v,$(if $(call eq_
 define equivalence
 .PHONY: eqcheck-netlist-$(1) eqcheck-$(1)
 eqcheck-netlist-$(1):
-	rm -rf build/eq/$(1)
 	mkdir -p build/eq/$(1)
+	rm -f build/eq/$(1)/netlist.v build/eq/$(1)/netlist.log
 	test -n "$$(call eq_source,$(1))" || { echo "$(1): no placed or later layout in $$($(1)_results)"; exit 1; }
 	$$(if $$(filter %.v,$$(call eq_source,$(1))),cp $$($(1)_results)/6_final.v build/eq/$(1)/netlist.v,\
 	    NETLIST_ODB=$$($(1)_results)/$$(call eq_source,$(1)) NETLIST_OUT=build/eq/$(1)/netlist.v \
