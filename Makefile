@@ -173,8 +173,8 @@ eq_source = $(if $(wildcard $($(1)_results)/6_final.v),6_final.v,$(if $(call eq_
 
 # $(call equivalence,LEVEL,BLACK_BOXES)
 define equivalence
-.PHONY: eqcheck-netlist-$(1) eqcheck-$(1)
-eqcheck-netlist-$(1):
+.PHONY: equivalence-netlist-$(1) equivalence-$(1)
+equivalence-netlist-$(1):
 	mkdir -p build/eq/$(1)
 	rm -f build/eq/$(1)/netlist.v build/eq/$(1)/netlist.log
 	test -n "$$(call eq_source,$(1))" || { echo "$(1): no placed or later layout in $$($(1)_results)"; exit 1; }
@@ -184,7 +184,7 @@ eqcheck-netlist-$(1):
 	test -f build/eq/$(1)/netlist.v
 	@echo "$(1): proving the netlist of $$(call eq_source,$(1))"
 
-eqcheck-$(1): eqcheck-netlist-$(1)
+equivalence-$(1): equivalence-netlist-$(1)
 	$$(call prove,$$($(1)_json),build/eq/$(1)/netlist.v,build/$(1)/synth/stages,build/eq/$(1)/proof,$(2),$$(EQ_HOLD),$$(EQ_DROP))
 endef
 $(eval $(call equivalence,clu_part,))
@@ -192,7 +192,7 @@ $(eval $(call equivalence,clu_top,clu_part))
 
 # The proof must fail on a copy of the partition netlist whose cfg_ready driver is an inverter.
 INVERTED := build/eq/inverted_port
-eqcheck-rejects-inverted-port: eqcheck-netlist-clu_part
+equivalence-rejects-inverted-port: equivalence-netlist-clu_part
 	rm -rf $(INVERTED)
 	mkdir -p $(INVERTED)
 	python3 tests/cases/equivalence_inverted_port/invert_port.py build/eq/clu_part/netlist.v $(INVERTED)/netlist.v cfg_ready
@@ -232,9 +232,9 @@ CI_STEPS := signoff-lock synth-clu_part function-clu_top synth-clu_top function-
     check-cases floorplan-rejects \
     $(call layout_stage,clu_part)-clu_part views-clu_part layout-check-clu_part early-clu_part \
     $(call layout_stage,clu_top)-clu_top layout-check-clu_top early-clu_top \
-    floorplan-check eqcheck-clu_part eqcheck-clu_top eqcheck-rejects-inverted-port
+    floorplan-check equivalence-clu_part equivalence-clu_top equivalence-rejects-inverted-port
 
-.PHONY: function-clu_top function-clu_part coverage-clu_top floorplan-rejects eqcheck-rejects-inverted-port
+.PHONY: function-clu_top function-clu_part coverage-clu_top floorplan-rejects equivalence-rejects-inverted-port
 function-clu_top function-clu_part: function-%:
 	signoff run signoff/$*.toml --only $(CHECKS_$*) $(SIGNOFF_ARGS)
 
@@ -248,12 +248,12 @@ floorplan-rejects:
 # STEP ORDER
 ci_after = $(foreach step,$(2),$(eval build/ci/$(1).status: | build/ci/$(step).status))
 $(foreach level,$(ROUTED) $(PLACED),$(call ci_after,$(call layout_stage,$(level))-$(level),synth-$(level)))
-$(foreach level,$(ROUTED) $(PLACED),$(foreach step,layout-check-$(level) early-$(level) eqcheck-$(level),\
+$(foreach level,$(ROUTED) $(PLACED),$(foreach step,layout-check-$(level) early-$(level) equivalence-$(level),\
     $(call ci_after,$(step),$(call layout_stage,$(level))-$(level))))
 $(call ci_after,views-clu_part,$(call layout_stage,clu_part)-clu_part)
 $(call ci_after,$(call layout_stage,clu_top)-clu_top,views-clu_part)
 $(call ci_after,floorplan-check,$(foreach level,$(ROUTED) $(PLACED),$(call layout_stage,$(level))-$(level)))
-$(call ci_after,eqcheck-rejects-inverted-port,eqcheck-clu_part)
+$(call ci_after,equivalence-rejects-inverted-port,equivalence-clu_part)
 
 build/ci/%.status:
 	@start=$$(date +%s); \

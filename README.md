@@ -66,8 +66,8 @@ its inputs changes.
 | `make synth` | netlists of both levels in `build/<level>/synth/` |
 | `make place` | placed layouts of the levels that have a flow |
 | `make early` | sign-off's constraint checks on the placed layouts, or on the netlists before placement |
-| `make eqcheck-<level>` | proof that the last netlist of the level's flow equals its RTL |
-| `make eqcheck-rejects-inverted-port` | shows the proof failing on a partition netlist with one inverted output |
+| `make equivalence-<level>` | proof that the last netlist of the level's flow equals its RTL |
+| `make equivalence-rejects-inverted-port` | shows the proof failing on a partition netlist with one inverted output |
 | `make layout-check-<level>` | the flow's logs and reports held to constraints, placement, grid, routing and slack |
 | `make ci` | the continuous-integration run, which ends with `N passed, M failed` |
 | `make signoff` | the full sign-off of both levels |
