@@ -139,18 +139,23 @@ The spine holds the top's cells and the two accumulator tables at the same
    A_spine = (A_cells,top + 2 x 50,489) / 0.63
    W_spine = A_spine / H_die
 
-The estimate of 0.7 mm2 for the top gives 0.7 mm2 / 2,080 = 337, and we plan
-340. That leaves 0.63 x 0.707 - 0.101 = 0.345 mm2 for cells. The tables are
-turned by 90 degrees so that their 784.48 length runs along the spine. Back
-to back with their keep-outs they take 149 of the width, which leaves a
-column of about 95 on each side for the accumulator logic and the routes to
-the south partitions' pins. The spine should not be narrower than about 340
-even if the top's cells come out smaller, because those columns carry the
-pin routes.
+The top's netlist (29,087 cells) comes to 580,027 um2 at the floorplan, which
+at 63% gives a spine of 420. The tables are turned by 90 degrees so that their
+784.48 length runs along the spine, and back to back with their keep-outs they
+take 149 of its width. At 420 the columns beside them were 130 wide each, and
+global routing overflowed there by 11,366 tracks (run record Top global route
+1), because the south partitions' pins face those columns and all their
+links run north through them to the spine centre. The spine is therefore held
+at a floor of 500, where the cells and tables fill 56% of it and each column is
+about 175 wide.
 
-The tables stand in the southern half of the spine. ``u_acc/u_table_pong`` is
-placed R90, which turns its pin edge to the east, and ``u_acc/u_table_ping``
-is its mirror image, with its pin edge to the west.
+The tables end 60 below the channel between the partitions, which leaves the
+whole width of the spine's south end to the sorter and the south pins.
+``u_acc/u_table_pong`` is placed R90, which turns its pin edge to the east, and
+``u_acc/u_table_ping`` is its mirror image, with its pin edge to the west. The
+accumulator's cache reads and writes both tables, so its nets go round the
+tables' ends. Tables facing each other across a channel for the cache were
+tried and overflowed more, because the channel took the columns' width.
 
 From north to south the spine contains:
 
@@ -164,35 +169,46 @@ From north to south the spine contains:
   the south end
 
 The north end has 68 pins and the south end 95, on Metal2 and Metal4 across
-the 340 um of each end. At two tracks (0.96) the south end needs 91 um.
+the 500 um of each end. At two tracks (0.96) the south end needs 91 um.
 
 Die
 ~~~
 
-The die below is planned with the 1,100 x 1,000 partition outline. The laid
-out partition is 1,499.52 x 1,270.08 (Partition, Size), and the die, the
-partition corners, the taps and the grid estimate follow it once the top is
-laid out against the partition's views.
+The die follows the laid-out partition (1,499.52 x 1,270.08). The ring and
+the north and south margins are rounded up to whole sites and rows:
 
 ::
 
-   W_die = 30 (ring) + 1,100 + 340 (spine) + 1,100 + 30 (ring) = 2,600
-   H_die = 20 + 1,000 + 40 (channel) + 1,000 + 20 = 2,080
+   W_die = 30.24 (ring) + 1,499.52 + 500.16 (spine) + 1,499.52 + 30.24 = 3,559.68
+   H_die = 22.68 + 2 x 1,270.08 + 40 (channel), rounded up to rows, + 22.68 = 2,627.10
 
-The die is 5.41 mm2: 4.40 in partitions, 0.71 in the spine and 0.30 in the
+The die is 9.35 mm2: 7.62 in partitions, 1.29 in the spine and 0.44 in the
 ring, the channels and the edge margins. The 40 um channel between the north
 and south partitions is the widest that the floorplan rules allow, and holds
-no cells. A 20 um margin along the north and south edges keeps the partitions
-off the die edge.
+no cells.
 
 ==============  =========  ===========  ====================
 instance        part_id    orientation  lower-left corner
 ==============  =========  ===========  ====================
-``u_part_sw``   2          R0           (30, 20)
-``u_part_nw``   0          R0           (30, 1,060)
-``u_part_se``   3          MY           (1,470, 20)
-``u_part_ne``   1          MY           (1,470, 1,060)
+``u_part_sw``   2          R0           (30.24, 22.68)
+``u_part_nw``   0          R0           (30.24, 1,332.76)
+``u_part_se``   3          MY           (2,029.92, 22.68)
+``u_part_ne``   1          MY           (2,029.92, 1,332.76)
 ==============  =========  ===========  ====================
+
+Scan chains
+~~~~~~~~~~~
+
+Each of the eight top chains leaves its partition at the second partition
+chain's ``scan_out`` and runs through about 680 of the top's 5,425 flops to its
+``scan_out`` port. The flops are ordered branch by branch from the north end of
+the die, cut into eight equal pieces after the first global placement, and
+each piece goes to the partition pin nearest to its first flop. The 206 flops
+on ``clk_reg`` (SPI target, the register side of the crossing and its reset
+synchroniser) close the last piece. A lockup latch (``sg13g2_dllrq_1``,
+clocked by the branch that the chain leaves) stands after each partition,
+ahead of the ``clk_reg`` segment and at every other change of clock branch,
+107 in all. No chain ends on a flop that feeds only other flops' data pins.
 
 Routing layers
 ~~~~~~~~~~~~~~
@@ -219,15 +235,15 @@ VDD and VSS each enter at five taps, three on the west edge and two on the
 east edge. The taps are the top's only supply pins, and the same points are
 the feed points of the top's sign-off IR analysis.
 
-=====  =====  ===================
-tap    edge   y (die height 2,080)
-=====  =====  ===================
-W1     west   347 (1/6)
-W2     west   1,040 (1/2)
-W3     west   1,733 (5/6)
-E1     east   520 (1/4)
-E2     east   1,560 (3/4)
-=====  =====  ===================
+=====  =====  =====================
+tap    edge   y (die height 2,627.10)
+=====  =====  =====================
+W1     west   437.85 (1/6)
+W2     west   1,313.55 (1/2)
+W3     west   2,189.25 (5/6)
+E1     east   656.78 (1/4)
+E2     east   1,970.33 (3/4)
+=====  =====  =====================
 
 W2 lines up with the channel and the spine centre, where the drop is
 expected to be worst.
@@ -241,20 +257,29 @@ level      layer                 direction   use                                
 partition  Metal1                horizontal  row rails                           0.44 / 7.56
 partition  Metal5                horizontal  straps over the SRAMs               2 / 15
 partition  TopMetal1             vertical    straps, also the supply pins        4 / 75.6
-top        TopMetal1, TopMetal2  vertical    ring at west and east, each rail    13
-top        TopMetal2             horizontal  straps across the die               10 / 50
-top        Metal5, TopMetal1     both        spine grid, as in the partition     as in partition
+top        TopMetal1             vertical    ring at west and east, each rail    13
+top        TopMetal2             horizontal  ring at north and south, each rail  9
+top        TopMetal2             horizontal  straps across the die               20 / 50
+top        Metal1                horizontal  spine rails                         0.44 / 7.56
+top        TopMetal1             vertical    spine straps in VSS and VDD pairs   4 / at most 75.6
 =========  ====================  ==========  ==================================  ==================
 
 Widths and pitches are for each rail, with VDD and VSS straps alternating.
-In the partition each via stack from a rail to a TopMetal1 strap has two cuts
+In both levels each via stack from a rail to a TopMetal1 strap has two cuts
 in a row. A stack as wide as the strap blocks about nine Metal2 and Metal4
 tracks under every strap, which global routing could not spare. The ring is
 2 + 13 + 2 + 13 = 30 with the edge gap. The SRAMs' supply pins
 (``VDD!``, ``VDDARRAY!``, ``VSS!``) run north-south on Metal4, and the Metal5
 straps cross them. Turned by 90 degrees, the accumulator tables have these
-pins running east-west, so the spine's TopMetal1 straps cross them instead,
+pins running east-west, so TopMetal1 straps every 20 cross them instead,
 through stacked vias.
+
+The spine's straps are laid out span by span between the partitions' edges
+and the tables' keep-outs, with a VSS and VDD pair 5 inside each end of every
+span. A rail that runs on 60 to 70 past its last strap of the same net, as the
+regular pitch left at the spine's edges and against the keep-outs, was the
+worst spot of the first drop analysis. No signal uses TopMetal2, so its
+straps take 40% of the layer for each rail.
 
 IR budget
 ~~~~~~~~~
@@ -306,9 +331,13 @@ with about 0.14 mV per 100 mW/mm2 (``j x 7.56 x R_M1 x p^2 / 8``, with
 ``R_M1`` = 0.31 ohm/um), so most of the 5.8 mV goes to the via stacks from
 Metal1 to TopMetal1 and to the supply around the SRAMs.
 
-The virus power and the real drops come from the virus run and the sign-off
-IR runs of both levels. The drop at each tap and at the spine centre goes in
-the run record. Hot spots are cleared with straps, vias and spread clock
+Solved with the ten taps as the only sources, 75 mW in each partition and
+about 90 mW in the top's cells (about 42 mW/mm2 over the die), the routed top
+drops 10.0 mV at worst on VDD and 9.4 mV on VSS, and 9.2 mV at the spine
+centre, so the estimate above is about 2.2 times too low at the spine. The
+east taps supply about 70 mA each and the west ones 57 to 63 mA. Each tap's figures
+are in the run record Top static drop 1. The sign-off IR run takes the real
+virus power. Hot spots are cleared with straps, vias and spread clock
 buffers, never with a slower clock or a softer virus, and each spot's drop
 before and after the change is recorded, with timing still closed.
 
@@ -319,13 +348,26 @@ Tree
 ~~~~
 
 ``clk_core`` enters at the north end of the spine and runs down a trunk of
-1,040 to the root at the spine centre, beside the halo switch. The test clock
-mux (``clock_mux``) sits at the root and selects ``scan_clk`` when
-``test_mode`` is 1. From the root, four equal branches of 690 reach the
-partitions' clock pins, and the top's own registers hang on the same root.
-``scan_clk`` enters at the south end and runs to the root's mux and to the
-mux of ``clk_reg``, which sits beside the SPI target at the south end.
-``clk_reg`` clocks only the SPI target and the register side of the crossing.
+1,315 to the root at the spine centre, level with the channel and beside the
+halo switch. The test clock mux (``clock_mux``) is the root, fixed there by the
+macro placement, and selects ``scan_clk`` when ``test_mode`` is 1. From the
+root, four branches of about 900 reach the partitions' clock pins, and the
+top's own registers hang on the same root. The tree is built from
+``sg13g2_buf_4``, ``_8`` and ``_16`` at most 500 apart. ``scan_clk`` enters at
+the south end and runs through a buffer at its pin and repeaters every 400 or
+less to the root's mux, and from the pin buffer to the mux of ``clk_reg``,
+which sits beside the SPI target at the south end. ``clk_reg`` clocks only the
+SPI target and the register side of the crossing.
+
+In shift mode both trees run on ``scan_clk``, and the ``clk_reg`` tree alone
+would reach its registers about 3 ns before the ``clk_core`` tree reaches the
+top's registers. The crossing would then miss hold in the capture cycle, and
+``spi_miso`` would leave far from the mean clock arrival. Delay cells
+(``sg13g2_dlygate4sd2_1``, ten in the current layout) at the root of the
+``clk_reg`` tree bring its mean shift-mode latency to that of the top's
+``clk_core`` registers, and hold is
+repaired in shift mode after the tree and again in the ECO stage. ``clk_reg``
+is asynchronous to ``clk_core`` in operation, so the delay costs nothing there.
 
 Clock gates (``clock_gate``) are used at unit level only. A gate near the root
 would add its delay to every register and eat into the insertion limit.
@@ -357,6 +399,13 @@ For skew we aim at 0.3 ns within each level and balance the mean arrivals of
 the two levels within 0.2 ns, which keeps the flat skew at or below 0.5 ns.
 Sign-off measures the top's own registers only, so insertion delay and skew
 across both levels are measured flat by the project's insertion-delay script.
+
+Measured on the routed levels, the insertion delay is 3.99 ns at the slow
+corner and 1.70 ns at the fast one. The skew is 0.64 and 0.26 ns over
+registers and SRAMs, and 0.43 and 0.17 ns over registers alone. The partition
+moves its SRAMs' clock pins up its tree for their read paths, so they are
+reached first, and the top's registers sit about 0.1 ns after the partitions'
+latest registers.
 
 Halo path
 ~~~~~~~~~
@@ -398,8 +447,8 @@ Figures still open
 =========================================  =========================================
 figure                                     from
 =========================================  =========================================
-cell area of each level, final outlines    first synthesis, recorded in runs/
-virus power, drop at each tap and centre   virus run and sign-off IR of both levels
-insertion delay and skew across levels     insertion-delay script on the routed design
-scan chain lengths                         scan insertion
+virus power, drop at each tap and centre   sign-off IR of both levels
 =========================================  =========================================
+
+The routed top's drop at an estimate of the power, the insertion delay and
+skew across both levels and the scan chain lengths are given above.
