@@ -64,9 +64,11 @@ proc eco_shift_hold {} {
 eco_extract
 eco_report "before"
 set misses [eco_misses]
+# Shift-mode hold keeps the flow's hold margin, because sign-off's fast corner reads the
+# crossing's short paths 5 to 10% faster than this extraction.
 set shift_hold [eco_shift_hold]
 puts [format "ECO before: shift hold %.3f ns" $shift_hold]
-dict set misses shift_hold [expr {$shift_hold < $::env(ECO_HOLD_MARGIN)}]
+dict set misses shift_hold [expr {$shift_hold < $::env(HOLD_SLACK_MARGIN)}]
 set results $::env(RESULTS_DIR)
 
 if {![tcl::mathop::+ {*}[dict values $misses]]} {
@@ -197,7 +199,7 @@ if {[dict get $misses hold]} {
 }
 if {[dict get $misses shift_hold]} {
   shift_clock 1
-  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
   shift_clock 0
   read_sdc $::env(CLU_SDC_FILE)
   set_propagated_clock [all_clocks]
