@@ -9,8 +9,15 @@ partition's sign-off level takes its activity from ``u_part_nw``. Sign-off
 runs the bench on the RTL and on the netlists, and a few scripts of the
 project cover what sign-off does not measure.
 
-None of the runs and scripts below has been made yet. They are the plan, and
-each result goes into the run table in runs/ when it is made.
+Status at this commit: the twelve runs pass on the RTL (about 31 s in all),
+the mutation check catches 26 of 30 mutants and 18 of 20 in control logic,
+and coverage is 99.79% of lines and 99.39% of branches. The four-state,
+power, clock and flat timing scripts have run on synthesized, placed or
+routed data as their records say. Not run yet: the gate-level check of
+sign-off on the final netlists as part of a whole sign-off of the top, the
+scan shift script on the final netlists, the BIST stuck-bit runs on the final
+netlist, and the power of each partition copy. Their results go into runs/
+when they are made.
 
 Reference model
 ---------------
@@ -132,9 +139,13 @@ Sign-off uses the runs in four checks:
   RTL's lines and branches, and each exclusion has a written reason.
 
 Equivalence of the netlists to the RTL, timing in each mode and corner, and
-the layout checks are also sign-off's. CI runs the design and bench checks,
-the early constraint checks of each level, the flow through detailed routing
-and an equivalence proof of its last netlist at every landing. ``make
+the layout checks are also sign-off's. CI runs at every landing: the lock,
+design, bench and mutation checks of the top, the design and bench checks of
+the partition, coverage, synthesis, the flow of both levels through detailed
+routing and the final report with a check of the flow's reports, the early
+constraint checks of each level, the floorplan check and its failing case,
+the failing cases of the project scripts, and an equivalence proof of each
+level's last netlist. ``make
 signoff`` runs the full sign-off of both levels and the scripts below.
 
 Project scripts
