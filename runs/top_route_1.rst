@@ -33,7 +33,11 @@ The fix came in three parts, each seen in a rerun:
    delay of that wire read 1.44 ns after the tree and 0.80 ns after global
    routing, which undid the balance. It now has a buffer at the pin and
    repeaters every 400 um or less.
-3. The ECO stage judges and repairs hold in shift mode as well.
+3. The ECO stage judges and repairs hold in shift mode as well, to the flow's
+   hold margin of 0.1 ns. With the ECO's own 0.02 ns, sign-off's timing
+   checks (run alone on this layout) passed every item but one crossing path
+   in shift mode at the fast corner, at -0.005 ns, since its extraction reads
+   the fast corner with 12% less capacitance.
 
 Results
 -------
@@ -44,21 +48,21 @@ corner in a session of its own and the partition by its timing view:
 =============  ============  ===========  ==========
 mode, corner   setup WNS     hold WNS     TNS
 =============  ============  ===========  ==========
-func, slow     +0.182 ns     +0.291 ns    0
-func, fast     +1.872 ns     +0.110 ns    0
-shift, slow    +16.496 ns    +0.270 ns    0
-shift, fast    +18.533 ns    +0.093 ns    0
-mbist, slow    +0.182 ns     +0.291 ns    0
-mbist, fast    +1.872 ns     +0.110 ns    0
+func, slow     +0.183 ns     +0.360 ns    0
+func, fast     +1.873 ns     +0.122 ns    0
+shift, slow    +16.474 ns    +0.270 ns    0
+shift, fast    +18.534 ns    +0.093 ns    0
+mbist, slow    +0.183 ns     +0.360 ns    0
+mbist, fast    +1.873 ns     +0.122 ns    0
 =============  ============  ===========  ==========
 
 The clock report over both levels (routed top with the routed partition's
 netlist and wires)::
 
-   insertion delay 3.987 ns at u_acc.dout_pins[74]$_DFFE_PP0P_/CLK (limit 6.0)
-   skew 0.638 ns over registers and SRAMs, 0.426 ns over registers alone (limit 0.7)
+   insertion delay 3.988 ns at u_acc.dout_pins[74]$_DFFE_PP0P_/CLK (limit 6.0)
+   skew 0.639 ns over registers and SRAMs, 0.427 ns over registers alone (limit 0.7)
    insertion delay 1.702 ns at u_acc.dout_pins[10]$_DFFE_PP0P_/CLK (limit 6.0)
-   skew 0.258 ns over registers and SRAMs, 0.166 ns over registers alone (limit 0.7)
+   skew 0.259 ns over registers and SRAMs, 0.166 ns over registers alone (limit 0.7)
 
 At the slow corner the partitions' SRAMs are reached first (3.35 ns), because
 the partition moves their clock pins up its tree, and the accumulator's
