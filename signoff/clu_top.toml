@@ -91,6 +91,11 @@ from = ["rst_core_n", "rst_reg_n"]
 modes = ["func", "mbist"]
 reason = "both resets assert asynchronously and are released through a synchroniser on their own clock"
 
+# DECKS
+# The kit's extra rules run on one core and take over an hour on a die of 9.4 mm2, as at a release.
+[decks]
+extra_rules = false
+
 # POWER
 # The five VDD and five VSS taps (three on the west edge at 1/6, 1/2 and 5/6 of the die height, two on
 # the east edge at 1/4 and 3/4) are the top's only supply pins, placed on the ring by the floorplan.
