@@ -15,14 +15,23 @@ and the step each runs are listed in the Tools notes in `tools/`.
 
 ## Status
 
-The design is **not signed off**. Both levels reach GDS from committed files, and the functional
-checks pass, but no whole sign-off run has yet given SIGNOFF PASS at either level. What is open
-stands in `signoff/pending` with its figure, and below.
+The design is **not signed off**. Both levels reach GDS from committed files, CI passes (19 steps, a
+clean clone at commit 3724695 took 13 minutes), and the functional checks pass, but no whole sign-off
+run has yet given SIGNOFF PASS at either level. What fails stands in `signoff/pending` with its
+figure.
+
+Closed: specification, review table, reference model and bench (12 runs), RTL of both levels, constraints
+by mode, synthesis, floorplan, pins, grids, scan chains, clock trees, routing to GDS at both levels,
+partition views, the equivalence proof of each level's last netlist, idle and virus power on the
+synthesized netlists, the scan shift simulation on the routed netlists.
+
+Open: a whole sign-off run of the top, the BIST stuck-bit runs on the final netlist, the power
+figures and the drop from the final netlists with their wires, and the IR map of each partition copy.
 
 RTL freeze: the RTL is frozen at commit 0c5fd7a. At that commit the partition synthesizes to
 47,666 cells, 0.72 mm2 of standard cells (1.02 mm2 with its four SRAMs), and the top's own logic to
 29,087 cells, 0.49 mm2 (0.59 mm2 with its two SRAMs). At 63% partition utilisation and 40 um channels
-the partition is 1,498 x 1,266 um and the die 3,476 x 2,627 um. A later RTL change needs a reason from
+the partition is 1,500 x 1,270 um and the die 3,560 x 2,627 um. A later RTL change needs a reason from
 a report, a review or a failing test, written in its commit.
 
 ## Targets and results
@@ -33,8 +42,8 @@ Figures are from the runs recorded in `runs/` at the commits named there, on the
 
 | figure | target | measured | run |
 | --- | --- | --- | --- |
-| clock `clk_core`, setup at slow | 150 MHz, no negative slack | partition +0.08 ns routed; top +0.04 ns routed | part_route_2, top layout through GDS (commit 99a6723) |
-| hold at fast | no negative slack | partition +0.04 ns | part_route_2 |
+| clock `clk_core`, setup at slow | 150 MHz, no negative slack | partition +0.08 ns, top +0.18 ns, routed, flow extraction | part_route_2, top_route_1 |
+| hold at fast, every mode | no negative slack | partition +0.04 ns, top +0.09 ns (shift) | part_route_2, top_route_1 |
 | event interval, virus run | 640 cycles at most | 601.7 cycles (sustained 578.2) | bench, `+test=virus` |
 | cells per partition | 29,000 planned, 87,000 at most | 47,666 at synthesis | synthesis at 0c5fd7a |
 | cells at the top | 20,000 planned, 60,000 at most | 29,087 at synthesis | synthesis at 0c5fd7a |
@@ -42,15 +51,16 @@ Figures are from the runs recorded in `runs/` at the commits named there, on the
 | LANES | 2 planned, 1 to 3 accepted | 2 | specification, Sizing |
 | partition utilisation at start | 63% | 63% at the floorplan, 66% routed | part_route_2 |
 | channel between partitions | 40 um at most | 40 um | floorplan check |
-| die area | 5.2 mm2 estimated | 9.13 mm2 (3,476 x 2,627 um) | top placement |
-| insertion delay | 6.0 ns at most | 3.46 ns flat at slow | top_cts_1, `make clock-report` |
-| clock skew | 0.7 ns at most | 0.54 ns flat at slow (0.42 ns over registers) | top_cts_1 |
+| die area | 5.2 mm2 estimated | 9.35 mm2 (3,560 x 2,627 um) | top_route_1 |
+| insertion delay | 6.0 ns at most | 3.99 ns flat at slow (1.70 ns fast) | top_route_1, `make clock-report` |
+| clock skew | 0.7 ns at most | 0.64 ns flat at slow with SRAM pins, 0.43 ns over registers | top_route_1 |
 | idle standard-cell power | 15% of sustained at most | 4.7% (1.63 of 34.74 mW) | `make power`, estimate |
 | virus standard-cell power | 1.3 times sustained at least | 1.52 times (52.65 mW) | `make power`, estimate |
 | static IR drop, partition | 0.48% at virus power | about 2 mV (0.17%), estimate | flow/part/pdn.tcl estimate |
-| static IR drop, top | 1.12% at virus power | 11.5 mV (0.96%) at an upper-bound current | top_ir_1 |
+| static IR drop, top | 1.12% at virus power | 10.0 mV VDD, 9.4 mV VSS (0.83%) at an upper-bound current, estimate | top_ir_1, top_route_1 |
 | mutants | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 | `signoff --only mutants` |
 | coverage | 90% lines and branches | 99.79% lines, 99.39% branches | `signoff --only coverage` |
+| scan shift through every chain | all chains shift | 8 chains of 4,124 flops, no bit wrong | top_route_1, `make scan-shift` |
 
 The die is larger than the plan's estimate because each lane selects six neighbor states a cycle from
 128 candidates, and the partition's flops (arrays, snapshot, halo caches and pipelines) alone take
