@@ -53,7 +53,7 @@ source [file join [file dirname [info script]] shift_clock.tcl]
 
 # The SDC is read again after the shift mode, which took the functional clocks away.
 proc eco_shift_hold {} {
-  shift_clock 1
+  shift_clock 1 $::env(ECO_CROSSING_MARGIN)
   set slack [worst_slack -min]
   shift_clock 0
   read_sdc $::env(CLU_SDC_FILE)
@@ -64,8 +64,10 @@ proc eco_shift_hold {} {
 eco_extract
 eco_report "before"
 set misses [eco_misses]
-# Shift-mode hold keeps the flow's hold margin, because sign-off's fast corner reads the
-# crossing's short paths 5 to 10% faster than this extraction.
+# Shift-mode hold keeps the flow's hold margin, and paths between the two trees keep
+# ECO_CROSSING_MARGIN more. Sign-off's fast corner, with 12% less wire capacitance, read a
+# crossing path 0.12 ns worse than this extraction, because its launch runs down the long
+# clk_core tree and its capture behind the clk_reg tree's delay cells.
 set shift_hold [eco_shift_hold]
 puts [format "ECO before: shift hold %.3f ns" $shift_hold]
 dict set misses shift_hold [expr {$shift_hold < $::env(HOLD_SLACK_MARGIN)}]
@@ -198,7 +200,7 @@ if {[dict get $misses hold]} {
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 }
 if {[dict get $misses shift_hold]} {
-  shift_clock 1
+  shift_clock 1 $::env(ECO_CROSSING_MARGIN)
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
   shift_clock 0
   read_sdc $::env(CLU_SDC_FILE)

@@ -56,7 +56,9 @@ proc tree_means {block} {
 }
 
 # The SDC must be read again after shift_clock 0, because the functional clocks are gone.
-proc shift_clock {on} {
+# With a crossing margin, the clk_reg tree gets a clock of its own behind its mux, and paths
+# between the two trees take that much more hold uncertainty than the others.
+proc shift_clock {on {crossing_margin 0.0}} {
   if {$on} {
     delete_clock [get_clocks {clk_core clk_reg}]
     unset_case_analysis [get_ports {test_mode scan_clk}]
@@ -64,9 +66,18 @@ proc shift_clock {on} {
     create_clock -name scan_clk -period 40.0 [get_ports scan_clk]
     set_clock_uncertainty -setup 0.2 [get_clocks scan_clk]
     set_clock_uncertainty -hold 0.05 [get_clocks scan_clk]
-    set_propagated_clock [get_clocks scan_clk]
+    if {$crossing_margin > 0} {
+      create_generated_clock -name scan_clk_reg -source [get_ports scan_clk] -divide_by 1 \
+        [get_pins u_clk_reg_mux.u_cell/X]
+      set_clock_uncertainty -setup 0.2 [get_clocks scan_clk_reg]
+      set_clock_uncertainty -hold 0.05 [get_clocks scan_clk_reg]
+      foreach {from to} {scan_clk scan_clk_reg scan_clk_reg scan_clk} {
+        set_clock_uncertainty -hold [expr {0.05 + $crossing_margin}] -from [get_clocks $from] -to [get_clocks $to]
+      }
+    }
+    set_propagated_clock [all_clocks]
   } else {
-    delete_clock [get_clocks scan_clk]
+    delete_clock [get_clocks scan_clk*]
     unset_case_analysis [get_ports test_mode]
     set_case_analysis 0 [get_ports {test_mode scan_clk}]
   }
