@@ -64,6 +64,14 @@ names = ["scan_lockup_top_*"]
 reason = "lockup latches after each partition, at every change of clock branch and ahead of the clk_reg segment, clocked by the branch that the chain leaves"
 
 # CROSSINGS
+# The scan chain that closes with the clk_reg flops ends on one of them, which drives that chain's
+# scan_out port. The port is read only by the tester, while both clocks run on scan_clk.
+[[crossing]]
+scheme = "other"
+from = ["u_cross.*", "u_spi.*", "u_rst_reg.*"]
+to = ["scan_out*"]
+reason = "the last clk_reg flop of a scan chain drives its scan_out port, which the tester reads only in shift mode, where clk_reg and clk_core are both scan_clk"
+
 # The SPI target on clk_reg reaches the core through a four-phase handshake in u_cross.
 [[crossing]]
 scheme = "synchroniser"
