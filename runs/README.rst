@@ -15,6 +15,7 @@ part_grt_1        clu_part   global route   --        --       --        54,485 
 part_cts_2        clu_part   clock tree     +0.20     0        +0.10     --        --     1,220,895      65%
 part_route_1      clu_part   GDS, views     +0.31     0        +0.04     6         0      1,261,938      67%
 part_route_2      clu_part   GDS, views     +0.08     0        +0.04     0         0      1,246,828      66%
+part_signoff_1    clu_part   sign-off       +0.069    0        +0.069    0         0      1,246,830      66%
 top_place_1       clu_top    placement      +0.18     0        --        --        --     8,307,687      94%
 top_cts_1         clu_top    clock tree     -0.16     --       --        --        --     --             --
 top_grt_1         clu_top    global route   --        --       --        11,366    --     --             --
