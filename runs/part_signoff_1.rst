@@ -30,8 +30,10 @@ Of 29 checks, 27 pass and two fail: ``gatesim`` and ``record``. ``frozen``,
   (``+verilator+rand+reset+2 +verilator+seed+1``), so a register that no
   reset sets stops the event flow. The layout keeps the RTL's behaviour.
   The items are listed in ``signoff/pending``.
-- ``record`` had no row for the partition in ``runs/signoff.csv``, which a
-  run with ``--record`` writes.
+- ``record`` had no row for the partition in ``runs/signoff.csv``. A second
+  run of the checks that carry the main figures (bench, size, placement,
+  routing, power, slack, exceptions, constrained) with ``--record`` wrote
+  them, with the same values as the full run, and they are committed.
 
 ==========================  ==================================
 figure                      value
