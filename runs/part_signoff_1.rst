@@ -59,6 +59,20 @@ Sign-off counts the core from the rows, which are cut under the two macro
 rows, so its utilisation of 74.3% is over 1.678 mm2 and not over the
 1.881 mm2 core that the floorplan sizes at 63%.
 
-Not checked here: the flat timing and clock report across both levels and
-the scan shift simulation, which need the top's layout, and the metal
-density rules (``note: density was not checked``).
+Checks across both levels
+-------------------------
+
+With the routed top beside it (laid out against an earlier set of this
+partition's views), the project's own checks passed on both final netlists:
+
+- clock report, slow corner: insertion delay 3.99 ns (limit 6.0), skew
+  0.639 ns over registers and SRAMs and 0.427 ns over registers alone
+  (limit 0.7). The partitions' SRAMs are the earliest sinks, at 3.35 ns,
+  because their clock pins sit higher in the tree.
+- flat timing, slow corner: worst setup +0.023 ns, at the BIST read-back of
+  a table in ``u_part_nw``; fast corner: worst hold +0.037 ns, in the top.
+- scan shift: all 32,985 scan flops on the eight top chains, each partition
+  chain 1,722 or 1,723 flops, and 160 bits shifted through each chain
+  without error.
+
+Not checked: the metal density rules (``note: density was not checked``).
