@@ -68,7 +68,7 @@ reason = "lockup latches after each partition, at every change of clock branch a
 # scan_out port. The port is read only by the tester, while both clocks run on scan_clk.
 [[crossing]]
 scheme = "other"
-from = ["u_cross.*", "u_spi.*", "u_rst_reg.*"]
+from = ["u_cross.*"]
 to = ["scan_out*"]
 reason = "the last clk_reg flop of a scan chain drives its scan_out port, which the tester reads only in shift mode, where clk_reg and clk_core are both scan_clk"
 
