@@ -291,9 +291,11 @@ module acc_cache
   assign lines_active = head_valid[0] || (state != RUN);
   assign flush_go = (state == FLUSH) && (line_valid != '0) && (spill_room != 2'd0);
 
+  // The clock also runs during reset, so that the registers are reset where rst_n never falls
+  // in simulation (a start with rst_n already low).
   clock_gate u_gate (
     .clk         (clk),
-    .enable      (lines_active),
+    .enable      (!rst_n || lines_active),
     .test_enable (scan_en),
     .clk_gated   (clk_lines)
   );
@@ -369,9 +371,11 @@ module acc_cache
     end
   end
 
+  // The clock also runs during reset, so that the registers are reset where rst_n never falls
+  // in simulation (a start with rst_n already low).
   clock_gate u_spill_gate (
     .clk         (clk),
-    .enable      ((|spill_push) || spill_pop),
+    .enable      (!rst_n || (|spill_push) || spill_pop),
     .test_enable (scan_en),
     .clk_gated   (clk_spill)
   );

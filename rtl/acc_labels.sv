@@ -104,9 +104,11 @@ module acc_labels
   assign closing = |(valid & event_end);
 
   // UPDATE
+  // The clock also runs during reset, so that the registers are reset where rst_n never falls
+  // in simulation (a start with rst_n already low).
   clock_gate u_gate (
     .clk         (clk),
-    .enable      (step),
+    .enable      (!rst_n || step),
     .test_enable (scan_en),
     .clk_gated   (clk_map)
   );

@@ -140,9 +140,11 @@ module accumulator
     .clk_gated   (clk_unit)
   );
 
+  // The clock also runs during reset, so that the registers are reset where rst_n never falls
+  // in simulation (a start with rst_n already low).
   clock_gate u_stage_gate (
     .clk         (clk_unit),
-    .enable      (stage_active),
+    .enable      (!rst_n || stage_active),
     .test_enable (scan_en),
     .clk_gated   (clk_stage)
   );

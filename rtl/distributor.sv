@@ -134,9 +134,11 @@ module distributor
   // QUEUES
   assign queues_active = accept || (count != '0);
 
+  // The clock also runs during reset, so that the registers are reset where rst_n never falls
+  // in simulation (a start with rst_n already low).
   clock_gate u_gate (
     .clk         (clk),
-    .enable      (queues_active),
+    .enable      (!rst_n || queues_active),
     .test_enable (scan_en),
     .clk_gated   (clk_buffer)
   );

@@ -41,9 +41,11 @@ module halo_switch
   // The clock runs one cycle past the last valid input so that the slots are seen invalid.
   assign active = (|halo_out_valid) || (|halo_in_valid);
 
+  // The clock also runs during reset, so that the registers are reset where rst_n never falls
+  // in simulation (a start with rst_n already low).
   clock_gate u_gate (
     .clk         (clk),
-    .enable      (active),
+    .enable      (!rst_n || active),
     .test_enable (scan_en),
     .clk_gated   (clk_switch)
   );
