@@ -141,8 +141,9 @@ The spine holds the top's cells and the two accumulator tables at the same
 
 The top's netlist (29,087 cells) comes to 580,027 um2 at the floorplan, which
 at 63% gives a spine of 420. The tables are turned by 90 degrees so that their
-784.48 length runs along the spine, and back to back with their keep-outs they
-take 149 of its width. At 420 the columns beside them were 130 wide each, and
+784.48 length runs along the spine, and back to back, 2.4 apart for the kit's
+PWell width between their wells, they take 151 of its width with their
+keep-outs. At 420 the columns beside them were 130 wide each, and
 global routing overflowed there by 11,366 tracks (run record Top global route
 1), because the south partitions' pins face those columns and all their
 links run north through them to the spine centre. The spine is therefore held

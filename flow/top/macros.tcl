@@ -53,12 +53,13 @@ foreach row [$block getRows] {
 }
 
 # ACCUMULATOR TABLES
-# R90 turns the pin edge east and MXR90 west, so the tables stand back to back. They end
+# R90 turns the pin edge east and MXR90 west, so the tables stand back to back, 2.4 um apart
+# for the kit's PWell width between their wells (NW.b1 failed at 1 um). They end
 # 60 um below the channel between the partitions, which leaves the whole width of the
 # spine's south end to the sorter and the south pins.
 set spine_centre [expr {($core_left + $part_width + $east_left) / 2.0}]
 set table_top [expr {$channel_bottom - 60.0}]
-set table_gap 1.0
+set table_gap 2.4
 set pin_keepout 15.0
 set side_keepout 5.0
 
