@@ -6,16 +6,17 @@ SCAN_STAGE ?= 6_final
 TIMING_STAGE ?= 6_final
 TIMING_CORNERS ?= slow fast
 POWER_STAGE ?= synth
+BIST_STAGE ?= 6_final
 
 CHECKS := build/checks
 CHECK_TOOLS = CHECK_SIMULATE='$(CHECK_SIMULATE)' CHECK_ACTIVITY='$(CHECK_ACTIVITY)' CHECK_STOP='$(CHECK_STOP)' \
     CHECK_TIMER='$(CHECK_TIMER)'
 
-.PHONY: checks fourstate scan-shift clock-report flat-timing power check-cases scan-shift-fixture \
+.PHONY: checks fourstate scan-shift clock-report flat-timing power bist-netlist check-cases scan-shift-fixture \
     fourstate-rejects-unknown scan-shift-rejects-gated-chain clock-report-rejects-late-tree \
-    flat-timing-rejects-long-path power-rejects-busy-idle
+    flat-timing-rejects-long-path power-rejects-busy-idle bist-rejects-blind-bench
 
-checks: fourstate scan-shift clock-report flat-timing power
+checks: fourstate scan-shift clock-report flat-timing power bist-netlist
 
 # STAGES
 # $(call stage_netlist,LEVEL,STAGE) and $(call stage_spef,LEVEL,STAGE)
@@ -80,6 +81,10 @@ power: $(call stage_inputs,clu_top,$(POWER_STAGE)) $(call stage_inputs,clu_part,
 	    $(if $(filter 0,$(call stage_propagated,$(POWER_STAGE))),--ideal-clocks) \
 	    $(call stage_netlist,clu_top,$(POWER_STAGE)) $(call stage_netlist,clu_part,$(POWER_STAGE))
 
+bist-netlist: $(call stage_inputs,clu_top,$(BIST_STAGE)) $(call stage_inputs,clu_part,$(BIST_STAGE))
+	$(CHECK_TOOLS) scripts/bist_fault_check --work $(CHECKS)/bist \
+	    $(call stage_netlist,clu_top,$(BIST_STAGE)) $(call stage_netlist,clu_part,$(BIST_STAGE))
+
 # CASES
 # Each case runs a check on a small netlist that breaks one rule, and passes only when the check
 # fails for that reason. tests/fixtures/small holds the netlists that the cases change.
@@ -96,7 +101,7 @@ define rejects
 endef
 
 check-cases: scan-shift-fixture fourstate-rejects-unknown scan-shift-rejects-gated-chain \
-    clock-report-rejects-late-tree flat-timing-rejects-long-path power-rejects-busy-idle
+    clock-report-rejects-late-tree flat-timing-rejects-long-path power-rejects-busy-idle bist-rejects-blind-bench
 
 scan-shift-fixture:
 	$(CHECK_TOOLS) scripts/scan_shift_check --work $(CHECKS)/cases/scan_fixture $(SMALL)/clu_top.v $(SMALL)/clu_part.v
@@ -121,3 +126,13 @@ power-rejects-busy-idle:
 	$(call rejects,power_busy_idle,FAIL idle standard-cell power,$(CHECK_TOOLS) scripts/power_report \
 	    --work $(CHECKS)/cases/power_busy_idle $(foreach workload,idle sustained virus,\
 	    --activity $(workload)=tests/cases/power_busy_idle/$(workload).saif) $(SMALL)/clu_top.v $(SMALL)/clu_part.v)
+
+# The BIST needs the SRAMs, which the small netlists lack, so this case runs on the stage's netlists
+# and leaves the memories fault-free in the runs that should fail.
+bist-rejects-blind-bench: $(call stage_inputs,clu_top,$(BIST_STAGE)) $(call stage_inputs,clu_part,$(BIST_STAGE))
+	$(call rejects,bist_blind_bench,BIST FAIL injected run nw_table_sa0 passed,$(CHECK_TOOLS) scripts/bist_fault_check \
+	    --no-inject --work $(CHECKS)/cases/bist_blind_bench \
+	    $(call stage_netlist,clu_top,$(BIST_STAGE)) $(call stage_netlist,clu_part,$(BIST_STAGE)))
+
+# In CI the cases wait for the top's layout, which writes the final netlist that the BIST case reads.
+$(call ci_after,check-cases,$(call layout_stage,clu_top)-clu_top)
