@@ -70,7 +70,7 @@ export HOLD_SLACK_MARGIN      = 0.1
 # EXTRACTION
 # The platform's default rules read slow-corner paths up to 0.2 ns better than sign-off, which
 # extracts with the kit's IHP_rcx_patterns.rules. The ECO and the final report use those too.
-export RCX_RULES = $(PLATFORM_DIR)/IHP_rcx_patterns.rules
+override export RCX_RULES = $(PLATFORM_DIR)/IHP_rcx_patterns.rules
 
 # ROUTING AND FILL
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_DIR)/antennas.tcl
