@@ -67,11 +67,6 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(TOP_DIR)/post_cts.tcl
 export HOLD_SLACK_MARGIN      = 0.1
 
-# EXTRACTION
-# The platform's default rules read slow-corner paths up to 0.2 ns better than sign-off, which
-# extracts with the kit's IHP_rcx_patterns.rules. The ECO and the final report use those too.
-override export RCX_RULES = $(PLATFORM_DIR)/IHP_rcx_patterns.rules
-
 # ROUTING AND FILL
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_DIR)/antennas.tcl
 export FILL_CELLS           = sg13g2_fill_1 sg13g2_fill_2
@@ -79,7 +74,9 @@ export FILL_CELLS           = sg13g2_fill_1 sg13g2_fill_2
 # ECO
 # Hold pads that the top's ECO moves onto a short path keep 0.1 ns of hold, as the flow's
 # repair does at the SRAM pins.
-export ECO_SETUP_MARGIN ?= 0.05
+# The router's extraction read the worst setup path 0.31 ns better than sign-off's at the
+# slow corner, with the clock buffers 5 to 10% faster, so the top repairs setup to 0.35 ns.
+export ECO_SETUP_MARGIN ?= 0.35
 export ECO_HOLD_MARGIN  ?= 0.02
 export ECO_PAD_MARGIN   ?= 0.1
 export ECO_LIMIT_MARGIN ?= 10

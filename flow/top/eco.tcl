@@ -95,6 +95,26 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
+# SHIFT-MODE HOLD
+# Shift-mode hold pads slow functional paths that share their gates, which the shift mode
+# does not time, so they go in first and the functional misses are judged after them.
+proc eco_repair_shift_hold {} {
+  shift_clock 1 $::env(ECO_CROSSING_MARGIN)
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+  shift_clock 0
+  read_sdc $::env(CLU_SDC_FILE)
+  set_propagated_clock [all_clocks]
+}
+
+if {[dict get $misses shift_hold]} {
+  eco_repair_shift_hold
+  set shift_misses [eco_misses]
+  dict for {kind missed} $shift_misses {
+    dict set misses $kind [expr {[dict get $misses $kind] || $missed}]
+  }
+  eco_report "after shift-mode hold"
+}
+
 # HOLD PADS
 # Hold repair pads an SRAM input at the pin itself, behind the gate where the accumulator's
 # sum and the cache's spill data meet, so the sum's long path pays the spill path's padding.
@@ -199,12 +219,11 @@ if {[dict get $misses setup]} {
 if {[dict get $misses hold]} {
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 }
-if {[dict get $misses shift_hold]} {
-  shift_clock 1 $::env(ECO_CROSSING_MARGIN)
-  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
-  shift_clock 0
-  read_sdc $::env(CLU_SDC_FILE)
-  set_propagated_clock [all_clocks]
+# Functional repairs can take the margin back from a shift-mode hold path.
+set shift_hold [eco_shift_hold]
+puts [format "ECO after functional repairs: shift hold %.3f ns" $shift_hold]
+if {$shift_hold < $::env(HOLD_SLACK_MARGIN)} {
+  eco_repair_shift_hold
 }
 detailed_placement
 check_placement
