@@ -257,7 +257,19 @@ puts "ECO: [dict size $touched] nets to route again"
 global_route -end_incremental
 
 # ROUTE AND FILL
-detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -verbose 1
+# The router can stop with a few violations left. Another call starts from its wires and
+# usually clears them.
+set drc_report $::env(REPORTS_DIR)/6_0_eco_drc.rpt
+for {set round 1} {$round <= 4} {incr round} {
+  detailed_route -output_drc $drc_report -verbose 1
+  set report [open $drc_report]
+  set violations [regexp -all -line {^violation type:} [read $report]]
+  close $report
+  puts "ECO: routing round $round left $violations violations"
+  if {$violations == 0} {
+    break
+  }
+}
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
