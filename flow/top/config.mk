@@ -81,3 +81,4 @@ export ECO_HOLD_MARGIN  ?= 0.02
 export ECO_PAD_MARGIN   ?= 0.1
 export ECO_LIMIT_MARGIN ?= 10
 export ECO_CROSSING_MARGIN ?= 0.15
+export ECO_SLOW_EDGE       ?= 1.0

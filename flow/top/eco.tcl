@@ -219,6 +219,25 @@ if {[dict get $misses setup]} {
 if {[dict get $misses hold]} {
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 }
+# SLOW EDGES
+# Repair left a weak gate driving a long wire on a near-critical path (an xor2_1 at 137 fF,
+# 1.4 ns), which sign-off's extraction reads slower still. Such a driver gets a buffer after it.
+set slow_nets [dict create]
+foreach path [find_timing_paths -path_delay max -slack_max $::env(ECO_SETUP_MARGIN) \
+                -group_path_count 500 -endpoint_path_count 1] {
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin direction] eq "output" && [get_property $pin slew_max] > $::env(ECO_SLOW_EDGE)} {
+      set net [get_nets -of_objects $pin]
+      dict set slow_nets [get_full_name $net] $net
+    }
+  }
+}
+dict for {name net} $slow_nets {
+  insert_buffer -buffer_cell sg13g2_buf_4 -net $net -buffer_name edge -net_name edge_net
+}
+puts "ECO: [dict size $slow_nets] slow edges buffered"
+
 # Functional repairs can take the margin back from a shift-mode hold path.
 set shift_hold [eco_shift_hold]
 puts [format "ECO after functional repairs: shift hold %.3f ns" $shift_hold]
