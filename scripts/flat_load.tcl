@@ -32,8 +32,10 @@ set sram_corners {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C}
 if {![dict exists $cell_corners $corner]} {
   stop "unknown corner $corner"
 }
+# The cells are timed with the flow platform's copy of their Liberty, as the flow and sign-off
+# time them. The kit's own copy differs from it, and read a buffer chain 10% slower.
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-set libraries [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_[dict get $cell_corners $corner].lib]
+set libraries [list $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_[dict get $cell_corners $corner].lib]
 foreach sram {RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist} {
   lappend libraries $kit/sg13g2_sram/lib/${sram}_[dict get $sram_corners $corner].lib
 }
