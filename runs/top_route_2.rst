@@ -86,6 +86,6 @@ The one miss left is an SRAM data pin::
 The path ends in an inv_1 that drives 73 fF with a 0.48 ns edge, then the
 buffer at the pin. The edge is under the ECO's threshold, and the path is
 within the setup margin, but the ECO's setup repair stopped short of the
-margin on 94 endpoints, since further steps cost more area than they
+margin on 88 endpoints, since further steps cost more area than they
 gained by its own estimate. It is listed in ``signoff/pending``. Sizing up that
 driver, or a lower ECO_SLOW_EDGE, has not been tried.
