@@ -16,9 +16,11 @@ part_cts_2        clu_part   clock tree     +0.20     0        +0.10     --     
 part_route_1      clu_part   GDS, views     +0.31     0        +0.04     6         0      1,261,938      67%
 part_route_2      clu_part   GDS, views     +0.08     0        +0.04     0         0      1,246,828      66%
 part_signoff_1    clu_part   sign-off       +0.069    0        +0.069    0         0      1,246,830      66%
+part_signoff_2    clu_part   sign-off       +0.069    0        +0.069    0         0      1,246,830      66%
 top_place_1       clu_top    placement      +0.18     0        --        --        --     8,307,687      94%
 top_cts_1         clu_top    clock tree     -0.16     --       --        --        --     --             --
 top_grt_1         clu_top    global route   --        --       --        11,366    --     --             --
 top_ir_1          clu_top    static drop    --        --       --        --        --     --             --
 top_route_1       clu_top    GDS            +0.18     0        +0.09     40        0      8,388,610      93%
+top_route_2       clu_top    GDS            +0.119    0        +0.080    3,034     0      8,400,260      93%
 ================  =========  =============  ========  =======  ========  ========  =====  =============  ====

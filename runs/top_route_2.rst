@@ -78,6 +78,15 @@ route's with the platform's. The final layout has 40,325 standard cells
 (681,240 um2), 1,270 clock buffers, 6,143 repair buffers and 3,286 repair
 inverters, 1,752 antenna cells, and no router violation.
 
+Global routing did not end clean. After its 13 extra iterations 3,034
+tracks on 2,124 gcell edges lay over the adjusted capacity (Metal2 1,497,
+Metal4 1,256, Metal3 281), none over the real capacity, and the tightest
+spot was the spine's south end at (1829, 418) to (1858, 446) um, 139% of
+what detailed routing can fill. Detailed routing closed there with no
+violation, and the ECO's second routing call cleared its one short in the
+same spot. The first route of the previous layout (Top route 1) had 40
+tracks over. The cause was not looked into.
+
 The one miss left is an SRAM data pin::
 
    fail setup/func/slow_1p08V_125C: -0.001325 ns (at least 0), u_acc.acc_table$_DFFE_PP0P_/Q
