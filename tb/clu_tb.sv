@@ -636,7 +636,7 @@ module clu_tb;
     string problem = check_table(cfg);
     if (problem != "")
       fail($sformatf("bench table is not valid: %s", problem));
-    reg_follows_core = 1;
+    reg_follows_core = !reg_period_fixed;
     for (int c = 0; c < REGION_CELLS; c++)
       write_table_word(c / 96, c % 96 / LANE_CELLS, c % 96 % LANE_CELLS, entry_of(cfg, c));
     /* verilator unroll_disable */
@@ -793,9 +793,12 @@ module clu_tb;
     check_idle_status();
   endtask
 
+  // The power workload keeps clk_reg at 40 ns throughout, table load included, so that its
+  // activity has the clocks that the functional mode signs off.
   task automatic run_virus();
     config_t cfg;
     real interval;
+    reg_period_fixed = 1;
     power_up();
     cfg = hex_table();
     configure(cfg);
@@ -1497,6 +1500,7 @@ module clu_tb;
       "reset_reg":  watchdog_ns = 1.0e6;
       "idle":       watchdog_ns = 0.4e6;
       "mbist":      watchdog_ns = 0.4e6;
+      "virus":      watchdog_ns = 4.0e6;
       "malformed":  watchdog_ns = 0.4e6;
       default:      watchdog_ns = 0.8e6;
     endcase
