@@ -65,10 +65,11 @@ reason = "lockup latches after each partition, at every change of clock branch a
 
 # CROSSINGS
 # The scan chain that closes with the clk_reg flops ends on one of them, which drives that chain's
-# scan_out port. The port is read only by the tester, while both clocks run on scan_clk.
+# scan_out port. Stitching by location puts a flop of the SPI target or of the crossing last. The
+# port is read only by the tester, while both clocks run on scan_clk.
 [[crossing]]
 scheme = "other"
-from = ["u_cross.*"]
+from = ["u_spi.*", "u_cross.*"]
 to = ["scan_out*"]
 reason = "the last clk_reg flop of a scan chain drives its scan_out port, which the tester reads only in shift mode, where clk_reg and clk_core are both scan_clk"
 
