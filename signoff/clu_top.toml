@@ -65,11 +65,12 @@ reason = "lockup latches after each partition, at every change of clock branch a
 
 # CROSSINGS
 # The scan chain that closes with the clk_reg flops ends on one of them, which drives that chain's
-# scan_out port. Stitching by location puts a flop of the SPI target or of the crossing last. The
-# port is read only by the tester, while both clocks run on scan_clk.
+# scan_out port. Stitching by location decides which one: on this layout a flop of the SPI target,
+# on the one before a flop of the crossing. The port is read only by the tester, while both clocks
+# run on scan_clk.
 [[crossing]]
 scheme = "other"
-from = ["u_spi.*", "u_cross.*"]
+from = ["u_spi.*"]
 to = ["scan_out*"]
 reason = "the last clk_reg flop of a scan chain drives its scan_out port, which the tester reads only in shift mode, where clk_reg and clk_core are both scan_clk"
 
