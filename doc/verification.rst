@@ -9,15 +9,14 @@ partition's sign-off level takes its activity from ``u_part_nw``. Sign-off
 runs the bench on the RTL and on the netlists, and a few scripts of the
 project cover what sign-off does not measure.
 
-Status at this commit: the twelve runs pass on the RTL (about 31 s in all),
-the mutation check catches 26 of 30 mutants and 18 of 20 in control logic,
-and coverage is 99.79% of lines and 99.39% of branches. The four-state,
-power, clock and flat timing scripts have run on synthesized, placed or
-routed data as their records say. Not run yet: the gate-level check of
-sign-off on the final netlists as part of a whole sign-off of the top, the
-scan shift script on the final netlists, the BIST stuck-bit runs on the final
-netlist, and the power of each partition copy. Their results go into runs/
-when they are made.
+Status at this commit: the twelve runs pass on the RTL (about 40 s in all),
+and from random starts 1 to 9 and from all ones. The whole sign-off of the
+partition passes, with gate simulation of both netlists, 90% of mutants (80%
+in control logic), and coverage of 99.66% of lines and 99.60% of branches.
+The scan shift, BIST, power, clock and flat timing scripts pass on the final
+netlists. Not done: the power and IR drop of each partition copy, and the
+flat timing of the shift and mbist modes. The run records in runs/ hold the
+figures.
 
 Reference model
 ---------------
@@ -74,6 +73,8 @@ run               checks
 ``virus``         Full-occupancy events whose energies alternate from event to event,
                   so that every lane changes state in every iteration while every SRAM
                   cycles. Its activity is the virus load for power and IR drop.
+                  ``clk_reg`` stays at 40 ns throughout, table load included, where
+                  the other runs load tables with ``clk_reg`` copying the core clock.
 ``idle``          Configuration, then a long stretch with clocks running and no
                   events, then one event to show that the block still works. Its
                   activity is the idle load for power.
@@ -175,8 +176,9 @@ missing tool or input, a crash or a timeout counts as a failure.
        ``clu_tdata`` is known on every valid beat
    * - flat timing
      - Reads the final netlists and parasitics of both levels (each partition
-       copy by its path) and times the whole block in every mode at the slow
-       and fast corners, with 5% OCV.
+       copy by its path) and times the whole block in the functional mode at
+       the slow and fast corners, with the cells' Liberty of the flow
+       platform, as sign-off has it.
      - setup and hold slack are not negative on any path, the paths that
        cross the partition boundary included
    * - insertion delay and skew
@@ -191,10 +193,14 @@ missing tool or input, a crash or a timeout counts as a failure.
      - idle standard-cell power is at most 15% of sustained, and virus
        standard-cell power at least 1.3 times sustained
    * - BIST stuck bit
-     - Runs ``mbist`` on the final netlist with a run-time copy of the SRAM
-       model in which one data bit of one instance is stuck, once for a
-       partition table, a partition queue and an accumulator table.
-     - each run reports ``bist_fail`` with ``bist_done``
+     - Runs ``mbist`` on the final netlists of both levels, once clean and
+       once each with one bit of one SRAM held at a stuck value (a lane table
+       of ``u_part_nw`` at 0, the input queue of ``u_part_se`` at 1 and an
+       accumulator table at 1), by a module that the script binds into the
+       bench.
+     - the clean run passes, and each faulty run fails on ``bist_fail``, with
+       the faulty partition's and the top's status set and the stuck bit
+       written to its other value and held at every clock edge
    * - LANES = 3 build
      - Lints and elaborates both levels with a copy of ``clu_pkg`` at
        LANES = 3, made under build/.
@@ -205,9 +211,9 @@ missing tool or input, a crash or a timeout counts as a failure.
        routing layers, channels, chains).
      - every item within its target
 
-The power script also gives the power of each partition copy in the virus
-run, from which the partition's IR drop is computed for every copy and not
-only for ``u_part_nw``.
+The partition's IR drop is judged by its sign-off at the activity of
+``u_part_nw`` alone. The power of the other copies, and their drop, have not
+been computed.
 
 Coverage of the review
 ----------------------
