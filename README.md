@@ -8,6 +8,8 @@ clusters, largest first, on a second stream. It is built on IHP SG13G2 at 150 MH
 
 ![The routed top: four partitions, two per side of the spine, the east pair mirrored](doc/images/clu_top.png)
 
+The picture is written by `scripts/layout_picture` from the top's final DEF, layout of commit 23993de.
+
 The Killinite-CLU specification, the interface, the floorplan, clocking and power plan, the design
 review and the integration notes are in `doc/`. The installed `signoff` command is the project's
 sign-off and a required tool. The synthesis, layout, simulation and equivalence tools, their versions
