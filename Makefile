@@ -125,6 +125,29 @@ $(eval $(call level,clu_top,design.json,flow/top,clu_part,$(PART_VIEWS)))
 
 views-clu_part: $(PART_VIEWS) $(PART_HANDOFF)
 
+# TOP VIEWS
+# The top's hand-off views are written the same way, by the partition's script, each corner in a
+# session of its own.
+TOP_VIEWS := $(foreach corner,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C,build/clu_top/views/clu_top_$(corner).lib) \
+    build/clu_top/views/clu_top.lef
+TOP_HANDOFF := $(foreach kind,v spef sdc gds,build/clu_top/views/clu_top.$(kind))
+
+$(TOP_VIEWS) $(TOP_HANDOFF) &: $(clu_top_final) $(clu_top_gds)
+	rm -rf build/clu_top/views
+	for corner in slow typ fast; do \
+	    $(clu_top_flow) RUN_SCRIPT=$(CURDIR)/flow/part/abstract.tcl CORNER=$$corner \
+	        CLU_VIEWS_DIR=$(CURDIR)/build/clu_top/views ABSTRACT_SOURCE=6_final \
+	        RUN_LOG_NAME_STEM=abstract_$$corner run || exit 1; \
+	done
+	cp $(clu_top_results)/6_final.v build/clu_top/views/clu_top.v
+	cp $(clu_top_results)/6_final.spef build/clu_top/views/clu_top.spef
+	cp $(clu_top_sdc) build/clu_top/views/clu_top.sdc
+	cp $(clu_top_gds) build/clu_top/views/clu_top.gds
+	ls $(TOP_VIEWS) $(TOP_HANDOFF) > /dev/null
+
+.PHONY: views-clu_top
+views-clu_top: $(TOP_VIEWS) $(TOP_HANDOFF)
+
 synth: synth-clu_part synth-clu_top
 place: $(foreach name,clu_part clu_top,$(if $(wildcard $($(name)_config)),place-$(name)))
 early: early-clu_part early-clu_top

@@ -91,6 +91,7 @@ its inputs changes.
 | `make equivalence-<level>` | proof that the last netlist of the level's flow equals its RTL |
 | `make equivalence-rejects-inverted-port` | shows the proof failing on a partition netlist with one inverted output |
 | `make layout-check-<level>` | the flow's logs and reports held to constraints, placement, grid, routing and slack |
+| `make views-clu_part`, `make views-clu_top` | hand-off views of a level: LEF, Liberty for each corner, netlist, SPEF, SDC (and GDS for the top) |
 | `make checks` | the project's own checks: four-state, scan shift, clock latency, flat timing, power and BIST |
 | `make check-cases` | shows each project check failing on a bad input |
 | `make signoff-part`, `make signoff-top` | the whole sign-off of one level, into `build/signoff/<level>` |
