@@ -20,15 +20,15 @@ and the step each runs are listed in the Tools notes in `tools/`.
 The partition is **signed off**: its whole sign-off run gave SIGNOFF PASS (run record Partition
 sign-off 2). The top is **not signed off**: its whole run gave SIGNOFF OPEN, with every check
 passed but one setup path of 1.3 ps at an SRAM data pin, which stands in `signoff/pending` (run
-record Top sign-off 1). Both levels reach GDS from committed files, and CI runs the flow of both
-levels through detailed routing with the checks listed below.
+record Top sign-off 1). Both levels reach GDS from committed files, and CI (`make ci`) runs the flow of both levels
+through detailed routing, the equivalence proofs, the bench and the project checks' failing cases.
 
 Figures in this README come from commit 23993de (layouts, sign-off and the project's checks), except
 where a row names another run.
 
 Closed: specification, review table, reference model and bench (12 runs), RTL of both levels,
 constraints by mode, synthesis, floorplan, pins, grids, scan chains, clock trees, routing to GDS at
-both levels, partition views, an ECO stage at each level, the equivalence proof of each level's last
+both levels, hand-off views of both levels, an ECO stage at each level, the equivalence proof of each level's last
 netlist, the whole sign-off of the partition, the whole sign-off of the top with one open item, flat
 timing and clock latency across both levels in the functional mode, power from the final netlists
 with their wires, the scan shift simulation and the BIST stuck-bit runs on the final netlists.
