@@ -24,3 +24,7 @@ name = "scan_clk"
 modes = ["shift"]
 period_ns = 40.0               # 25 MHz scan shift
 uncertainty_ns = [0.05, 0.2]
+
+[[goal]]
+figure = "die_area_um2"        # outline at RTL freeze: 63% utilisation of cells and macros
+max = 1905000

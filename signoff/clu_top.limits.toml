@@ -50,3 +50,7 @@ output_ns = [0.0, 16.0]
 [[goal]]
 figure = "bench_event_interval_cycles"   # cycles between event starts with back-to-back input
 max = 640
+
+[[goal]]
+figure = "die_area_um2"        # outline at RTL freeze: four partitions, 40 um channel, spine and supply ring
+max = 9360000
