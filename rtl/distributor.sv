@@ -65,6 +65,7 @@ module distributor
   logic                         queues_active;
 
   logic [2:0]                   start_holdoff;
+  logic                         room_seen;     // room everywhere and no request open a cycle ago
 
   // BEAT CLASSIFICATION
   assign accept = evt_tvalid && evt_tready;
@@ -220,9 +221,19 @@ module distributor
   assign busy = discard || (part != 2'd0) || (beat != 5'd0);
 
   // COMMON START
-  // seq_room falls a cycle after a start, so a short hold-off avoids a second pulse. No start
-  // is given while a configuration request is open, because a table write taken in that
-  // cycle would drop seq_room in one partition only.
+  // seq_room falls a cycle after a start, so a short hold-off avoids a second pulse. A start
+  // also needs room in every partition, with no configuration request open, in two cycles
+  // running. A partition marks a table word pending a cycle after its request closes, and
+  // shows room for one cycle only between two high halves, and either would drop seq_room in
+  // that partition alone under the start.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      room_seen <= 1'b0;
+    end else begin
+      room_seen <= &seq_room && !cfg_busy;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       seq_start <= 1'b0;
@@ -230,7 +241,7 @@ module distributor
     end else if (start_holdoff != 3'd0) begin
       seq_start <= 1'b0;
       start_holdoff <= start_holdoff - 3'd1;
-    end else if (&seq_room && !cfg_busy) begin
+    end else if (room_seen && &seq_room && !cfg_busy) begin
       seq_start <= 1'b1;
       start_holdoff <= 3'd3;
     end else begin
