@@ -1,43 +1,74 @@
 Killinite-CLU integration notes
 ===============================
 
-Killinite-CLU is delivered as one hard block, ``clu_top``, planned at
-2,600 x 2,080 um on IHP SG13G2 and timed at 150 MHz. It contains four copies of
-the hardened partition ``clu_part`` and 18 SRAMs. The chip connects to it
-through an event stream in and a cluster stream out (64-bit AXI4-Stream), an
-SPI target for configuration, the test pins and five supply taps for each
-rail. Ports are listed in Killinite-CLU interface, and the floorplan, taps and
-clock tree are described in Killinite-CLU floorplan, clocking and power.
+Killinite-CLU is delivered as one hard block, ``clu_top``, of 3,559.68 x
+2,627.10 um (Top route 1) on IHP SG13G2, timed at 150 MHz. It contains four
+copies of the hardened partition ``clu_part`` (1,499.52 x 1,270.08 um), two
+on each side of a 500 um spine, and 18 SRAMs. The chip connects to it through
+an event stream in and a cluster stream out (64-bit AXI4-Stream), an SPI
+target for configuration, the test pins and five supply taps for each rail.
+Ports, registers and protocols are in Killinite-CLU interface, and the
+floorplan, grid and clock tree in Killinite-CLU floorplan, clocking and
+power.
+
+The partition is signed off (Partition sign-off 2). The top's sign-off is
+open on one item, a setup path 1.3 ps short at an SRAM data pin of the
+cluster table, on sign-off's extraction at the slow corner (Top sign-off 1).
 
 Hand-off views
 --------------
 
-``make views`` builds the views of both levels from the routed databases and
-writes them to ``build/clu_top/views/`` and ``build/clu_part/views/``. The
-chip takes the top's views. The partition's views are used inside the top and
-for flat timing. None of them has been built yet.
+``make views-clu_part`` and ``make views-clu_top`` write the views of one
+level from its final layout into ``build/<level>/views/``, and ``make
+views`` runs both. The top's views need the partition's, since the top is
+laid out against them. The chip takes the top's views. The partition's are
+used to lay out the top and by its sign-off.
 
-===========  ========================  ==============================================
-view         file                      variants
-===========  ========================  ==============================================
-layout       ``NAME.gds``              one, the top's merged with the partition and
-                                       SRAM layouts
-abstract     ``NAME.lef``              one
-timing       ``NAME_CORNER.lib``       slow_1p08V_125C, typ_1p20V_25C,
-                                       fast_1p32V_m40C
-netlist      ``NAME.v``                one, the final netlist with scan chains
-parasitics   ``NAME_CORNER.spef``      maximum RC (slow), nominal (typical),
-                                       minimum RC (fast)
-constraints  ``NAME_MODE.sdc``         func, shift, mbist
-===========  ========================  ==============================================
+===========  ==========================  ==============================================
+view         file                        content
+===========  ==========================  ==============================================
+layout       ``clu_top.gds``             top only, merged with the partition's and the
+                                         SRAMs' layouts
+abstract     ``NAME.lef``                outline, signal pins, supply pins, and every
+                                         routing layer blocked over the whole block
+timing       ``NAME_CORNER.lib``         slow_1p08V_125C, typ_1p20V_25C,
+                                         fast_1p32V_m40C
+netlist      ``NAME.v``                  final netlist, with scan chains and lockup
+                                         latches
+parasitics   ``NAME.spef``               one extraction at nominal RC
+constraints  ``NAME.sdc``                one file for the modes func, shift and mbist
+===========  ==========================  ==============================================
 
-Each corner's Liberty view is written in a session with that corner alone. A
-session with several corners loaded writes the slow clock-to-output into the
-fast view as well, which hides hold misses at the chip level.
+How the chip uses them:
 
-The Liberty arcs start at the ``clk_core`` pin and so contain the block's
-insertion delay (up to 6.0 ns). The block's own SDC counts the port budgets
-from the mean clock arrival at its registers instead (see Clocks below).
+- Placement and routing read the LEF and the Liberty views. The top blocks
+  Metal1 to TopMetal2 over its whole outline, so nothing of the chip crosses
+  it. Its signal pins are on the north and south edges and its supply pins
+  on the west and east edges (see Pins and Power below).
+- Timing with the block as a cell reads the Liberty view of each corner.
+  Each view was written in a session with that corner alone, because a
+  session with several corners writes the slow clock-to-output into the fast
+  view as well, which hides hold misses at the chip level. The arcs start at
+  the clock pins and so contain the block's insertion delay, and each clock
+  pin carries the tree's delay as ``min_clock_tree_path`` and
+  ``max_clock_tree_path`` for the chip's tree builder.
+- Timing of the block by its wires reads ``clu_top.v`` with ``clu_top.spef``
+  and ``clu_part.v`` with ``clu_part.spef`` for each of the four instances,
+  and ``clu_top.sdc``. The SPEF is the router's extraction at nominal RC.
+  Sign-off times the slow corner with 12% more wire capacitance and the fast
+  corner with 12% less, and the Liberty views are written from the SPEF
+  scaled the same way for their corner, so a chip session that reads the
+  SPEF scales it alike.
+- The SDC takes its mode from the environment variable ``SIGNOFF_MODE``
+  (``func``, ``shift`` or ``mbist``). Left empty, it gives the flow's mode,
+  with the functional clocks and ``scan_en`` and ``bist_mode`` free. It
+  sources sign-off's SDC procedures for ``at_mean_arrival``, so a chip session
+  that reads it must provide the same procedure.
+- Gate-level simulation reads both netlists, the kit's SRAM models and the
+  cell models. The scan chains exist only in these netlists. The RTL has no
+  chains, and the equivalence proof holds ``scan_en`` at 0 and leaves out
+  ``scan_out``.
+- The GDS of the top already holds the four partitions and all 18 SRAMs.
 
 Clocks
 ------
@@ -45,101 +76,341 @@ Clocks
 ============  ==========  =============  ==============================================
 clock         pin at      frequency      notes
 ============  ==========  =============  ==============================================
-``clk_core``  north end   150 MHz        events, clusters and all core logic
-``clk_reg``   south end   25 MHz         free-running, must not stop between frames
-``scan_clk``  south end   25 MHz         replaces both clocks when ``test_mode`` is 1
+``clk_core``  north edge  150 MHz        events, clusters and all core logic
+``clk_reg``   south edge  25 MHz         free-running, must not stop between frames
+``scan_clk``  south edge  25 MHz         replaces both clocks when ``test_mode`` is 1
 ============  ==========  =============  ==============================================
 
 The three clocks are asynchronous to each other, and every crossing is inside
-the top. The SPI signals are synchronous to ``clk_reg``. The host drives
-``spi_cs_n`` and ``spi_mosi`` and samples ``spi_miso`` at rising edges of
-``clk_reg``, and each of them has 16 ns outside the block.
+the top. The tree of ``clk_core`` runs from its pin down the spine to a root
+at the spine centre, where the test clock mux sits, and on to the partitions'
+clock pins and the top's registers. The ``clk_reg`` tree has ten delay cells
+at its root, which match its shift-mode latency to that of the ``clk_core``
+tree (Top route 1).
 
-The event inputs have 3.0 ns of input delay and the cluster outputs 3.3 ns of
-output delay, both counted from the mean arrival of ``clk_core`` at the
-block's port registers. The chip's logic on these streams must therefore be
-clocked in step with that mean arrival, not with the ``clk_core`` pin.
+Clock latency
+~~~~~~~~~~~~~
 
-Resets
-------
+The partition's abstract is written from its routed tree with propagated
+clocks and no source latency at ``clk_core``, so its timing views count from
+the pin and carry the tree's delay inside. In the partition's views as last
+built from its final layout, which took the nominal wires at every corner,
+the tree takes, at zero input slew:
 
-``rst_core_n`` and ``rst_reg_n`` are low active. They assert asynchronously
-and are released through a synchroniser on their own clock. In test mode the
-reset pins drive the registers directly.
+==========  =======================  =======================
+corner      ``min_clock_tree_path``  ``max_clock_tree_path``
+==========  =======================  =======================
+slow        1.78 ns                  2.24 ns
+typical     1.14 ns                  1.43 ns
+fast        0.78 ns                  0.97 ns
+==========  =======================  =======================
 
-A core reset alone stops the partitions and the top's core logic.
+The view's tables rise by about 0.5 ns at the slowest input edge. Sign-off
+put the partition's mean register latency at 2.31 ns at the slow corner
+(Partition sign-off 1). The partition's port budgets count from that mean
+arrival, and the top's tree is balanced against this internal delay, so the
+top's leaves take the extra delay and arrive close to the partitions'
+registers.
 
-- ``evt_tready`` and ``clu_tvalid`` stay low, and events in flight are lost.
-- SPI reads of core registers return ready and the word 0x80000000
-  (``STATUS`` with only the core-reset bit).
-- Registers return to their reset values and staged or pending table words
-  are lost. The neighbor tables keep their contents, but they have no value
-  after power-up, so software loads them before the first event.
-- ``evt_tready`` rises within 8 cycles of the release.
+Across both levels, the flat insertion delay from the ``clk_core`` pin was
+3.98 ns at the slow corner with 0.66 ns of skew over registers and SRAMs
+(Top route 2), against limits of 6.0 and 0.7 ns. On its own extraction,
+sign-off measured a latency of 4.63 ns to the top's registers, with 0.36 ns of
+skew (Top sign-off 1).
 
-A register-domain reset alone aborts any SPI frame and leaves event
-processing and configuration as they are. The crossing's request is cleared by
-either reset and released on ``clk_reg``, so no write takes place without a
-frame. Its address and data registers have no reset and hold still until the
-handshake ends, so a write caught by the reset completes with its own data or
-is dropped.
+Port budgets
+------------
 
-``CONTROL.enable`` is 1 after reset. Software either keeps the event source
-idle until the tables and thresholds are written, or clears ``enable`` first
-and sets it again when the block is configured.
+The SDC gives each port the delay outside the block below, counted from the
+mean clock arrival at the block's registers, so the insertion delay does not
+eat into it. The chip's logic on these ports is therefore to be clocked in
+step with that mean arrival, not with the clock pin. Sign-off holds the
+SDC's maximum to at least the bar in the last column, and every port has a
+``sg13g2_buf_4`` driver and a 10 fF load.
 
-Test modes
-----------
+=======================================================  ============  ===========  ==========  ==========
+ports                                                    modes         outside max  clock       bar
+=======================================================  ============  ===========  ==========  ==========
+``evt_tdata``, ``evt_tvalid``, ``evt_tlast``             func, mbist   3.0 ns       clk_core    3.0 ns
+``evt_tready``                                           func, mbist   3.0 ns       clk_core    2.666 ns
+``clu_tdata``, ``clu_tvalid``, ``clu_tlast``             func, mbist   3.3 ns       clk_core    3.3 ns
+``clu_tready``                                           func, mbist   3.3 ns       clk_core    2.666 ns
+``spi_cs_n``, ``spi_mosi``, ``spi_miso``                 func, mbist   16.0 ns      clk_reg     16.0 ns
+``scan_in``, ``scan_out``, ``bist_done``, ``bist_fail``  func, mbist   2.666 ns     clk_core    2.666 ns
+every signal port                                        shift         16.0 ns      scan_clk    16.0 ns
+=======================================================  ============  ===========  ==========  ==========
 
-========  =============  ===========  =============================  =================================
-mode      ``test_mode``  ``scan_en``  ``bist_mode``                  clocks and resets
-========  =============  ===========  =============================  =================================
-func      0              0            0                              ``clk_core``, ``clk_reg``
-shift     1              1            0                              ``scan_clk`` on every register,
-                                                                     both reset pins held high
-mbist     0              0            1 from before ``rst_core_n``   ``clk_core`` at 150 MHz,
-                                      is released                    ``clk_reg``
-========  =============  ===========  =============================  =================================
+The minimum is 0 on every port. The bars of 3.0, 3.3 and 16.0 ns are the
+specification's, and the others give a port 40% of its clock's period. Inside
+the block this leaves 6.666 - 3.0 - 0.2 = 3.47 ns to the event inputs and
+6.666 - 3.3 - 0.2 = 3.17 ns to the cluster outputs, with 0.2 ns of setup
+uncertainty. The registers on port paths sat within 0.26 ns of the mean
+arrival (Top sign-off 1).
 
-Capture cycles of a scan test use ``test_mode`` 1 and ``scan_en`` 0 on
-``scan_clk``. ``test_mode`` and ``bist_mode`` are static inputs. They are set
-while ``rst_core_n`` is asserted and held until the next reset.
+``rst_core_n`` and ``rst_reg_n`` are bounded by one period of their clock to
+their synchroniser, without a hold check. ``test_mode``, ``bist_mode`` and,
+outside shift, ``scan_en`` are static and held by case analysis.
 
-The top has eight scan chains. Top chain ``2p + h`` enters at
-``scan_in[2p+h]``, runs through partition ``p``'s chains ``2h`` and ``2h+1``
-and then through a share of the top's own registers, and leaves at
-``scan_out[2p+h]``. Lockup latches join the chains where they change level or
-clock tree. The chain lengths come from scan insertion and will be listed here.
+Inside the top, every partition port gets 2.666 ns outside the partition
+(40% of the period) in func and mbist and 16 ns in shift, from the
+partition's mean arrival. The partition keeps 3.8 ns after uncertainty for
+its port buffer and route to the first register. Its registers on port paths
+sat within 0.13 ns of the mean (Partition sign-off 1).
 
-In mbist mode every SRAM runs March C- through its BIST port, each port of a
-two-port macro in turn. ``bist_done`` rises when all have finished, and
-``bist_fail`` rises with it if any read differed. The same results appear in
-``STATUS`` (bits 1 and 2), and each partition's ``PSTATUS`` (bits 2 and 3)
-shows which partition failed. No events are accepted in this mode.
+Pins
+----
+
+The top's signal pins stand in one row at the middle of the north edge and
+one at the middle of the south edge, 0.96 um apart, alternating between
+Metal2 and Metal4, each 0.2 x 1.0 um. The west and east edges carry only the
+supply taps. Positions are the pin centres in um, west to east.
+
+North edge (68 pins):
+
+=====================  =====  ======================
+pins                   count  x
+=====================  =====  ======================
+``evt_tdata[0:31]``    32     1,747.68 to 1,777.44
+``evt_tvalid``         1      1,778.40
+``clk_core``           1      1,779.36
+``evt_tready``         1      1,780.32
+``evt_tlast``          1      1,781.28
+``evt_tdata[32:63]``   32     1,782.24 to 1,812.00
+=====================  =====  ======================
+
+South edge (95 pins):
+
+=============================================  =====  ======================
+pins                                           count  x
+=============================================  =====  ======================
+``test_mode``, ``scan_en``                     2      1,734.72 to 1,735.68
+``scan_in[0:7]``                               8      1,736.64 to 1,743.36
+``scan_out[0:7]``                              8      1,744.32 to 1,751.04
+``bist_done``, ``bist_fail``, ``bist_mode``    3      1,752.00 to 1,753.92
+``scan_clk``                                   1      1,754.88
+``rst_core_n``                                 1      1,755.84
+``clu_tlast``, ``clu_tready``, ``clu_tvalid``  3      1,756.80 to 1,758.72
+``clu_tdata[0:63]``                            64     1,759.68 to 1,820.16
+``spi_cs_n``, ``spi_miso``, ``spi_mosi``       3      1,821.12 to 1,823.04
+``clk_reg``                                    1      1,824.00
+``rst_reg_n``                                  1      1,824.96
+=============================================  =====  ======================
+
+The partition has its 430 pins on one edge on Metal3, 1.68 um apart: the
+east edge as drawn, which is the west edge of the mirrored ``u_part_ne`` and
+``u_part_se``, so every partition faces the spine. From north to south, with
+y in the partition's own frame (height 1,270.08 um):
+
+==============  ===================================================================  =====  ======================
+group           pins                                                                 count  y
+==============  ===================================================================  =====  ======================
+ingress         ``ing_valid``, ``ing_ready``, ``ing_data[0:31]``, ``ing_last``,      36     1,112.58 to 1,053.78
+                ``ing_abort``
+configuration   ``cfg_valid``, ``cfg_write``, ``cfg_addr[0:11]``,                    80     1,032.78 to 900.06
+                ``cfg_wdata[0:31]``, ``cfg_ready``, ``cfg_rvalid``,
+                ``cfg_rdata[0:31]``
+sequence        ``seq_start``, ``seq_room``, ``seq_changed``, ``seq_done``           4      879.06 to 874.02
+halo north      ``halo_out_data[0:63]``, ``halo_in_data[0:63]``                      128    853.44 to 640.08
+clock, reset    ``halo_out_valid``, ``clk_core``, ``rst_n``, ``halo_in_valid``       4      638.40 to 633.36
+halo south      ``halo_out_data[64:127]``, ``halo_in_data[64:127]``                  128    631.68 to 418.32
+egress          ``egr_valid``, ``egr_ready``, ``egr_data[0:31]``, ``egr_last``       35     328.44 to 271.32
+test, identity  ``test_mode``, ``scan_en``, ``scan_in[0:3]``, ``scan_out[0:3]``,     15     181.02 to 157.50
+                ``bist_mode``, ``bist_done``, ``bist_fail``, ``part_id[0:1]``
+==============  ===================================================================  =====  ======================
 
 Power
 -----
 
 The block runs from one supply, VDD and VSS at 1.20 V nominal (1.08 V at the
-slow corner). Each rail enters at five taps on the supply ring, which are the
-block's only supply pins.
+slow corner). A ring runs round the core, 13 um of TopMetal1 for each rail on
+the west and east sides and 9 um of TopMetal2 on the north and south sides,
+with VDD outside and VSS inside. Each rail enters at five taps on the ring,
+which are the block's only supply pins. A tap is 20 um of its rail on
+TopMetal1, centred at the y below.
 
-=====  =====  ===================
-tap    edge   y (die height 2,080)
-=====  =====  ===================
-W1     west   347
-W2     west   1,040
-W3     west   1,733
-E1     east   520
-E2     east   1,560
-=====  =====  ===================
+=====  =====  =========================  =====================  =====================
+tap    edge   y, of die height 2,627.10  VDD x                  VSS x
+=====  =====  =========================  =====================  =====================
+W1     west   437.85 (1/6)               0.24 to 13.24          15.24 to 28.24
+W2     west   1,313.55 (1/2)             0.24 to 13.24          15.24 to 28.24
+W3     west   2,189.25 (5/6)             0.24 to 13.24          15.24 to 28.24
+E1     east   656.78 (1/4)               3,546.44 to 3,559.44   3,531.44 to 3,544.44
+E2     east   1,970.33 (3/4)             3,546.44 to 3,559.44   3,531.44 to 3,544.44
+=====  =====  =========================  =====================  =====================
+
+W2 lines up with the channel and the spine centre. From the ring, TopMetal2
+straps 20 um wide every 50 um per rail cross the whole die east to west. They
+meet each partition's supply pins, TopMetal1 straps 4 um wide every 75.6 um
+per rail over the partition's full height, through vias at each crossing.
+The grid is described in Killinite-CLU floorplan, clocking and power,
+section Grid.
+
+IR budget
+~~~~~~~~~
 
 The specification allows 2% of static drop on each rail at 1.25 times virus
-power, counted from the taps to any cell. The block spends 1.4% of it in the
-top's grid and 0.6% inside the partitions, which is 1.12% and 0.48% at virus
-power itself. The drop in the chip's pads, package and supply network before
-the taps is outside this budget. The virus power and the current at each tap
-will be given here from the virus run.
+power, from the taps to any cell. Drops of the two levels add, so we give the
+top 1.4% (taps to the partition pins and the spine's cells) and each
+partition 0.6%. Static drop is linear in current, and sign-off judges it at
+virus power, so each level's sign-off limit is its share divided by 1.25:
+
+================  =================  ===============  ==========  ======================================
+level             at 1.25 x virus    at virus power   at 1.20 V   measured at virus power
+================  =================  ===============  ==========  ======================================
+top               1.4%               1.12%            13.4 mV     0.364%, 4.36 mV (Top sign-off 1)
+partition         0.6%               0.48%            5.8 mV      0.163%, 1.96 mV (Partition sign-off 2)
+sum               2.0%               1.6%             19.2 mV
+================  =================  ===============  ==========  ======================================
+
+The drop in the chip's pads, package and supply network before the taps is
+outside this budget.
+
+Top sign-off 1 solved the top with the ten taps as ideal sources at the virus
+run's power of 171.5 mW, of which 4 x 33.14 mW in the partitions. The worst
+drop by tap region was:
+
+=======  ==========  ==========
+region   VDD (mV)    VSS (mV)
+=======  ==========  ==========
+W1       3.82        3.34
+W2       3.86        3.99
+W3       3.65        3.96
+E1       4.16        4.10
+E2       3.87        4.36
+centre   3.85        3.77
+=======  ==========  ==========
+
+The partitions' supply pins stood at 2.52 to 3.58 mV. With the 1.96 mV
+inside the partition at the activity of ``u_part_nw`` (Partition sign-off 2),
+the worst copy reaches about 5.5 mV (0.46%) from the taps to its cells, or
+0.58% at 1.25 times virus power against the 2%. The drop inside the other
+three copies, at their own activity, was not computed.
+
+The current at each tap at virus power was not reported. At 171.5 mW the
+block draws about 143 mA on each rail, and with each tap's share in Top
+static drop 1 (E1 22%, E2 22%, W1 20%, W3 19%, W2 18%, solved at an estimated
+390 mW) that is about 25 to 32 mA a tap.
+
+Resets
+------
+
+``rst_core_n`` and ``rst_reg_n`` are low active, assert asynchronously and
+are released through a synchroniser on their own clock. The chip may release
+them in either order, with the clocks running. What each clears and when the
+block is ready again is in Killinite-CLU interface, section Clocks and
+resets. The core reset synchroniser sits beside the clock root and is
+buffered out to the four partitions' ``rst_n`` and the top's registers on
+paths of equal length.
+
+Bring-up
+~~~~~~~~
+
+1. Hold both resets low with ``clk_core`` and ``clk_reg`` running,
+   ``test_mode`` and ``scan_en`` at 0, ``scan_clk`` low and ``bist_mode`` as
+   wanted, then release them.
+2. For a memory test, wait for ``bist_done`` (about 34 us), read
+   ``bist_fail``, then reset again with ``bist_mode`` at 0.
+3. ``CONTROL.enable`` is 1 after reset. Clear it, or keep the event source
+   idle, write each partition's ``THRESHOLD`` and the 384 table words (low
+   half, then high half), wait for ``PSTATUS.pending`` to read 0 in every
+   partition, then set ``enable``. The full table is 768 frames, about
+   1.5 ms at 25 MHz.
+4. Change a table later only with ``enable`` cleared and ``STATUS.busy`` at
+   0. A high half written while events run can make one partition miss an
+   event start (Killinite-CLU interface, section Where requests meet).
+
+Test modes
+----------
+
+The pin settings of the modes func, shift, capture and mbist are in
+Killinite-CLU interface, section Test pins, and the SDC has a mode for each
+of func, shift and mbist. In shift mode every clock gate is open on
+``scan_en``, and the reset pins reach the registers directly, so the tester
+holds them high while it shifts.
+
+Scan chains
+~~~~~~~~~~~
+
+Every flip-flop of both levels is swapped for its scan twin after the
+floorplan, and the chains are stitched by location after the first global
+placement.
+
+- Each partition has four chains, ``scan_in[i]`` to ``scan_out[i]``. A
+  chain takes all registers of one clock gate's branch before it moves to the
+  nearest next branch, and a lockup latch (``sg13g2_dllrq_1``, clocked by the
+  branch that the chain leaves) stands at each change of branch, 155 in all
+  (Partition route 2). The chains hold 1,722 or 1,723 registers each
+  (Partition sign-off 1). The port buffers of the chains are kept from
+  repair.
+- The top has eight chains. Top chain ``2p + h`` enters at ``scan_in[2p+h]``,
+  runs through partition ``p``'s chains ``2h`` and ``2h+1``, which the RTL
+  joins, and then through a share of the top's own registers to
+  ``scan_out[2p+h]``. The top's 5,425 registers (206 on ``clk_reg``) are
+  ordered branch by branch from the north end of the die and cut into eight
+  pieces of 679 (one of 672), each given to the partition pin nearest to its
+  first register. The ``clk_reg`` registers close one chain, which chain
+  depending on the layout. A lockup latch stands after each partition, ahead
+  of the ``clk_reg`` segment and at every other change of branch, 107 in all
+  (Top place 1).
+- A top chain is 4,124 registers (one of 4,117), so one load takes 4,124
+  ``scan_clk`` cycles, 165 us at 25 MHz (Top route 1). The scan shift check
+  shifted 160 bits through each of the eight chains of the final netlists
+  without error, with all 32,985 scan registers on a chain (Partition
+  sign-off 1). No chain ends on a register that feeds only other registers'
+  data pins, which could be a synchroniser's first stage.
+
+Memory BIST
+~~~~~~~~~~~
+
+Each SRAM is the kit's macro with a BIST port, whose enable is ``bist_mode``.
+A March C- engine (``mbist_march``) drives each port at ``clk_core``:
+
+=============  =================================================  =============================
+level          engines                                            result
+=============  =================================================  =============================
+partition      one per lane table, and port A then port B of      ``bist_done``, ``bist_fail``,
+               each queue                                         ``PSTATUS`` bits 2 and 3
+top            one per cluster table                              ``bist_done``, ``bist_fail``,
+                                                                  ``STATUS`` bits 1 and 2
+=============  =================================================  =============================
+
+The top's ``bist_done`` rises when the four partitions and both cluster
+tables are done, about 5,140 ``clk_core`` cycles (34 us) after the core
+reset's release, set by a queue's two ports in turn. ``bist_fail`` rises with
+it if any engine saw a wrong read. The BIST stuck-bit check runs the
+``mbist`` run of the testbench on the final netlists with one bit of a lane
+table, an input queue and a cluster table held in turn (Killinite-CLU
+verification plan, section Project scripts). The BIST leaves every SRAM word
+at 0, so the neighbor tables are loaded afterwards.
+
+Virus run
+---------
+
+The virus is the ``virus`` run of the testbench ``clu_tb`` (``+test=virus``).
+It loads the standard table with ``clk_reg`` at 40 ns throughout, then sends
+14 full-occupancy events back to back. Every cell is active, with ranks that
+rise toward the south so labels are still moving in iteration 8, and the low
+bits of each energy alternate between 0x5555 and 0xAAAA in a checkerboard
+that flips from event to event, so every lane changes state in every
+iteration while every SRAM cycles. The run checks every beat against the
+reference model, that every event is unsettled and that the interval between
+events is at most 640 cycles. It prints the interval
+(``FIGURE event_interval_cycles``) and marks the power window from the last
+beat of event 7 to that of event 13, counted from 0 (``FIGURE
+virus_start_ns`` and ``virus_end_ns``).
+
+Sign-off runs it in its bench check on the RTL (``signoff run
+signoff/clu_top.toml --only bench`` runs all twelve runs) and in gate
+simulation on both netlists, and its power and IR checks take the activity
+over the marked window. ``make power POWER_STAGE=6_final`` runs it on the
+final netlists with their wires. To run it alone, build the bench from the
+RTL and bench files that ``design.json`` lists, with the kit's SRAM models
+and ``tb/cell_models.sv``, and pass ``+test=virus`` (``+period_ns`` and
+``+seed`` are optional). It takes about 2 ms of simulated time, 15 s on the
+RTL (Top sign-off 1).
+
+In Top sign-off 1 the virus ran at an interval of 601.7 cycles, in a window
+of 24.1 us, and the block drew 171.5 mW, each partition 33.14 mW of it.
 
 Sizing parameter
 ----------------
@@ -159,34 +430,37 @@ SRAMs                18               22
 sign-off             required         not planned
 ===================  ===============  ===============
 
-LANES is chosen at the first synthesis as the value that comes nearest to
-29,000 cells a partition. Two lanes also leave 60 cycles of margin on the
-event interval, where three lanes leave 7 cycles for the start handshake.
-LANES = 1 is not supported, because a lane's 96 cells do not fit a 64-word
-table.
+Two lanes leave 60 cycles of margin on the event interval, where three lanes
+would leave 7 cycles for the start handshake. LANES = 1 is not supported,
+because a lane's 96 cells do not fit a 64-word table.
 
-The counts of the first synthesis go in this table:
-
-=========  =====  ======================  =====================
-level      LANES  cells                   cell area (mm2)
-=========  =====  ======================  =====================
-clu_part   2      not yet synthesised     not yet synthesised
-clu_part   3      not yet synthesised     not yet synthesised
-clu_top    2      not yet synthesised     not yet synthesised
-=========  =====  ======================  =====================
+=========  =====  =====================  ==========================================  ======================
+level      LANES  cells at synthesis     cell area of the final layout               record
+=========  =====  =====================  ==========================================  ======================
+clu_part   2      47,662                 953,318 um2, with macros 1,246,830 um2      Partition sign-off 2
+clu_part   3      not synthesised        --                                          --
+clu_top    2      29,164                 681,240 um2, without partitions and macros  Top sign-off 1
+=========  =====  =====================  ==========================================  ======================
 
 Known limits
 ------------
 
+- Neighbor tables are written only with no event in flight, because of the
+  start race in Killinite-CLU interface, section Where requests meet.
+- The top's sign-off is open on one setup path of 1.3 ps (Top sign-off 1).
+  Flat timing of the shift and mbist modes, and the power and IR drop of each
+  partition copy at its own activity, have not been run.
+- The SDC needs sign-off's procedure ``at_mean_arrival`` (see Hand-off
+  views).
 - LANES = 3 is supported in the RTL and checked by lint and elaboration
   only. The split pass then shares the second output-queue port between two
   lanes, so an event takes about 452 cycles against the 427 that the rate
   needs, and it is not signed off.
 - The accumulator merges two contributions a cycle and absorbs cache misses
   in the background, but its single-port tables still bound events of many
-  narrow clusters interleaved across partitions (about 660 merge cycles for 64
-  such clusters). The output queues then fill and ``evt_tready`` holds the
-  next event, so no event is lost, but the rate drops for that stretch.
+  narrow clusters interleaved across partitions. The output queues then fill
+  and ``evt_tready`` holds the next event, so no event is lost, but the rate
+  drops for that stretch. The ``accworst`` run prints that interval.
 - At most 64 clusters are kept in an event. Further labels are dropped,
   counted in the header and flagged as overflow.
 - Exactly eight iterations run. An event that has not settled by then is sent
@@ -194,6 +468,3 @@ Known limits
 - A neighbor in another partition must lie in the facing boundary row of a row
   neighbor, and its own table entry must carry the export flag toward the
   reading partition. Otherwise the value read is undefined.
-- A table word takes effect at the next event boundary of its partition.
-- No level has been synthesised, laid out or signed off yet. Every size and
-  figure in these notes is planned.
