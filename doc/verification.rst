@@ -215,6 +215,100 @@ The partition's IR drop is judged by its sign-off at the activity of
 ``u_part_nw`` alone. The power of the other copies, and their drop, have not
 been computed.
 
+Power virus
+-----------
+
+The ``virus`` run fills every cell of every event above threshold, and the
+low bits of each energy alternate between two patterns from one event to the
+next. It is meant to change the state of every lane in every iteration while
+every SRAM cycles. ``make virus-report`` measures this in the run's power
+window. It runs ``+test=virus`` on the RTL in the simulator with a monitor
+bound into the bench. The monitor is compiled in for this run only and is not
+in the bench's file list, because sign-off also runs the bench on the netlists.
+
+The monitor samples on the falling edge of each clock it watches:
+
+- A lane's state is its cell state array (``lane_array`` of the partition).
+  An iteration ends in the cycle in which ``swap`` is high during an iteration
+  pass (``mode_iterate``). The lane changed in that iteration when its array
+  differs from the one at the end of the previous pass.
+- The lanes' ``lane_changed`` strobes are counted per iteration too, and the
+  report fails when they disagree with the arrays.
+- An SRAM is enabled in a cycle of its clock when the macro's memory enable
+  (``A_MEN`` or ``B_MEN``) is high, or its BIST enable while ``bist_en`` is
+  high.
+
+The window is the bench's, from the eighth to the fourteenth accepted
+``evt_tlast``, and the monitor's counts are taken at exactly those beats. The
+report prints a line for each lane and each SRAM and passes when every lane
+changed state in every iteration of the window and every port of every SRAM
+was enabled at least once. It fails on a bench failure, a missing figure or
+a line it cannot read. ``make virus-rejects-steady-run`` runs it on
+``sustained``, which must fail.
+
+Results
+~~~~~~~
+
+We ran ``make virus-report`` on the RTL and bench of commit d0a3a0a (about
+15 s). It printed ``VIRUS PASS``. The window runs from 1,566,413 to
+1,590,478 ns, 3,610 ``clk_core`` cycles, and the run's event interval is
+601.7 cycles.
+
+Every lane of the four partition copies went through 50 iterations in the
+window and changed state in all 50.
+
+=============  ===========  ===========
+copy           lane 0       lane 1
+=============  ===========  ===========
+``u_part_nw``  50 of 50     50 of 50
+``u_part_ne``  50 of 50     50 of 50
+``u_part_sw``  50 of 50     50 of 50
+``u_part_se``  50 of 50     50 of 50
+=============  ===========  ===========
+
+The enable rate is the share of the window's 3,610 cycles in which a port
+was enabled.
+
+================================  ===============  ===============
+SRAM                              port A           port B
+================================  ===============  ===============
+``u_part_nw.u_lane0.u_table``     2,973 (82.4%)    single port
+``u_part_nw.u_lane1.u_table``     2,973 (82.4%)    single port
+``u_part_nw.u_inq``               432 (12.0%)      720 (19.9%)
+``u_part_nw.u_outq``              288 (8.0%)       864 (23.9%)
+``u_part_ne.u_lane0.u_table``     2,973 (82.4%)    single port
+``u_part_ne.u_lane1.u_table``     2,973 (82.4%)    single port
+``u_part_ne.u_inq``               432 (12.0%)      720 (19.9%)
+``u_part_ne.u_outq``              288 (8.0%)       864 (23.9%)
+``u_part_sw.u_lane0.u_table``     2,973 (82.4%)    single port
+``u_part_sw.u_lane1.u_table``     2,973 (82.4%)    single port
+``u_part_sw.u_inq``               432 (12.0%)      720 (19.9%)
+``u_part_sw.u_outq``              288 (8.0%)       864 (23.9%)
+``u_part_se.u_lane0.u_table``     2,973 (82.4%)    single port
+``u_part_se.u_lane1.u_table``     2,973 (82.4%)    single port
+``u_part_se.u_inq``               432 (12.0%)      720 (19.9%)
+``u_part_se.u_outq``              288 (8.0%)       864 (23.9%)
+``u_acc.u_table_ping``            1,800 (49.9%)    single port
+``u_acc.u_table_pong``            1,801 (49.9%)    single port
+================================  ===============  ===============
+
+The same report on ``sustained`` (window of 3,541 cycles, 48 iterations a
+lane) fails as it should. Its lanes changed state in 4 to 17 of their 48
+iterations (8% to 35%), and the accumulator's tables were enabled in 18 and
+16 cycles (0.5%). The partitions' SRAMs run at nearly the same rates in both
+runs (lane tables 82.6% in ``sustained``), because the event schedule sets
+them. The virus adds its power through the lanes' state changes and the
+accumulator.
+
+Standard-cell power
+~~~~~~~~~~~~~~~~~~~
+
+The power script gives 113.87 mW of standard-cell power for the virus against
+85.01 mW for ``sustained``, a ratio of 1.339. These figures come from ``make
+power POWER_STAGE=6_final`` on the final netlists of both levels with their
+SPEF at the typical corner, as recorded at commit 3468e3d. No run record holds
+that run, and we did not repeat it here.
+
 Coverage of the review
 ----------------------
 

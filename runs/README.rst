@@ -24,4 +24,5 @@ top_ir_1          clu_top    static drop    --        --       --        --     
 top_route_1       clu_top    GDS            +0.18     0        +0.09     40        0      8,388,610      93%
 top_route_2       clu_top    GDS            +0.119    0        +0.080    3,034     0      8,400,260      93%
 top_signoff_1     clu_top    sign-off       -0.0013   -0.0013  +0.042    3,034     0      8,400,260      93%
+ir_maps_1         clu_top    static drop    --        --       --        --        --     --             --
 ================  =========  =============  ========  =======  ========  ========  =====  =============  ====

@@ -5,6 +5,10 @@ FOURSTATE_STAGE ?= synth
 SCAN_STAGE ?= 6_final
 TIMING_STAGE ?= 6_final
 TIMING_CORNERS ?= slow fast
+TIMING_MODES ?= func shift mbist
+CLOCK_MODES ?= func
+TIMING_PARASITICS ?= signoff
+SIGNOFF_OUT ?= build/signoff
 POWER_STAGE ?= synth
 BIST_STAGE ?= 6_final
 
@@ -12,11 +16,12 @@ CHECKS := build/checks
 CHECK_TOOLS = CHECK_SIMULATE='$(CHECK_SIMULATE)' CHECK_ACTIVITY='$(CHECK_ACTIVITY)' CHECK_STOP='$(CHECK_STOP)' \
     CHECK_TIMER='$(CHECK_TIMER)'
 
-.PHONY: checks fourstate scan-shift clock-report flat-timing power bist-netlist check-cases scan-shift-fixture \
-    fourstate-rejects-unknown scan-shift-rejects-gated-chain clock-report-rejects-late-tree \
-    flat-timing-rejects-long-path power-rejects-busy-idle bist-rejects-blind-bench
+.PHONY: checks fourstate scan-shift clock-report flat-timing power bist-netlist virus-report ir-maps check-cases \
+    scan-shift-fixture fourstate-rejects-unknown scan-shift-rejects-gated-chain clock-report-rejects-late-tree \
+    flat-timing-rejects-long-path flat-timing-rejects-unknown-mode power-rejects-busy-idle bist-rejects-blind-bench \
+    virus-rejects-steady-run ir-maps-rejects-missing-activity
 
-checks: fourstate scan-shift clock-report flat-timing power bist-netlist
+checks: fourstate scan-shift clock-report flat-timing power bist-netlist virus-report
 
 # STAGES
 # $(call stage_netlist,LEVEL,STAGE) and $(call stage_spef,LEVEL,STAGE)
@@ -37,26 +42,42 @@ endef
 $(foreach level,clu_part clu_top,$(eval $(call layout_export,$(level))))
 
 # FLAT TIMING SESSIONS
-# $(call flat_session,SCRIPT,STAGE,CORNER,PROPAGATED,TOP_NETLIST,PART_NETLIST)
-flat_session = CHECK_CORNER=$(3) CHECK_MODE=func CHECK_PROPAGATED=$(4) \
-    CHECK_TOP_NETLIST=$(or $(strip $(5)),$(call stage_netlist,clu_top,$(2))) \
-    CHECK_PART_NETLIST=$(or $(strip $(6)),$(call stage_netlist,clu_part,$(2))) \
-    CHECK_TOP_SPEF=$(if $(5),,$(call stage_spef,clu_top,$(2))) \
-    CHECK_PART_SPEF=$(if $(6),,$(call stage_spef,clu_part,$(2))) \
+# Parasitics come from sign-off's extraction of the final layouts (signoff), one file a corner, or
+# from the stage's own files (flow). The script substitutes the corner's full name for {corner}.
+timing_spef = $(if $(filter signoff,$(TIMING_PARASITICS)),$(SIGNOFF_OUT)/$(1)/parasitics/{corner}.spef,$(call stage_spef,$(1),$(2)))
+
+# $(call flat_session,SCRIPT,STAGE,MODE,CORNER,PROPAGATED,TOP_NETLIST,PART_NETLIST)
+flat_session = CHECK_CORNER=$(4) CHECK_MODE=$(3) CHECK_PROPAGATED=$(5) \
+    CHECK_PARASITICS=$(if $(6),none,$(TIMING_PARASITICS)) \
+    CHECK_TOP_NETLIST=$(or $(strip $(6)),$(call stage_netlist,clu_top,$(2))) \
+    CHECK_PART_NETLIST=$(or $(strip $(7)),$(call stage_netlist,clu_part,$(2))) \
+    CHECK_TOP_SPEF=$(if $(6),,$(call timing_spef,clu_top,$(2))) \
+    CHECK_PART_SPEF=$(if $(7),,$(call timing_spef,clu_part,$(2))) \
     $(subst {script},$(1),$(CHECK_TIMER))
 
-# $(call flat_corners,NAME,SCRIPT,STAGE,PROPAGATED,FIRST_LINE)
-# Each corner runs in a session of its own. The log keeps the paths, and the figures from FIRST_LINE
-# on are printed.
-define flat_corners
+# $(call flat_sessions,NAME,SCRIPT,STAGE,PROPAGATED,MODES,FIRST_LINE,VERDICT)
+# Each mode and corner runs in a session of its own, because latencies mix between corners loaded
+# together. The log keeps the paths, and the figures from FIRST_LINE on are printed. A session
+# passes only with exit 0 and a PASS line that matches VERDICT.
+define flat_sessions
+	@case '$(TIMING_PARASITICS) $(3)' in \
+	    'signoff 6_final' | flow\ *) ;; \
+	    signoff\ *) echo "sign-off extracts only the final layouts: set TIMING_PARASITICS=flow for stage $(3)"; exit 1;; \
+	    *) echo "TIMING_PARASITICS is '$(TIMING_PARASITICS)', not signoff or flow"; exit 1;; \
+	esac
 	@mkdir -p $(CHECKS)/$(1)
-	@failed=0; for corner in $(TIMING_CORNERS); do \
-	    log=$(CHECKS)/$(1)/$$corner.log; \
-	    $(call flat_session,$(2),$(3),$$corner,$(4)) > $$log 2>&1 || failed=1; \
+	@failed=0; for mode in $(5); do for corner in $(TIMING_CORNERS); do \
+	    log=$(CHECKS)/$(1)/$${mode}_$$corner.log; \
+	    $(call flat_session,$(2),$(3),$$mode,$$corner,$(4)) > $$log 2>&1; status=$$?; \
 	    grep -h '^flat_load.tcl: ' $$log; \
-	    if grep -q '$(5)' $$log; then sed -n '/$(5)/,$$p' $$log; else tail -n 20 $$log; fi; \
-	    echo "(log $$log)"; \
-	done; test $$failed -eq 0
+	    if grep -q '$(6)' $$log; then sed -n '/$(6)/,$$p' $$log; else tail -n 20 $$log; fi; \
+	    if [ $$status -ne 0 ] || ! grep -q '^PASS $(7)' $$log; then \
+	        failed=1; grep -q '^\(PASS\|FAIL\) $(7)' $$log || echo "FAIL $$mode $$corner: no verdict (exit $$status)"; \
+	    fi; \
+	    echo "(log $$log)"; echo; \
+	done; done; \
+	grep -h '^\(PASS\|FAIL\) $(7)' $(foreach mode,$(5),$(foreach corner,$(TIMING_CORNERS),$(CHECKS)/$(1)/$(mode)_$(corner).log)); \
+	test $$failed -eq 0
 endef
 
 # CHECKS
@@ -69,10 +90,11 @@ scan-shift: $(call stage_inputs,clu_top,$(SCAN_STAGE)) $(call stage_inputs,clu_p
 	    $(call stage_netlist,clu_top,$(SCAN_STAGE)) $(call stage_netlist,clu_part,$(SCAN_STAGE))
 
 clock-report: $(call stage_inputs,clu_top,$(TIMING_STAGE)) $(call stage_inputs,clu_part,$(TIMING_STAGE))
-	$(call flat_corners,clock_report,scripts/clock_report.tcl,$(TIMING_STAGE),1,^Clock clk)
+	$(call flat_sessions,clock_report,scripts/clock_report.tcl,$(TIMING_STAGE),1,$(CLOCK_MODES),^Clock ,clock)
 
 flat-timing: $(call stage_inputs,clu_top,$(TIMING_STAGE)) $(call stage_inputs,clu_part,$(TIMING_STAGE))
-	$(call flat_corners,flat_timing,scripts/flat_timing.tcl,$(TIMING_STAGE),$(call stage_propagated,$(TIMING_STAGE)),^partition)
+	$(call flat_sessions,flat_timing,scripts/flat_timing.tcl,$(TIMING_STAGE),$(call stage_propagated,$(TIMING_STAGE)),\
+	    $(TIMING_MODES),^partition,flat timing)
 
 power: $(call stage_inputs,clu_top,$(POWER_STAGE)) $(call stage_inputs,clu_part,$(POWER_STAGE))
 	$(CHECK_TOOLS) scripts/power_report --work $(CHECKS)/power \
@@ -84,6 +106,9 @@ power: $(call stage_inputs,clu_top,$(POWER_STAGE)) $(call stage_inputs,clu_part,
 bist-netlist: $(call stage_inputs,clu_top,$(BIST_STAGE)) $(call stage_inputs,clu_part,$(BIST_STAGE))
 	$(CHECK_TOOLS) scripts/bist_fault_check --work $(CHECKS)/bist \
 	    $(call stage_netlist,clu_top,$(BIST_STAGE)) $(call stage_netlist,clu_part,$(BIST_STAGE))
+
+virus-report:
+	$(CHECK_TOOLS) scripts/virus_report --work $(CHECKS)/virus
 
 # CASES
 # Each case runs a check on a small netlist that breaks one rule, and passes only when the check
@@ -101,7 +126,8 @@ define rejects
 endef
 
 check-cases: scan-shift-fixture fourstate-rejects-unknown scan-shift-rejects-gated-chain \
-    clock-report-rejects-late-tree flat-timing-rejects-long-path power-rejects-busy-idle bist-rejects-blind-bench
+    clock-report-rejects-late-tree flat-timing-rejects-long-path flat-timing-rejects-unknown-mode \
+    power-rejects-busy-idle bist-rejects-blind-bench virus-rejects-steady-run ir-maps-rejects-missing-activity
 
 scan-shift-fixture:
 	$(CHECK_TOOLS) scripts/scan_shift_check --work $(CHECKS)/cases/scan_fixture $(SMALL)/clu_top.v $(SMALL)/clu_part.v
@@ -115,12 +141,17 @@ scan-shift-rejects-gated-chain:
 	    --work $(CHECKS)/cases/scan_gated_chain tests/cases/scan_gated_chain/clu_top.v $(SMALL)/clu_part.v)
 
 clock-report-rejects-late-tree:
-	$(call rejects,clock_late_tree,FAIL skew,$(call flat_session,scripts/clock_report.tcl,,slow,1,\
+	$(call rejects,clock_late_tree,FAIL skew,$(call flat_session,scripts/clock_report.tcl,,func,slow,1,\
 	    $(SMALL)/clu_top.v,tests/cases/clock_late_tree/clu_part.v))
 
 flat-timing-rejects-long-path:
-	$(call rejects,timing_long_path,FAIL setup slack is negative,$(call flat_session,scripts/flat_timing.tcl,,slow,1,\
+	$(call rejects,timing_long_path,FAIL setup slack is negative,$(call flat_session,scripts/flat_timing.tcl,,func,slow,1,\
 	    $(SMALL)/clu_top.v,tests/cases/timing_long_path/clu_part.v))
+
+# A mode that the SDC doesn't know must stop the session, not time the block without constraints.
+flat-timing-rejects-unknown-mode:
+	$(call rejects,timing_unknown_mode,FAIL the SDC cannot be read in capture mode,$(call flat_session,\
+	    scripts/flat_timing.tcl,,capture,slow,1,$(SMALL)/clu_top.v,$(SMALL)/clu_part.v))
 
 power-rejects-busy-idle:
 	$(call rejects,power_busy_idle,FAIL idle standard-cell power,$(CHECK_TOOLS) scripts/power_report \
@@ -134,5 +165,28 @@ bist-rejects-blind-bench: $(call stage_inputs,clu_top,$(BIST_STAGE)) $(call stag
 	    --no-inject --work $(CHECKS)/cases/bist_blind_bench \
 	    $(call stage_netlist,clu_top,$(BIST_STAGE)) $(call stage_netlist,clu_part,$(BIST_STAGE)))
 
+# The sustained run's energies do not alternate, so its lanes settle.
+virus-rejects-steady-run:
+	$(call rejects,virus_steady_run,VIRUS FAIL 8 of 8 lanes missed a state change,$(CHECK_TOOLS) scripts/virus_report \
+	    --test sustained --work $(CHECKS)/cases/virus_steady_run)
+
 # In CI the cases wait for the top's layout, which writes the final netlist that the BIST case reads.
 $(call ci_after,check-cases,$(call layout_stage,clu_top)-clu_top)
+
+# IR MAPS
+# Drop maps of the top and of each partition copy at its own virus activity, which the power check
+# writes for the final netlists (make power POWER_STAGE=6_final).
+IR_MAPS_PART ?= $(clu_part_results)
+IR_MAPS_TOP ?= $(clu_top_results)
+IR_MAPS_PART_LIB ?= build/clu_part/views/clu_part_typ_1p20V_25C.lib
+IR_MAPS_ACTIVITY ?= $(CHECKS)/power/virus_pins.saif
+ir_maps = $(CHECK_TOOLS) scripts/ir_maps --work $(1) --images $(2) --activity $(3) \
+    --part-odb $(IR_MAPS_PART)/6_final.odb --part-spef $(IR_MAPS_PART)/6_final.spef --part-lib $(IR_MAPS_PART_LIB) \
+    --top-odb $(IR_MAPS_TOP)/6_final.odb --top-spef $(IR_MAPS_TOP)/6_final.spef
+
+ir-maps:
+	$(call ir_maps,$(CHECKS)/ir_maps,doc/images/ir,$(IR_MAPS_ACTIVITY))
+
+ir-maps-rejects-missing-activity:
+	$(call rejects,ir_maps_missing_activity,missing virus activity,$(call ir_maps,$(CHECKS)/cases/ir_maps_missing_activity,\
+	    $(CHECKS)/cases/ir_maps_missing_activity,$(CHECKS)/cases/ir_maps_missing_activity/virus_pins.saif))

@@ -27,29 +27,37 @@ foreach partition $partitions {
 }
 
 # FIGURES
-set setup_wns [worst_slack -max]
-set setup_tns [total_negative_slack -max]
-set hold_wns [worst_slack -min]
-set hold_tns [total_negative_slack -min]
+# A mode that leaves nothing timed gives no path and an infinite slack, which is no result.
 puts ""
-foreach delay {max min} {
+set failed 0
+foreach {delay check} {max setup min hold} {
   set path [lindex [find_timing_paths -path_delay $delay -group_path_count 1 -sort_by_slack] 0]
-  set worst_end($delay) [expr {$path eq "" ? "none" : [get_full_name [get_property $path endpoint]]}]
+  if {$path eq ""} {
+    puts "FAIL no $check path is timed at the $corner corner, $mode mode"
+    set failed 1
+    continue
+  }
+  set slack [get_property $path slack]
+  if {![string is double -strict $slack] || abs($slack) > 1e3} {
+    puts "FAIL $check slack '$slack' is not a result at the $corner corner, $mode mode"
+    set failed 1
+    continue
+  }
+  set worst($check) $slack
+  puts [format "%s: worst slack %.4f ns from %s to %s, total negative slack %.4f ns" $check $slack \
+    [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]] \
+    [total_negative_slack -$delay]]
 }
-puts [format "setup: worst slack %.3f ns at %s, total negative slack %.3f ns" $setup_wns $worst_end(max) $setup_tns]
-puts [format "hold: worst slack %.3f ns at %s, total negative slack %.3f ns" $hold_wns $worst_end(min) $hold_tns]
 
 # VERDICT
-set failed 0
-if {$setup_wns < 0} {
-  puts "FAIL setup slack is negative at the $corner corner"
-  set failed 1
+foreach check {setup hold} {
+  if {[info exists worst($check)] && $worst($check) < 0} {
+    puts "FAIL $check slack is negative at the $corner corner, $mode mode"
+    set failed 1
+  }
 }
-if {$hold_wns < 0} {
-  puts "FAIL hold slack is negative at the $corner corner"
-  set failed 1
-}
-if {$failed} {
-  exit 1
-}
-puts "PASS flat timing at the $corner corner, $mode mode"
+set figures [lmap check {setup hold} {
+  expr {[info exists worst($check)] ? [format "%s %+.4f ns" $check $worst($check)] : "$check none"}
+}]
+puts "[expr {$failed ? "FAIL" : "PASS"}] flat timing $mode $corner: [join $figures {, }]"
+exit $failed
