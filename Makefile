@@ -4,11 +4,11 @@ SIGNOFF_ARGS := -j $(THREADS)
 
 include tools/flow.mk
 
-.PHONY: all synth place early ci signoff signoff-lock signoff-part signoff-top ir-clu_top floorplan-check views-clu_part \
-    clean FORCE
+.PHONY: all synth place early ci signoff signoff-lock signoff-part signoff-top ir-clu_top floorplan-check views \
+    views-clu_part clean FORCE
 .DELETE_ON_ERROR:
 
-all: place
+all: views
 
 # DESIGN DATA
 json_files = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(1)"))["files"]))')
@@ -148,6 +148,7 @@ $(TOP_VIEWS) $(TOP_HANDOFF) &: $(clu_top_final) $(clu_top_gds)
 .PHONY: views-clu_top
 views-clu_top: $(TOP_VIEWS) $(TOP_HANDOFF)
 
+views: views-clu_part views-clu_top
 synth: synth-clu_part synth-clu_top
 place: $(foreach name,clu_part clu_top,$(if $(wildcard $($(name)_config)),place-$(name)))
 early: early-clu_part early-clu_top
@@ -181,9 +182,35 @@ ir-clu_top: $(clu_top_final)
 signoff-top: $(clu_top_final) $(clu_top_gds)
 	signoff run signoff/clu_top.toml $(SIGNOFF_ARGS) --out build/signoff/clu_top
 
-signoff: place
-	signoff run signoff/clu_part.toml $(SIGNOFF_ARGS)
-	signoff run signoff/clu_top.toml $(SIGNOFF_ARGS)
+# FULL SIGN-OFF
+# Both levels are built to GDS and views, the partition's whole sign-off runs before the top's,
+# and then every project check runs on the final netlists. Each step runs in a make of its own
+# with its log in build/verdicts, so the later steps run after a failure too, and the run ends
+# with one verdict line for each step. SIGNOFF_RECORD=--record records the figures.
+SIGNOFF_RECORD ?=
+SIGNOFF_STEPS := signoff-part signoff-top extraction-gap-clu_part extraction-gap-clu_top fourstate scan-shift bist-netlist clock-report flat-timing power virus-report \
+    ir-maps
+SIGNOFF_STAGES := FOURSTATE_STAGE=6_final SCAN_STAGE=6_final BIST_STAGE=6_final TIMING_STAGE=6_final \
+    POWER_STAGE=6_final
+
+signoff: views
+	@rm -rf build/verdicts
+	@mkdir -p build/verdicts
+	@for step in $(SIGNOFF_STEPS); do \
+	    start=$$(date +%s); \
+	    if $(MAKE) --no-print-directory $$step $(SIGNOFF_STAGES) SIGNOFF_ARGS='$(SIGNOFF_ARGS) $(SIGNOFF_RECORD)' \
+	        > build/verdicts/$$step.log 2>&1; then result=PASS; else result=FAIL; fi; \
+	    echo "$$result $$(($$(date +%s) - start))" > build/verdicts/$$step.status; \
+	    echo "$$result $$step after $$(($$(date +%s) - start)) s"; \
+	done
+	@echo; echo "Verdicts at commit $$(git rev-parse --short HEAD)$$(git diff --quiet HEAD || echo ' with changes'):"; \
+	failed=0; for step in $(SIGNOFF_STEPS); do \
+	    read result seconds < build/verdicts/$$step.status; \
+	    verdict=$$(grep -h -E '^(SIGNOFF|[A-Z ]+) (PASS|FAIL|OPEN)' build/verdicts/$$step.log | tail -n 1); \
+	    printf '%-14s %s  %s\n' $$step $$result "$$verdict"; \
+	    test $$result = PASS || failed=$$((failed + 1)); \
+	done; \
+	test $$failed -eq 0
 
 # EQUIVALENCE
 # The proof takes the last netlist that a level's flow has written. Stages before the final one are
@@ -223,6 +250,40 @@ equivalence-rejects-inverted-port: equivalence-netlist-clu_part
 	    > $(INVERTED)/prove.log 2>&1; status=$$?; sed 's/^/| /' $(INVERTED)/prove.log; \
 	if [ $$status -ne 1 ] || ! grep -q '^EQUIVALENCE FAIL clu_part: .*outputs differ:.* cfg_ready' $(INVERTED)/prove.log; then \
 	    echo "$@: the proof did not reject the inverted cfg_ready (exit $$status)"; exit 1; \
+	fi; \
+	echo "$@: rejected as it must be"
+
+# EXTRACTION GAP
+# The worst endpoints of a level's final layout are timed with the ECO's last extraction and with
+# sign-off's, which its whole run leaves in build/signoff/LEVEL, and the flow may read none of them
+# better than sign-off by more than the ECO's margins.
+eco_margin = $(shell sed -n 's/^export ECO_$(2)_MARGIN *?= *//p' $($(1)_config))
+SIGNOFF_SPEF_slow := slow_1p08V_125C
+SIGNOFF_SPEF_fast := fast_1p32V_m40C
+
+define extraction_gap
+.PHONY: extraction-gap-$(1)
+extraction-gap-$(1):
+	mkdir -p build/$(1)/gap
+	$$($(1)_flow) RUN_SCRIPT=$(CURDIR)/scripts/extraction_gap.tcl RUN_LOG_NAME_STEM=gap_flow GAP_OUT=$(CURDIR)/build/$(1)/gap/flow.txt \
+	    $$(foreach corner,slow fast,GAP_SPEF_$$(corner)=$(CURDIR)/build/$(1)/objects/$(KIT)/$(1)/base/6_0_eco_$$(corner).spef) run
+	$$($(1)_flow) RUN_SCRIPT=$(CURDIR)/scripts/extraction_gap.tcl RUN_LOG_NAME_STEM=gap_signoff \
+	    GAP_OUT=$(CURDIR)/build/$(1)/gap/signoff.txt \
+	    $$(foreach corner,slow fast,GAP_SPEF_$$(corner)=$(CURDIR)/build/signoff/$(1)/parasitics/$$(SIGNOFF_SPEF_$$(corner)).spef) run
+	python3 scripts/extraction_gap build/$(1)/gap/signoff.txt build/$(1)/gap/flow.txt \
+	    --setup-margin $$(call eco_margin,$(1),SETUP) --hold-margin $$(call eco_margin,$(1),HOLD)
+endef
+$(foreach level,clu_part clu_top,$(eval $(call extraction_gap,$(level))))
+
+# A flow that reads paths better than sign-off by more than the margins must fail.
+.PHONY: extraction-gap-rejects-optimistic-flow
+check-cases: extraction-gap-rejects-optimistic-flow
+extraction-gap-rejects-optimistic-flow:
+	@python3 scripts/extraction_gap tests/cases/extraction_gap_optimistic/signoff.txt \
+	    tests/cases/extraction_gap_optimistic/flow.txt --setup-margin 0.05 --hold-margin 0.02 \
+	    > build/extraction_gap_case.log 2>&1; status=$$?; sed 's/^/| /' build/extraction_gap_case.log; \
+	if [ $$status -ne 1 ] || ! grep -q '^EXTRACTION GAP FAIL setup' build/extraction_gap_case.log; then \
+	    echo "$@: the comparison did not reject the optimistic extraction (exit $$status)"; exit 1; \
 	fi; \
 	echo "$@: rejected as it must be"
 

@@ -20,9 +20,12 @@ if {$stage >= 4} {
   set ::clock_tree_built 1
 }
 read_sdc $::env(CLU_SDC_FILE)
-source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(LAYER_PARASITICS_FILE)
 if {$stage >= 6} {
-  read_spef $::env(RESULTS_DIR)/$source.spef
+  source [file join [file dirname [info script]] .. common extract.tcl]
+  set spef $::env(OBJECTS_DIR)/abstract_$corner.spef
+  scale_spef $::env(RESULTS_DIR)/$source.spef $spef [dict get $::env(RC_CORNER_SCALE) $corner]
+  read_spef $spef
 } else {
   estimate_parasitics -placement
 }

@@ -30,6 +30,12 @@ export FAST_LIB_FILES      = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.
                              $(foreach cell,$(SRAM_CELLS),$(SRAM_DIR)/lib/$(cell)_fast_1p32V_m55C.lib)
 export ADDITIONAL_TYP_LIBS = $(foreach cell,$(SRAM_CELLS),$(SRAM_DIR)/lib/$(cell)_typ_1p20V_25C.lib)
 
+# PARASITICS
+# Vias take the kit's resistance, and extracted wires get sign-off's capacitance scale for each
+# corner (12% more at slow and 12% less at fast, the C_UNIT of its SPEF).
+export LAYER_PARASITICS_FILE = $(COMMON_DIR)/layer_rc.tcl
+export RC_CORNER_SCALE       = slow 1.12 typ 1.0 fast 0.88
+
 # FLOORPLAN
 export PRE_FLOORPLAN_TCL   = $(PART_DIR)/floorplan.tcl
 export POST_FLOORPLAN_TCL  = $(COMMON_DIR)/scan_replace.tcl
@@ -70,8 +76,8 @@ export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 
 # ECO
 # The routed design is repaired where extracted slack falls below these margins, or slew and
-# capacitance come within ECO_LIMIT_MARGIN percent of their limits. They cover the sign-off
-# extraction, which reads the slow corner with 12% more wire capacitance.
+# capacitance come within ECO_LIMIT_MARGIN percent of their limits. The setup margin covers the
+# 22 ps by which this extraction read an endpoint better than sign-off's (Extraction gap 1).
 export ECO_SETUP_MARGIN ?= 0.05
 export ECO_HOLD_MARGIN  ?= 0.02
 export ECO_LIMIT_MARGIN ?= 10

@@ -31,6 +31,12 @@ export FAST_LIB_FILES      = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.
 export ADDITIONAL_TYP_LIBS = $(SRAM_DIR)/lib/$(SRAM_CELL)_typ_1p20V_25C.lib \
                              $(PART_VIEWS)/clu_part_typ_1p20V_25C.lib
 
+# PARASITICS
+# Vias take the kit's resistance, and extracted wires get sign-off's capacitance scale for each
+# corner (12% more at slow and 12% less at fast, the C_UNIT of its SPEF).
+export LAYER_PARASITICS_FILE = $(COMMON_DIR)/layer_rc.tcl
+export RC_CORNER_SCALE       = slow 1.12 typ 1.0 fast 0.88
+
 # FLOORPLAN
 export PRE_FLOORPLAN_TCL   = $(TOP_DIR)/floorplan.tcl
 export POST_FLOORPLAN_TCL  = $(COMMON_DIR)/scan_replace.tcl
@@ -74,9 +80,10 @@ export FILL_CELLS           = sg13g2_fill_1 sg13g2_fill_2
 # ECO
 # Hold pads that the top's ECO moves onto a short path keep 0.1 ns of hold, as the flow's
 # repair does at the SRAM pins.
-# The router's extraction read the worst setup path 0.31 ns better than sign-off's at the
-# slow corner, with the clock buffers 5 to 10% faster, so the top repairs setup to 0.35 ns.
-export ECO_SETUP_MARGIN ?= 0.35
+# With the kit's via resistance and corner scales, the ECO's extraction read no endpoint more
+# than 4 ps better than sign-off's on the top and 22 ps on the partition (200 worst endpoints
+# each, Extraction gap 1), so setup is repaired to 0.05 ns.
+export ECO_SETUP_MARGIN ?= 0.05
 export ECO_HOLD_MARGIN  ?= 0.02
 export ECO_PAD_MARGIN   ?= 0.1
 export ECO_LIMIT_MARGIN ?= 10

@@ -9,45 +9,7 @@ set ::clock_tree_built 1
 read_sdc $::env(CLU_SDC_FILE)
 set_propagated_clock [all_clocks]
 
-# The timer takes extracted wires only from a SPEF, read once for each corner. ECO_SPEF_DIR can
-# name a folder with a SPEF of each corner's own extraction (CORNER.spef or CORNER_*.spef)
-# instead, such as sign-off's.
-proc eco_extract {} {
-  if {[info exists ::env(ECO_SPEF_DIR)] && $::env(ECO_SPEF_DIR) ne ""} {
-    foreach corner $::env(CORNERS) {
-      set spef [lindex [glob -nocomplain $::env(ECO_SPEF_DIR)/$corner.spef $::env(ECO_SPEF_DIR)/${corner}_*.spef] 0]
-      if {$spef eq ""} {
-        utl::error FLW 930 "No SPEF of the $corner corner in $::env(ECO_SPEF_DIR)."
-      }
-      read_spef -corner $corner $spef
-    }
-    return
-  }
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  set spef $::env(OBJECTS_DIR)/6_0_eco.spef
-  write_spef $spef
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $spef
-  }
-}
-
-# Slew and capacitance count as missed within ECO_LIMIT_MARGIN percent of their limits.
-proc eco_misses {} {
-  set margin [expr {$::env(ECO_LIMIT_MARGIN) / 100.0}]
-  dict create \
-    setup [expr {[worst_slack -max] < $::env(ECO_SETUP_MARGIN)}] \
-    hold [expr {[worst_slack -min] < $::env(ECO_HOLD_MARGIN)}] \
-    slew [expr {[sta::max_slew_check_slack_limit] < $margin}] \
-    capacitance [expr {[sta::max_capacitance_check_slack_limit] < $margin}] \
-    fanout [sta::max_fanout_violation_count]
-}
-
-proc eco_report {when} {
-  puts [format "ECO %s: setup %.3f ns, hold %.3f ns, slew and capacitance %.0f%% and %.0f%% below their limits, %d fanout" \
-    $when [worst_slack -max] [worst_slack -min] [expr {100 * [sta::max_slew_check_slack_limit]}] \
-    [expr {100 * [sta::max_capacitance_check_slack_limit]}] [sta::max_fanout_violation_count]]
-}
+source [file join [file dirname [info script]] .. common eco_checks.tcl]
 
 source [file join [file dirname [info script]] shift_clock.tcl]
 
