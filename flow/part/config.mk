@@ -47,8 +47,10 @@ export POST_PDN_TCL        = $(COMMON_DIR)/write_floorplan_def.tcl
 export MAKE_TRACKS         = $(COMMON_DIR)/tracks.tcl
 export FASTROUTE_TCL       = $(COMMON_DIR)/fastroute.tcl
 
+# Metal5 carries signals wherever the SRAM straps leave it free. On Metal2 to Metal4 alone,
+# Metal3 ran at 70% and global routing ended a few tracks over on the lanes' columns.
 export MIN_ROUTING_LAYER = Metal2
-export MAX_ROUTING_LAYER = Metal4
+export MAX_ROUTING_LAYER = Metal5
 
 # PLACEMENT
 export PLACE_DENSITY         = 0.62

@@ -48,8 +48,10 @@ export POST_PDN_TCL        = $(TOP_DIR)/taps.tcl
 export MAKE_TRACKS         = $(COMMON_DIR)/tracks.tcl
 export FASTROUTE_TCL       = $(TOP_DIR)/fastroute.tcl
 
+# The accumulator tables block Metal1 to Metal4 and stand back to back with their pins facing
+# away from each other, so Metal5 takes the routes across them.
 export MIN_ROUTING_LAYER = Metal2
-export MAX_ROUTING_LAYER = Metal4
+export MAX_ROUTING_LAYER = Metal5
 
 # PLACEMENT
 export PLACE_DENSITY          = 0.70
