@@ -315,9 +315,9 @@ Bring-up
    half, then high half), wait for ``PSTATUS.pending`` to read 0 in every
    partition, then set ``enable``. The full table is 768 frames, about
    1.5 ms at 25 MHz.
-4. Change a table later only with ``enable`` cleared and ``STATUS.busy`` at
-   0. A high half written while events run can make one partition miss an
-   event start (Killinite-CLU interface, section Where requests meet).
+4. A table can be changed while events run. Each event sees either the old
+   or the new word in full (Killinite-CLU interface, section Where requests
+   meet).
 
 Test modes
 ----------

@@ -8,8 +8,7 @@ pins on ``scan_clk`` or as static levels. This note gives what a testbench
 needs at these pins and at the ports of the hardened partition ``clu_part``.
 It describes the RTL as built. The algorithm that turns an event into
 clusters is defined in the Killinite-CLU specification, section Algorithm,
-and is not repeated here. The one behaviour of the RTL that departs from
-the specification is described under Where requests meet.
+and is not repeated here.
 
 Top ports (clu_top)
 -------------------
@@ -435,21 +434,13 @@ Where requests meet
        (580 cycles). The SPI write itself completes, but later accesses to
        that partition wait. A read may then answer not ready, and a frame may
        be dropped while the crossing waits.
-   * - table write and event start (departs from the specification)
-     - The common ``seq_start`` is held off only in the cycle in which a
-       configuration request is offered to a partition. In the next cycle,
-       when the partition takes a high half, ``seq_start`` can still be
-       given, and the partition that took it misses the start while the
-       other three run. The partitions then work on different events and the
-       results are wrong or stop until a core reset. The same happens when a
-       high half held behind a pending word is taken in the cycle after the
-       pending word is written. A directed RTL simulation with back-to-back
-       events showed it after about 100 high halves written one every 6 us,
-       and at once with one every 2 us. Neighbor tables must therefore be
-       written only while no event is in flight: clear ``CONTROL.enable``,
-       wait for ``STATUS.busy`` to read 0, write the words, wait for
-       ``PSTATUS.pending`` to read 0 in every partition, then set
-       ``enable``. THRESHOLD and low halves can be written at any time.
+   * - table write and event start
+     - The common ``seq_start`` is given only after two cycles in a row in
+       which every partition has room and no configuration request is open.
+       A partition marks a high half pending in the cycle after it takes it,
+       and shows room for one cycle only between two high halves, so a single
+       cycle of room never starts an event. Every partition therefore starts
+       the same event, and tables can be written while events run.
    * - THRESHOLD write during an event
      - The running event keeps the value taken at its start. A write taken
        in the start cycle applies from the event after.
