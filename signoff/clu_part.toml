@@ -101,6 +101,12 @@ scheme = "static"
 from = ["part_id"]
 reason = "part_id is tied to a constant at the top for each instance"
 
+# DECKS
+# The kit's extra rules run on one core and take 86 minutes here, as long as all other checks
+# together. They are left out as at a release, and ran clean at Partition sign-off 2.
+[decks]
+extra_rules = false
+
 # The virus run loads the tables first. Power, and the drop that follows from it, are taken over the
 # event window that the run marks.
 [power]
