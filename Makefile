@@ -107,17 +107,24 @@ endef
 # each written in a session of its own. The netlist, wires and constraints go beside them.
 PART_VIEWS := $(foreach corner,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C,build/clu_part/views/clu_part_$(corner).lib) \
     build/clu_part/views/clu_part.lef
-PART_HANDOFF := $(foreach kind,v spef sdc,build/clu_part/views/clu_part.$(kind))
+PART_HANDOFF := $(foreach kind,v spef sdc gds,build/clu_part/views/clu_part.$(kind)) \
+    $(foreach mode,func shift mbist,build/clu_part/views/clu_part_$(mode).sdc)
 
-$(PART_VIEWS) $(PART_HANDOFF) &: $(CURDIR)/build/clu_part/results/$(KIT)/clu_part/base/6_final.def
+$(PART_VIEWS) $(PART_HANDOFF) &: $(CURDIR)/build/clu_part/results/$(KIT)/clu_part/base/6_final.def \
+    $(CURDIR)/build/clu_part/results/$(KIT)/clu_part/base/6_final.gds
 	rm -rf build/clu_part/views
 	for corner in slow typ fast; do \
 	    $(clu_part_flow) RUN_SCRIPT=$(CURDIR)/flow/part/abstract.tcl CORNER=$$corner \
 	        RUN_LOG_NAME_STEM=abstract_$$corner run || exit 1; \
 	done
+	for mode in func shift mbist; do \
+	    $(clu_part_flow) RUN_SCRIPT=$(CURDIR)/flow/common/mode_sdc.tcl SIGNOFF_MODE=$$mode \
+	        RUN_LOG_NAME_STEM=sdc_$$mode run || exit 1; \
+	done
 	cp $(clu_part_results)/6_final.v build/clu_part/views/clu_part.v
 	cp $(clu_part_results)/6_final.spef build/clu_part/views/clu_part.spef
 	cp $(clu_part_sdc) build/clu_part/views/clu_part.sdc
+	cp $(clu_part_results)/6_final.gds build/clu_part/views/clu_part.gds
 	ls $(PART_VIEWS) $(PART_HANDOFF) > /dev/null
 
 $(eval $(call level,clu_part,designs/clu_part.json,flow/part,,))
@@ -130,7 +137,8 @@ views-clu_part: $(PART_VIEWS) $(PART_HANDOFF)
 # session of its own.
 TOP_VIEWS := $(foreach corner,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C,build/clu_top/views/clu_top_$(corner).lib) \
     build/clu_top/views/clu_top.lef
-TOP_HANDOFF := $(foreach kind,v spef sdc gds,build/clu_top/views/clu_top.$(kind))
+TOP_HANDOFF := $(foreach kind,v spef sdc gds,build/clu_top/views/clu_top.$(kind)) \
+    $(foreach mode,func shift mbist,build/clu_top/views/clu_top_$(mode).sdc)
 
 $(TOP_VIEWS) $(TOP_HANDOFF) &: $(clu_top_final) $(clu_top_gds)
 	rm -rf build/clu_top/views
@@ -138,6 +146,10 @@ $(TOP_VIEWS) $(TOP_HANDOFF) &: $(clu_top_final) $(clu_top_gds)
 	    $(clu_top_flow) RUN_SCRIPT=$(CURDIR)/flow/part/abstract.tcl CORNER=$$corner \
 	        CLU_VIEWS_DIR=$(CURDIR)/build/clu_top/views ABSTRACT_SOURCE=6_final \
 	        RUN_LOG_NAME_STEM=abstract_$$corner run || exit 1; \
+	done
+	for mode in func shift mbist; do \
+	    $(clu_top_flow) RUN_SCRIPT=$(CURDIR)/flow/common/mode_sdc.tcl SIGNOFF_MODE=$$mode \
+	        CLU_VIEWS_DIR=$(CURDIR)/build/clu_top/views RUN_LOG_NAME_STEM=sdc_$$mode run || exit 1; \
 	done
 	cp $(clu_top_results)/6_final.v build/clu_top/views/clu_top.v
 	cp $(clu_top_results)/6_final.spef build/clu_top/views/clu_top.spef
