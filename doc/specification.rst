@@ -461,7 +461,10 @@ A core reset alone stops the partitions and the top's core logic.
 SPI reads of core registers return the core-reset word. Registers return
 to their reset values and staged or pending table words are lost, while
 the neighbor tables keep their contents. After release, ``evt_tready``
-rises within 8 cycles.
+stays low for two ``clk_core`` cycles and rises on exactly the third rising
+edge, because the synchroniser takes two edges and ``evt_tready`` is a
+register loaded on the next. This holds outside ``mbist`` mode, for a
+release that meets the synchroniser's setup time.
 
 A register-domain reset alone aborts any SPI frame and leaves event
 processing and configuration as they are. The SPI target leaves reset two
@@ -492,7 +495,9 @@ Test
   w0} {up r0}`` on all-zero and all-one words) through its BIST port, each
   port of a two-port macro in turn. ``bist_done`` rises when all are
   finished and ``bist_fail`` with it if any read differed. Events are not
-  accepted in this mode.
+  accepted in this mode. A finished test leaves every word of every SRAM at
+  0, and the neighbor tables keep that content through the core reset that
+  ends the mode, so a table word written before the test reads 0 after it.
 
 Sizing
 ------

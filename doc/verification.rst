@@ -82,7 +82,14 @@ run               checks
                   unmapped addresses, table read-back, and table reads while events
                   run. A table rewritten during traffic must switch from the old to
                   the new table at one event boundary, with every event matching one
-                  of the two. ``clk_reg`` runs at 40 ns.
+                  of the two. ``clk_reg`` runs at 40 ns. The run ends with table
+                  words rewritten with their own values while events run back to
+                  back, high halves repeated so that one waits behind a pending word,
+                  first at 40 ns and then with ``clk_reg`` copying the core clock.
+                  Every event must match the model, one must be taken at least every
+                  1,200 cycles, and the words must read back unchanged.
+                  ``+test=table_rewrite`` runs this part alone on a fresh table, and
+                  is not listed because sign-off takes at most twelve runs.
 ``reset_core``    A core reset alone in the middle of an event's input. The source
                   goes on with its beats after the release, so the rest of that event
                   is discarded (``ABORT_COUNT`` 1) and the next event must be right.
@@ -148,6 +155,89 @@ constraint checks of each level, the floorplan check and its failing case,
 the failing cases of the project scripts, and an equivalence proof of each
 level's last netlist. ``make
 signoff`` runs the full sign-off of both levels and the scripts below.
+
+Mutants
+-------
+
+Each survivor of the mutant check is answered from the specification where
+some legal use shows it at the ports. We added these checks to the bench:
+
+- After every release of the core reset outside ``mbist`` mode, ``evt_tready``
+  must be low after the first two ``clk_core`` edges and high after the third
+  (Killinite-CLU specification, Clocks and resets). The bench releases the
+  reset at a falling edge, so the count has no race. This catches a
+  synchroniser that releases one edge early.
+- ``forwarding`` turns the six neighbor fields of each table word by the
+  cell's index, so that the in-lane neighbors stand in every field, and adds
+  one event per lane with the rank falling along that lane of every partition
+  and every other cell empty. The top label then crosses the lane in the
+  first iteration. A forwarding path lost in one field delays it by one
+  iteration at every cell whose chain neighbor stands in that field, and the
+  empty lanes close the detours, so the event fails where those delays add
+  up to eight or more. That is the case for field 3 of lane 0 in partition
+  0, which has nine such cells. Fields with fewer are left to the other
+  events.
+- ``mbist`` enters the mode under a core reset after writing one word of each
+  neighbor table, and reads those words back as 0 after leaving it
+  (Killinite-CLU specification, Test). A table engine that skipped its March
+  would otherwise finish unseen, because the queue engines run longer.
+
+The mutant check gave these results with the default draw, before the
+change in the last whole sign-off of each level, and after it in the
+mutant check of each level alone:
+
+=========  =======  ===============  ===============
+level      draw     before           after
+=========  =======  ===============  ===============
+top        all      27 of 30 (90%)   28 of 30 (93%)
+top        control  18 of 20 (90%)   18 of 20 (90%)
+partition  all      27 of 30 (90%)   28 of 30 (93%)
+partition  control  16 of 20 (80%)   16 of 20 (80%)
+=========  =======  ===============  ===============
+
+The core reset synchroniser with its first stage stuck at 1 (top) and the
+distance-1 forwarding of lane 0 lost in neighbor field 3 (partition) are now
+caught. The table check catches no survivor of this draw.
+
+These survivors are left, because no legal use shows them at the ports:
+
+- The write enable of a queue port's March engine inverted, in the engine or
+  at the macro pin, and a table engine's write enable stuck at 1. At the top
+  these hit port B of the output queues of ``u_part_nw`` and ``u_part_se``,
+  and in the partition port B of the output queue, port A of the input queue
+  and the table of lane 1. A read is then also a write of the expected word,
+  which the kit's SRAM model passes through to its output in the same
+  access, so every compare passes. In the last element every read writes 0,
+  so the memory ends as the March leaves it. Only a faulty bit cell would
+  show the change, and the bench may not reach into the design to make one.
+  The BIST stuck bit script injects such faults on the netlists.
+- The fail flag of the output queue's port B engine stuck at 0 (partition).
+  This too needs a faulty bit cell.
+- An input queue port A engine that never runs (top, ``u_part_sw``), and an
+  output queue port A engine whose done rises one cycle early (partition).
+  Port B then starts early, but the other queue's two ports run exactly as
+  long, so the partition's ``bist_done`` rises on the same edge. The status
+  registers give no result for a single port.
+- ``event_ready`` of the ingress of ``u_part_sw`` stuck at 1 (top). A start
+  needs ``seq_room`` of all four partitions. Partition 3 takes the last word
+  of an event no earlier than partition 2, and a partition whose ingress is
+  held because all five slots are used still has at least two events
+  waiting, because the output queue's room lets at most three be loaded and
+  not yet freed. The flag of partition 2 therefore never decides a start.
+- The output queue's port B read flag stuck at 1 (partition). The pin
+  register then loads in every cycle, but the macro output only changes on a
+  read, and egress takes the register exactly two cycles after its own read,
+  so it sees the same word.
+
+The checks lengthen only two runs in simulated time, ``forwarding`` from 321
+to 329 us and ``mbist`` from 73 to 78 us, which adds about 0.2 s to the
+twelve runs. The bench check of the top measured 41 s for them before the
+change, on a shared machine where two runs of the same bench differ by a
+few seconds. After the change the twelve runs pass on the RTL, also from
+random starts 1 to 9 and from all ones, and ``mbist`` and ``forwarding``
+pass in the four-state simulator. The coverage check gives 99.79% of lines
+and 99.55% of branches for the top and 99.66% and 99.60% for the partition.
+Gate simulation was not repeated for this change.
 
 Project scripts
 ---------------

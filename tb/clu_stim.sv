@@ -126,6 +126,19 @@ package clu_stim;
     return cfg;
   endfunction
 
+  // Turn the six neighbor fields of each word by the cell's own index, so that the in-lane
+  // neighbors of the forwarding table land in every field.
+  function automatic config_t rotate_neighbors(config_t cfg);
+    /* verilator no_inline_task */
+    for (int c = 0; c < REGION_CELLS; c++) begin
+      bit [63:0] word = entry_of(cfg, c);
+      bit [119:0] twice = {word[59:0], word[59:0]};
+      word[59:0] = twice[10 * (c % 6) +: 60];
+      put_entry(cfg, c, word);
+    end
+    return cfg;
+  endfunction
+
   // FIXED EVENTS
   function automatic bit [15:0] energy_for_rank(int rank, bit fill_low);
     int msb = rank / 16;
@@ -153,6 +166,18 @@ package clu_stim;
       bit [15:0] fill = (x + y + int'(phase)) % 2 == 1 ? 16'h5555 : 16'hAAAA;
       evt.energy[cell_at(x, y)] = energy_for_rank(rank, 0) | (fill & 16'((1 << (rank / 16 - 4)) - 1));
     end
+    return evt;
+  endfunction
+
+  // Rank falls along one lane of every partition, and the other cells are empty, so a label
+  // crosses the lane in one iteration only through the in-place forwarding.
+  function automatic event_t lane_ramp_event(int lane);
+    /* verilator no_inline_task */
+    event_t evt;
+    evt.energy = '{default: 0};
+    for (int c = 0; c < REGION_CELLS; c++)
+      if (c % 96 / LANE_CELLS == lane)
+        evt.energy[c] = energy_for_rank(255 - 3 * (c % 96 % LANE_CELLS), 0);
     return evt;
   endfunction
 

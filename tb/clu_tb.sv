@@ -24,6 +24,8 @@ module clu_tb;
   localparam bit [31:0] CORE_RESET_WORD = 32'h80000000;
   localparam bit [15:0] THRESHOLD_RESET = 16'h0010;
 
+  localparam int READY_EDGE = 3;                  // clk_core edge after the core reset release that raises evt_tready
+
   localparam real REG_PERIOD_NS = 40.0;
   localparam real REG_RESTART_NS = 7.3;
 
@@ -438,6 +440,20 @@ module clu_tb;
     if (bist_mode && evt_tready !== 1'b0 && core_edges_since_release > 0)
       fail("evt_tready high in memory BIST mode");
 
+  // The bench releases the core reset at a falling edge, so the rising edges that follow are
+  // counted without a race against the synchroniser.
+  always @(posedge rst_core_n) begin
+    if (!bist_mode)
+      for (int edge_count = 1; edge_count <= READY_EDGE; edge_count++) begin
+        @(negedge clk_core);
+        if (rst_core_n !== 1'b1)
+          break;
+        if (evt_tready !== (edge_count == READY_EDGE))
+          fail($sformatf("evt_tready %b after rising edge %0d of the core reset release, expected high from edge %0d",
+                         evt_tready, edge_count, READY_EDGE));
+      end
+  end
+
   function automatic void core_reset_bookkeeping();
     expected_queue.delete();
     sink_beats.delete();
@@ -458,19 +474,9 @@ module clu_tb;
     core_reset_bookkeeping();
   endtask
 
-  // Release, and when an event is on offer, expect it to be taken within 8 cycles.
   task automatic release_core_reset();
     @(negedge clk_core);
     rst_core_n = 1'b1;
-    if (evt_tvalid === 1'b1 && !bist_mode) begin
-      for (int cycle = 1; cycle <= 9; cycle++) begin
-        @(posedge clk_core);
-        if (evt_tready === 1'b1)
-          break;
-        if (cycle == 9)
-          fail("evt_tready not high within 8 cycles of the core reset release");
-      end
-    end
   endtask
 
   // SPI HOST
@@ -1336,7 +1342,7 @@ module clu_tb;
     config_t cfg;
     event_t evt;
     power_up();
-    cfg = stim.add_cross_lane_links(forwarding_table());
+    cfg = rotate_neighbors(stim.add_cross_lane_links(forwarding_table()));
     cfg.threshold = '{16'd16, 16'd16, 16'd100, 16'd16};
     configure(cfg);
     /* verilator unroll_disable */
@@ -1347,6 +1353,9 @@ module clu_tb;
     /* verilator unroll_disable */
     for (int k = 0; k < 3; k++)
       send_event(stim.rank_spread_event(70));
+    /* verilator unroll_disable */
+    for (int lane = 0; lane < LANES; lane++)
+      send_event(lane_ramp_event(lane));
 
     // High-rank labels left on the boundary rows must not reach the next event, in either direction.
     /* verilator unroll_disable */
@@ -1400,14 +1409,29 @@ module clu_tb;
     check_counters();
   endtask
 
+  // The test ends with w0 and r0 on every word, so a table word written before it reads 0 after it.
+  function automatic int marked_word(int part, int lane);
+    return ((part * LANES + lane) * 6 + 5) % LANE_CELLS;
+  endfunction
+
   task automatic run_mbist();
-    config_t cfg;
     event_t evt;
-    bit [31:0] data;
     longint start;
-    bist_mode = 1'b1;
-    reg_period_fixed = 1;
     power_up();
+
+    // one word of every table written, then the mode entered under a core reset
+    reg_follows_core = 1;
+    /* verilator unroll_disable */
+    for (int p = 0; p < PARTS; p++)
+      for (int l = 0; l < LANES; l++)
+        write_table_word(p, l, marked_word(p, l), {stim.random32(), stim.random32()} | 64'h1);
+    wait_no_pending();
+    reg_follows_core = 0;
+    assert_core_reset();
+    bist_mode = 1'b1;
+    repeat (10) @(posedge clk_core);
+    release_core_reset();
+
     evt = stim.sparse_event(3, 10);
     send_event(evt);
     if (bist_done !== 1'b0)
@@ -1440,6 +1464,13 @@ module clu_tb;
     bist_mode = 1'b0;
     repeat (10) @(posedge clk_core);
     release_core_reset();
+    reg_follows_core = 1;
+    /* verilator unroll_disable */
+    for (int p = 0; p < PARTS; p++)
+      for (int l = 0; l < LANES; l++)
+        for (int half = 0; half < 2; half++)
+          expect_register(table_address(p, l, marked_word(p, l), half), 32'h0);
+    reg_follows_core = 0;
     evt.energy = '{default: 0};
     send_event(evt);
     send_event(evt);
@@ -1471,6 +1502,8 @@ module clu_tb;
     check_counters();
     check_idle_status();
   endtask
+
+  `include "table_rewrite.sv"
 
   // MAIN
   initial begin
@@ -1509,7 +1542,7 @@ module clu_tb;
       "sustained":  run_sustained();
       "virus":      run_virus();
       "idle":       run_idle();
-      "spi":        run_spi();
+      "spi":        begin run_spi(); rewrite_under_traffic(); end
       "reset_core": run_reset_core();
       "reset_reg":  run_reset_reg();
       "overflow":   run_overflow();
@@ -1518,6 +1551,7 @@ module clu_tb;
       "accworst":   run_accworst();
       "mbist":      run_mbist();
       "malformed":  run_malformed();
+      "table_rewrite": run_table_rewrite();
       default:      fail($sformatf("unknown test %s", test_name));
     endcase
 
