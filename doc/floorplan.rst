@@ -79,8 +79,8 @@ between the rows and lane 1 the southern half, with the snapshot, the halo
 caches, ingress, egress, configuration and BIST between them and toward the
 east edge.
 
-The macros block Metal1 to Metal4. Metal5 carries signals too, but the SRAMs'
-supply straps take it over the macros, so no signal can cross a macro. The lanes read each other's states
+The macros block Metal1 to Metal4, which are also the partition's only signal
+layers, so no signal can cross a macro. The lanes read each other's states
 through the snapshot in every cycle, so no macro may stand between them. With
 the tables back to back across the middle of the partition, over 2,000 nets
 had to pass a 310 wide strip beside them and global routing overflowed.
@@ -217,16 +217,10 @@ Routing layers
 ===========  ================  =====================================  ================
 level        signals           supply grid                            supply pins
 ===========  ================  =====================================  ================
-partition    Metal1 to Metal5  Metal1 rails, Metal5, TopMetal1        TopMetal1
-top          Metal1 to Metal5  adds TopMetal2 (Metal5 and TopMetal1   the ten taps
+partition    Metal1 to Metal4  Metal1 rails, Metal5, TopMetal1        TopMetal1
+top          Metal1 to Metal4  adds TopMetal2 (Metal5 and TopMetal1   the ten taps
                                only in the spine and the ring)
 ===========  ================  =====================================  ================
-
-Metal5 was added to both levels' signal layers after global routing ended over
-its adjusted capacity (Top route 3). In the top, the accumulator tables stand back
-to back with their pins facing away from each other, and every route between the
-two sides went round the tables' ends on Metal2 to Metal4. Metal5 crosses the
-tables. In the partition, Metal3 ran at 70% of its capacity.
 
 The top's TopMetal2 straps run east-west over the whole die and cross the
 partitions' TopMetal1 pins, to which they are joined by vias at each

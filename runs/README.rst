@@ -26,6 +26,6 @@ top_route_2       clu_top    GDS            +0.119    0        +0.080    3,034  
 top_signoff_1     clu_top    sign-off       -0.0013   -0.0013  +0.042    3,034     0      8,400,260      93%
 ir_maps_1         clu_top    static drop    --        --       --        --        --     --             --
 extraction_gap_1  both       sign-off SPEF  --        --       --        --        --     --             --
-part_route_3      clu_part   GDS, views     +0.056    0        +0.073    0         0      1,225,259      65%
+part_route_3      clu_part   sign-off       -0.023    -0.023   +0.073    0         0      1,225,259      65%
 top_route_3       clu_top    GDS, views     +0.152    0        +0.095    2         0      8,382,631      93%
 ================  =========  =============  ========  =======  ========  ========  =====  =============  ====

@@ -46,3 +46,24 @@ cell area with SRAMs (um2)      1,246,828           1,225,259
 The ECO's figures of Partition route 2 came from the flow's old extraction,
 which read up to 22 ps better than sign-off. The die is 1,904,510 um2,
 within the locked goal of 1,905,000 um2.
+
+Withdrawn
+---------
+
+The partition's whole sign-off on this layout failed two checks. Routing:
+signals on Metal5, above the specification's top signal layer (``fail
+top_layer: 7801 nets above Metal4``). Slack: one path in lane 1,
+``u_lane1.table_word[58]`` to ``u_lane1.compare_key[85]``, at -0.023 ns in
+func and mbist modes, which the ECO had read at +0.056 ns. Its last two gates
+are a nand4_1 driving 65 fF with a 1.18 ns edge and a nor2b_1 driving 52 fF
+with a 0.85 ns edge, and sign-off's extraction gives that first net 7% more
+capacitance, which at such an edge is 0.07 ns.
+``make extraction-gap-clu_part`` on this layout read the flow up to 0.105 ns
+better than sign-off over the 200 worst endpoints. Every other check passed,
+DRC and LVS included.
+
+Both led to Partition route 4: Metal5 is no longer a signal layer, and the
+ECO now buffers every edge slower than 0.75 ns on paths within 0.15 ns of
+the clock (0.105 ns of measured gap and the 0.05 ns margin). On this layout
+that step buffered 53 nets and took the ECO's setup from +0.056 to
++0.087 ns.

@@ -92,3 +92,16 @@ flow time to GDS                about 45 min    3.3 min
 
 Cell area is 8,382,631 um2 with the partitions and tables (93% of the core)
 in a die of 9,351,635 um2, within the locked goal of 9,360,000 um2.
+
+Withdrawn
+---------
+
+The specification keeps signals on Metal1 to Metal4 at both levels, and the
+partition's whole sign-off on its Metal5 layout (Partition route 3) failed
+its routing check on it::
+
+   fail top_layer: 7801 nets above Metal4: _000004_ on Metal5 at 15.840 89.040 um, ...
+
+Metal5 was taken out of the signal layers again at both levels (Top
+route 4). The overflow beside the tables stands, with its cause as found
+above.

@@ -278,7 +278,7 @@ class Def:
 # SETTINGS
 def check_settings(report, level, config, values):
     routing = values.get("MAX_ROUTING_LAYER", [""])[0]
-    report.check(level, "routing layers", routing == "Metal5"
+    report.check(level, "routing layers", routing == "Metal4"
                  and values.get("MIN_ROUTING_LAYER", [""])[0] in ("Metal1", "Metal2"),
                  f"signals on {values.get('MIN_ROUTING_LAYER', ['?'])[0]} to {routing or '?'}")
     fill = values.get("FILL_CELLS", [])

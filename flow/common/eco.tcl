@@ -14,6 +14,8 @@ source [file join [file dirname [info script]] eco_checks.tcl]
 eco_extract
 eco_report "before"
 set misses [eco_misses]
+set slow_nets [eco_slow_nets]
+dict set misses slow_edges [dict size $slow_nets]
 set results $::env(RESULTS_DIR)
 
 if {![tcl::mathop::+ {*}[dict values $misses]]} {
@@ -46,6 +48,7 @@ if {[dict get $misses setup]} {
 if {[dict get $misses hold]} {
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 }
+eco_buffer_slow_edges [eco_slow_nets]
 detailed_placement
 check_placement
 

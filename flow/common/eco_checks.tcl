@@ -34,3 +34,33 @@ proc eco_report {when} {
     $when [worst_slack -max] [worst_slack -min] [expr {100 * [sta::max_slew_check_slack_limit]}] \
     [expr {100 * [sta::max_capacitance_check_slack_limit]}] [sta::max_fanout_violation_count]]
 }
+
+# SLOW EDGES
+# A weak gate driving a long wire gives an edge of a nanosecond or more, and there a few percent
+# of wire capacitance between this extraction and sign-off's moves the path by tens of
+# picoseconds (a nand4_1 at 65 fF read 0.105 ns better here than at sign-off). On paths within
+# ECO_SLOW_EDGE_WINDOW of the clock, a driver whose edge is slower than ECO_SLOW_EDGE gets a
+# buffer after it.
+proc eco_slow_nets {} {
+  set nets [dict create]
+  foreach path [find_timing_paths -path_delay max -slack_max $::env(ECO_SLOW_EDGE_WINDOW) \
+                  -group_path_count 1000 -endpoint_path_count 1] {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] eq "output" && [get_property $pin slew_max] > $::env(ECO_SLOW_EDGE)} {
+        set net [get_nets -of_objects $pin]
+        dict set nets [get_full_name $net] $net
+      }
+    }
+  }
+  return $nets
+}
+
+proc eco_buffer_slow_edges {nets} {
+  set count 0
+  dict for {name net} $nets {
+    insert_buffer -buffer_cell sg13g2_buf_4 -net $net -buffer_name edge_$count -net_name edge_net_$count
+    incr count
+  }
+  puts "ECO: $count slow edges buffered"
+}

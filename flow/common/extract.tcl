@@ -11,6 +11,7 @@ proc scale_spef {source target scale} {
 }
 
 proc extract_corners {stem} {
+  source [file join [file dirname [info script]] layer_rc.tcl]
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $stem.spef

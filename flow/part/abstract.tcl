@@ -20,7 +20,7 @@ if {$stage >= 4} {
   set ::clock_tree_built 1
 }
 read_sdc $::env(CLU_SDC_FILE)
-source $::env(LAYER_PARASITICS_FILE)
+source $::env(PLATFORM_DIR)/setRC.tcl
 if {$stage >= 6} {
   source [file join [file dirname [info script]] .. common extract.tcl]
   set spef $::env(OBJECTS_DIR)/abstract_$corner.spef

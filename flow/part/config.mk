@@ -31,10 +31,12 @@ export FAST_LIB_FILES      = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.
 export ADDITIONAL_TYP_LIBS = $(foreach cell,$(SRAM_CELLS),$(SRAM_DIR)/lib/$(cell)_typ_1p20V_25C.lib)
 
 # PARASITICS
-# Vias take the kit's resistance, and extracted wires get sign-off's capacitance scale for each
-# corner (12% more at slow and 12% less at fast, the C_UNIT of its SPEF).
-export LAYER_PARASITICS_FILE = $(COMMON_DIR)/layer_rc.tcl
-export RC_CORNER_SCALE       = slow 1.12 typ 1.0 fast 0.88
+# Extraction takes the kit's via resistance (layer_rc.tcl, also before the final report), and
+# extracted wires get sign-off's capacitance scale for each corner (12% more at slow and 12%
+# less at fast, the C_UNIT of its SPEF). Placement, the tree and global routing keep the
+# platform's estimates.
+export PRE_FINAL_REPORT_TCL = $(COMMON_DIR)/layer_rc.tcl
+export RC_CORNER_SCALE      = slow 1.12 typ 1.0 fast 0.88
 
 # FLOORPLAN
 export PRE_FLOORPLAN_TCL   = $(PART_DIR)/floorplan.tcl
@@ -47,10 +49,8 @@ export POST_PDN_TCL        = $(COMMON_DIR)/write_floorplan_def.tcl
 export MAKE_TRACKS         = $(COMMON_DIR)/tracks.tcl
 export FASTROUTE_TCL       = $(COMMON_DIR)/fastroute.tcl
 
-# Metal5 carries signals wherever the SRAM straps leave it free. On Metal2 to Metal4 alone,
-# Metal3 ran at 70% and global routing ended a few tracks over on the lanes' columns.
 export MIN_ROUTING_LAYER = Metal2
-export MAX_ROUTING_LAYER = Metal5
+export MAX_ROUTING_LAYER = Metal4
 
 # PLACEMENT
 export PLACE_DENSITY         = 0.62
@@ -83,3 +83,8 @@ export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 export ECO_SETUP_MARGIN ?= 0.05
 export ECO_HOLD_MARGIN  ?= 0.02
 export ECO_LIMIT_MARGIN ?= 10
+# Edges slower than ECO_SLOW_EDGE on paths within ECO_SLOW_EDGE_WINDOW get a buffer. The window
+# covers the 0.105 ns by which this extraction read a slow-edged path better than sign-off on
+# Partition route 3, with the setup margin on top.
+export ECO_SLOW_EDGE        ?= 0.75
+export ECO_SLOW_EDGE_WINDOW ?= 0.15

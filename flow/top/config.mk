@@ -32,10 +32,12 @@ export ADDITIONAL_TYP_LIBS = $(SRAM_DIR)/lib/$(SRAM_CELL)_typ_1p20V_25C.lib \
                              $(PART_VIEWS)/clu_part_typ_1p20V_25C.lib
 
 # PARASITICS
-# Vias take the kit's resistance, and extracted wires get sign-off's capacitance scale for each
-# corner (12% more at slow and 12% less at fast, the C_UNIT of its SPEF).
-export LAYER_PARASITICS_FILE = $(COMMON_DIR)/layer_rc.tcl
-export RC_CORNER_SCALE       = slow 1.12 typ 1.0 fast 0.88
+# Extraction takes the kit's via resistance (layer_rc.tcl, also before the final report), and
+# extracted wires get sign-off's capacitance scale for each corner (12% more at slow and 12%
+# less at fast, the C_UNIT of its SPEF). Placement, the tree and global routing keep the
+# platform's estimates.
+export PRE_FINAL_REPORT_TCL = $(COMMON_DIR)/layer_rc.tcl
+export RC_CORNER_SCALE      = slow 1.12 typ 1.0 fast 0.88
 
 # FLOORPLAN
 export PRE_FLOORPLAN_TCL   = $(TOP_DIR)/floorplan.tcl
@@ -48,10 +50,8 @@ export POST_PDN_TCL        = $(TOP_DIR)/taps.tcl
 export MAKE_TRACKS         = $(COMMON_DIR)/tracks.tcl
 export FASTROUTE_TCL       = $(TOP_DIR)/fastroute.tcl
 
-# The accumulator tables block Metal1 to Metal4 and stand back to back with their pins facing
-# away from each other, so Metal5 takes the routes across them.
 export MIN_ROUTING_LAYER = Metal2
-export MAX_ROUTING_LAYER = Metal5
+export MAX_ROUTING_LAYER = Metal4
 
 # PLACEMENT
 export PLACE_DENSITY          = 0.70
@@ -90,4 +90,8 @@ export ECO_HOLD_MARGIN  ?= 0.02
 export ECO_PAD_MARGIN   ?= 0.1
 export ECO_LIMIT_MARGIN ?= 10
 export ECO_CROSSING_MARGIN ?= 0.15
-export ECO_SLOW_EDGE       ?= 1.0
+# Edges slower than ECO_SLOW_EDGE on paths within ECO_SLOW_EDGE_WINDOW get a buffer. The window
+# covers the 0.105 ns by which this extraction read a slow-edged path better than sign-off on
+# Partition route 3, with the setup margin on top.
+export ECO_SLOW_EDGE        ?= 0.75
+export ECO_SLOW_EDGE_WINDOW ?= 0.15

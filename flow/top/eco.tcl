@@ -26,6 +26,7 @@ proc eco_shift_hold {} {
 eco_extract
 eco_report "before"
 set misses [eco_misses]
+dict set misses slow_edges [dict size [eco_slow_nets]]
 # Shift-mode hold keeps the flow's hold margin, and paths between the two trees keep
 # ECO_CROSSING_MARGIN more. Sign-off's fast corner, with 12% less wire capacitance, read a
 # crossing path 0.12 ns worse than this extraction, because its launch runs down the long
@@ -181,24 +182,7 @@ if {[dict get $misses setup]} {
 if {[dict get $misses hold]} {
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 }
-# SLOW EDGES
-# Repair left a weak gate driving a long wire on a near-critical path (an xor2_1 at 137 fF,
-# 1.4 ns), which sign-off's extraction reads slower still. Such a driver gets a buffer after it.
-set slow_nets [dict create]
-foreach path [find_timing_paths -path_delay max -slack_max $::env(ECO_SETUP_MARGIN) \
-                -group_path_count 500 -endpoint_path_count 1] {
-  foreach point [get_property $path points] {
-    set pin [get_property $point pin]
-    if {[get_property $pin direction] eq "output" && [get_property $pin slew_max] > $::env(ECO_SLOW_EDGE)} {
-      set net [get_nets -of_objects $pin]
-      dict set slow_nets [get_full_name $net] $net
-    }
-  }
-}
-dict for {name net} $slow_nets {
-  insert_buffer -buffer_cell sg13g2_buf_4 -net $net -buffer_name edge -net_name edge_net
-}
-puts "ECO: [dict size $slow_nets] slow edges buffered"
+eco_buffer_slow_edges [eco_slow_nets]
 
 # Functional repairs can take the margin back from a shift-mode hold path.
 set shift_hold [eco_shift_hold]
