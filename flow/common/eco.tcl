@@ -16,6 +16,7 @@ eco_report "before"
 set misses [eco_misses]
 set slow_nets [eco_slow_nets]
 dict set misses slow_edges [dict size $slow_nets]
+dict set misses sram_pins [llength [eco_slow_sram_pins]]
 set results $::env(RESULTS_DIR)
 
 if {![tcl::mathop::+ {*}[dict values $misses]]} {
@@ -48,6 +49,7 @@ if {[dict get $misses setup]} {
 if {[dict get $misses hold]} {
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 }
+eco_buffer_sram_pins [eco_slow_sram_pins]
 eco_buffer_slow_edges [eco_slow_nets]
 detailed_placement
 check_placement

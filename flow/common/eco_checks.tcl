@@ -64,3 +64,41 @@ proc eco_buffer_slow_edges {nets} {
   }
   puts "ECO: $count slow edges buffered"
 }
+
+# SRAM INPUT PINS
+# The SRAMs' inputs allow 0.595 ns of edge at the slow corner, and repair_design can leave a
+# pin just over it where a small gate drives a long wire to the macro (an o21ai_1 on
+# u_table_ping A_ADDR[5], 0.608 ns at sign-off). Each SRAM input slower than
+# ECO_SRAM_PIN_SLEW gets a buffer placed at the pin.
+proc eco_slow_sram_pins {} {
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getNet] isSpecial]} {
+        continue
+      }
+      set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+      if {[get_property $pin slew_max] > $::env(ECO_SRAM_PIN_SLEW)} {
+        lappend pins $iterm
+      }
+    }
+  }
+  return $pins
+}
+
+proc eco_buffer_sram_pins {iterms} {
+  set count 0
+  foreach iterm $iterms {
+    set name sram_pin_$count
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] \
+      -buffer_name $name -net_name ${name}_net
+    set box [$iterm getBBox]
+    set buffer [[[$iterm getNet] getFirstOutput] getInst]
+    $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+    incr count
+  }
+  puts "ECO: $count SRAM pins buffered at the pin"
+}

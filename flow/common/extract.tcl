@@ -10,8 +10,10 @@ proc scale_spef {source target scale} {
   exec sed "1,40s/^\\*C_UNIT 1 PF\$/*C_UNIT $scale PF/" $source > $target
 }
 
+set ::extract_dir [file dirname [file normalize [info script]]]
+
 proc extract_corners {stem} {
-  source [file join [file dirname [info script]] layer_rc.tcl]
+  source [file join $::extract_dir layer_rc.tcl]
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $stem.spef

@@ -95,3 +95,5 @@ export ECO_CROSSING_MARGIN ?= 0.15
 # Partition route 3, with the setup margin on top.
 export ECO_SLOW_EDGE        ?= 0.75
 export ECO_SLOW_EDGE_WINDOW ?= 0.15
+# SRAM inputs allow 0.595 ns at the slow corner. Those above 0.5 ns get a buffer at the pin.
+export ECO_SRAM_PIN_SLEW    ?= 0.5

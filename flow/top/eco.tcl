@@ -27,6 +27,7 @@ eco_extract
 eco_report "before"
 set misses [eco_misses]
 dict set misses slow_edges [dict size [eco_slow_nets]]
+dict set misses sram_pins [llength [eco_slow_sram_pins]]
 # Shift-mode hold keeps the flow's hold margin, and paths between the two trees keep
 # ECO_CROSSING_MARGIN more. Sign-off's fast corner, with 12% less wire capacitance, read a
 # crossing path 0.12 ns worse than this extraction, because its launch runs down the long
@@ -182,6 +183,7 @@ if {[dict get $misses setup]} {
 if {[dict get $misses hold]} {
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 }
+eco_buffer_sram_pins [eco_slow_sram_pins]
 eco_buffer_slow_edges [eco_slow_nets]
 
 # Functional repairs can take the margin back from a shift-mode hold path.
