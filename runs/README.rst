@@ -28,4 +28,7 @@ ir_maps_1         clu_top    static drop    --        --       --        --     
 extraction_gap_1  both       sign-off SPEF  --        --       --        --        --     --             --
 part_route_3      clu_part   sign-off       -0.023    -0.023   +0.073    0         0      1,225,259      65%
 top_route_3       clu_top    GDS, views     +0.152    0        +0.095    2         0      8,382,631      93%
+clock_latency_1   both       flat clock     --        --       --        --        --     --             --
+flat_timing_1     both       flat timing    -0.0004   --       +0.060    --        --     --             --
+ir_hotspots_1     clu_top    static drop    --        --       --        --        --     --             --
 ================  =========  =============  ========  =======  ========  ========  =====  =============  ====
