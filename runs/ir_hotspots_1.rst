@@ -20,8 +20,8 @@ spine centre               VDD   3.62      1687.7, 1213.9      18.8%   accumulat
 spine centre               VSS   3.31      1737.4, 1247.8      17.2%   clock leaf buffer
 accumulator tables         VDD   3.58      1696.0, 1213.3      18.6%   tie cell of ``u_table_ping``
 worst tap region (W2)      VDD   4.03      1647.6, 1508.7      21.0%   the top's worst spot
-each partition copy        VDD   1.71      clock buffer by lane 0       8.9%
-copy at its pins and in    VDD   4.00 to 4.10 in all                    20.8 to 21.3%
+each partition copy        VDD   1.71      by lane 0           8.9%    clock buffer
+a copy, top's part added   VDD   4.00      to 4.10             20.8%   to 21.3%
 =========================  ====  ========  ==================  ======  ==================================
 
 The clock root sits at (1783.0, 1312.1) and the halo switch's cells around

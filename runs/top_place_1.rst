@@ -35,15 +35,15 @@ Pieces and chains are now paired nearest first over all pairs.
 Results
 -------
 
-=====================================  ============
-figure                                 value
-=====================================  ============
-WNS, TNS after placement repair (slow) +0.18 ns, 0
-lockup latches                         107
-chain lengths (top flops)              679 (7), 672
-floorplan check                        37 passed
-runtime, floorplan to placement        1 min 39 s
-=====================================  ============
+======================================  ============
+figure                                  value
+======================================  ============
+WNS, TNS after placement repair (slow)  +0.18 ns, 0
+lockup latches                          107
+chain lengths (top flops)               679 (7), 672
+floorplan check                         37 passed
+runtime, floorplan to placement         1 min 39 s
+======================================  ============
 
 The chain whose last cut moved past a possible synchroniser stage is 7 flops
 shorter than the others. The scan shift simulation of both levels was not run

@@ -85,9 +85,9 @@ shift-mode hold, ECO             +0.104 ns       +0.118 ns
 setup, sign-off (slow)           -0.0013 ns      +0.195 ns
 hold, sign-off                   +0.042 ns       +0.070 ns
 ECO routing calls                2               1
-threads                         4               8
+threads                          4               8
 router violations                0               0
-flow time to GDS                about 45 min    3.3 min
+flow time to GDS                 about 45 min    3.3 min
 ===============================  ==============  ==============
 
 Cell area is 8,382,631 um2 with the partitions and tables (93% of the core)
