@@ -40,20 +40,20 @@ We also tried the tables facing each other across a 100 um channel for the
 cache. It shortened the cache's paths but took the width from the columns,
 and overflowed more (3,258 tracks at a 500 um spine).
 
-==========  ===========  ========================  ======  ==========  ========
-spine       tables       rail stacks               Metal2  overflow    after
-                                                   reserve             repair
-==========  ===========  ========================  ======  ==========  ========
-420 um      mid south    as wide as the strap      0.4     11,366      12,201
-420 um      mid south    two cuts                  0.4     5,949       6,384
-470 um      mid south    two cuts                  0.3     1,979       2,028
-500 um      mid south    two cuts                  0.4     1,962       1,923
-420 um      100 um down  two cuts                  0.4     9,080       not run
-470 um      100 um down  two cuts                  0.4     4,467       4,614
-500 um      60 um down   two cuts                  0.4     222         194
-500 um      60 um down   two cuts                  0.3     52          42
-500 um      facing       two cuts                  0.3     3,258       3,472
-==========  ===========  ========================  ======  ==========  ========
+==========  ===========  ========================  =======  ==========  ========
+spine       tables       rail stacks               Metal2   overflow    after
+                                                   reserve              repair
+==========  ===========  ========================  =======  ==========  ========
+420 um      mid south    as wide as the strap      0.4      11,366      12,201
+420 um      mid south    two cuts                  0.4      5,949       6,384
+470 um      mid south    two cuts                  0.3      1,979       2,028
+500 um      mid south    two cuts                  0.4      1,962       1,923
+420 um      100 um down  two cuts                  0.4      9,080       not run
+470 um      100 um down  two cuts                  0.4      4,467       4,614
+500 um      60 um down   two cuts                  0.4      222         194
+500 um      60 um down   two cuts                  0.3      52          42
+500 um      facing       two cuts                  0.3      3,258       3,472
+==========  ===========  ========================  =======  ==========  ========
 
 The last row but one was taken. The die grows from 3,476.64 to 3,556.80 um
 in width. Detailed routing then finished in 1 min 55 s (6 threads) with no
