@@ -198,7 +198,8 @@ signoff-top: $(clu_top_final) $(clu_top_gds)
 # Both levels are built to GDS and views, the partition's whole sign-off runs before the top's,
 # and then every project check runs on the final netlists. Each step runs in a make of its own
 # with its log in build/verdicts, so the later steps run after a failure too, and the run ends
-# with one verdict line for each step. SIGNOFF_RECORD=--record records the figures.
+# with one verdict line for each step. SIGNOFF_RECORD=--record records the figures, which a
+# release then compares with.
 SIGNOFF_RECORD ?=
 SIGNOFF_STEPS := signoff-part signoff-top extraction-gap-clu_part extraction-gap-clu_top fourstate scan-shift bist-netlist clock-report flat-timing power virus-report \
     ir-maps
@@ -223,6 +224,14 @@ signoff: views
 	    test $$result = PASS || failed=$$((failed + 1)); \
 	done; \
 	test $$failed -eq 0
+
+# RELEASE
+# The release bars on each level, with nothing open. A release compares its figures with the
+# record, so it follows make signoff SIGNOFF_RECORD=--record on the same layouts.
+.PHONY: release
+release:
+	signoff run signoff/clu_part.toml --release $(SIGNOFF_ARGS) --out build/signoff/clu_part.release
+	signoff run signoff/clu_top.toml --release $(SIGNOFF_ARGS) --out build/signoff/clu_top.release
 
 # EQUIVALENCE
 # The proof takes the last netlist that a level's flow has written. Stages before the final one are
