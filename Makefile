@@ -290,7 +290,7 @@ extraction-gap-$(1):
 	    $$(foreach corner,slow fast,GAP_SPEF_$$(corner)=$(CURDIR)/build/$(1)/objects/$(KIT)/$(1)/base/6_0_eco_$$(corner).spef) run
 	$$($(1)_flow) RUN_SCRIPT=$(CURDIR)/scripts/extraction_gap.tcl RUN_LOG_NAME_STEM=gap_signoff \
 	    GAP_OUT=$(CURDIR)/build/$(1)/gap/signoff.txt \
-	    $$(foreach corner,slow fast,GAP_SPEF_$$(corner)=$(abspath $(SIGNOFF_OUT))/$(1)/parasitics/$$(SIGNOFF_SPEF_$$(corner)).spef) run
+	    $$(foreach corner,slow fast,GAP_SPEF_$$(corner)=$$(abspath $$(SIGNOFF_OUT))/$(1)/parasitics/$$(SIGNOFF_SPEF_$$(corner)).spef) run
 	python3 scripts/extraction_gap build/$(1)/gap/signoff.txt build/$(1)/gap/flow.txt \
 	    --setup-margin $$(call eco_margin,$(1),SETUP) --hold-margin $$(call eco_margin,$(1),HOLD)
 endef
