@@ -219,7 +219,7 @@ signoff: views
 	@echo; echo "Verdicts at commit $$(git rev-parse --short HEAD)$$(git diff --quiet HEAD || echo ' with changes'):"; \
 	failed=0; for step in $(SIGNOFF_STEPS); do \
 	    read result seconds < build/verdicts/$$step.status; \
-	    verdict=$$(grep -h -E '^(SIGNOFF|[A-Z ]+) (PASS|FAIL|OPEN)' build/verdicts/$$step.log | tail -n 1); \
+	    verdict=$$(grep -h -E '^([A-Z]+ )*(PASS|FAIL|OPEN)( |$$)' build/verdicts/$$step.log | tail -n 1); \
 	    printf '%-14s %s  %s\n' $$step $$result "$$verdict"; \
 	    test $$result = PASS || failed=$$((failed + 1)); \
 	done; \
