@@ -401,12 +401,12 @@ the two levels within 0.2 ns, which keeps the flat skew at or below 0.5 ns.
 Sign-off measures the top's own registers only, so insertion delay and skew
 across both levels are measured flat by the project's insertion-delay script.
 
-Measured on the routed levels, the insertion delay is 3.99 ns at the slow
-corner and 1.70 ns at the fast one. The skew is 0.64 and 0.26 ns over
-registers and SRAMs, and 0.43 and 0.17 ns over registers alone. The partition
-moves its SRAMs' clock pins up its tree for their read paths, so they are
-reached first, and the top's registers sit about 0.1 ns after the partitions'
-latest registers.
+Measured flat on sign-off's parasitics of the final layouts (run record Top
+sign-off 2), the insertion delay is 4.16 ns at the slow corner and 1.75 ns at
+the fast one. The skew is 0.69 and 0.30 ns over registers and SRAM clock
+pins, and 0.45 and 0.20 ns over registers alone. Both levels move their
+SRAMs' clock pins up the tree for their read paths, so they are reached
+first, and the latest sinks are the top's accumulator registers.
 
 Halo path
 ~~~~~~~~~

@@ -8,7 +8,7 @@ clusters, largest first, on a second stream. It is built on IHP SG13G2 at 150 MH
 
 ![The routed top: four partitions, two per side of the spine, the east pair mirrored](doc/images/clu_top.png)
 
-The picture is written by `scripts/layout_picture` from the top's final DEF, layout of commit 23993de.
+The picture is written by `scripts/layout_picture` from the top's final DEF, layout of commit 9f04158.
 
 The Killinite-CLU specification, the interface, the floorplan, clocking and power plan, the design
 review and the integration notes are in `doc/`. The installed `signoff` command is the project's
@@ -17,64 +17,86 @@ and the step each runs are listed in the Tools notes in `tools/`.
 
 ## Status
 
-The partition is **signed off**: its whole sign-off run gave SIGNOFF PASS (run record Partition
-sign-off 2). The top is **not signed off**: its whole run gave SIGNOFF OPEN, with every check
-passed but one setup path of 1.3 ps at an SRAM data pin, which stands in `signoff/pending` (run
-record Top sign-off 1). Both levels reach GDS from committed files, and CI (`make ci`) runs the flow of both levels
-through detailed routing, the equivalence proofs, the bench and the project checks' failing cases.
-A clean clone at commit 3468e3d passed CI with 19 steps in 41 minutes, and its top layout gave the
-same slack as this one (+0.119 ns setup, +0.081 ns hold at the ECO).
+Figures in this README come from the closing run at commit 9f04158 (run records Partition sign-off
+3 and Top sign-off 2): `make signoff THREADS=8 SIGNOFF_RECORD=--record` on a clean clone, which built
+both levels from the committed files to GDS and views, then ran the partition's whole sign-off, the
+top's, and every project check. In that invocation the top's sign-off failed one crossings item
+(the scan chain on `clk_reg` now ends in the crossing, not in the SPI target) and the two
+extraction-gap steps stopped on a Makefile variable. Both were corrected, and the top's whole
+sign-off and the extraction gaps ran again on the same layout at commit 8ea2dc7. Rows that name
+another run say so.
 
-Figures in this README come from commit 23993de (layouts, sign-off and the project's checks), except
-where a row names another run.
+- The partition is **signed off**: SIGNOFF PASS, 29 checks (Partition sign-off 3).
+- The top is **signed off**: SIGNOFF PASS, 30 checks (Top sign-off 2).
+- Every project check passes on the final netlists: four-state, scan shift through every chain, the
+  BIST with stuck bits, flat timing in the func, shift and mbist modes at slow and fast, the clock
+  report, power of the three workloads, the virus report and the IR maps. The extraction gap of
+  each level is within its ECO's margin.
+- CI (`make ci`) passed on a clean clone at 9f04158 with an empty HOME: 19 steps in 30.5 minutes,
+  with two steps side by side on three threads while the closing run used eight more cores.
 
-Closed: specification, review table, reference model and bench (12 runs), RTL of both levels,
-constraints by mode, synthesis, floorplan, pins, grids, scan chains, clock trees, routing to GDS at
-both levels, hand-off views of both levels, an ECO stage at each level, the equivalence proof of each level's last
-netlist, the whole sign-off of the partition, the whole sign-off of the top with one open item, flat
-timing and clock latency across both levels in the functional mode, power from the final netlists
-with their wires, the scan shift simulation and the BIST stuck-bit runs on the final netlists.
+Closed in this round: the extraction gap between the flow and sign-off (via resistance and a
+capacitance scale per corner, Extraction gap 1), the top's setup miss, the ECO's slow-edge and
+SRAM-pin steps, the distributor's start condition under table writes (RTL, commit efac30f, found
+while the interface was written), flat timing in every mode on sign-off's parasitics (Flat timing 1),
+the clock latency figures (Clock latency 1), the mutant tests (28 of 30 at both levels), `make
+signoff` and `make release`, hand-off views with each mode's SDC, the interface and integration
+notes, the virus report, and the IR maps of every instance at its own activity.
 
-Open: the top's one setup miss of 1.3 ps (sign-off reads the top's slow corner 0.1 to 0.3 ns worse
-than the router's own extraction), flat timing of the shift and mbist modes, and the power and drop
-of each partition copy at its own activity. The top's global route ends 3,034 tracks over its
-adjusted capacity, none over the real capacity, and detailed routing closes there with no violation.
-The partition's sign-off ran with the bench before its virus run kept `clk_reg` at 40 ns, so its
-recorded bench figures need a new `--record` at its next run.
+Open:
+
+- Global routing of the top ends 1,149 tracks over its adjusted capacity (none over the real
+  capacity), beside the accumulator tables, and detailed routing closes with no violation. The
+  tables stand back to back in the spine and block Metal1 to Metal4, so every route between the
+  spine's two sides goes round their ends. Metal5 cleared it (2 tracks), but the specification
+  keeps signals on Metal1 to Metal4 (Top route 3, Withdrawn). Lower density, a half-density band at
+  the spine centre and keep-outs along the spine's edges made it worse (Top route 3).
+- The IR hot spots are found and named but not cleared. Denser spine straps took the top's worst
+  drop down by 14 to 18%, but also took 27% more tracks of global routing in the spine, and were
+  not adopted (IR hot spots 1). Every spot is within its share of the budget.
+- Release 1.0: RELEASE_STATE
+- One `make signoff` from a clean checkout has not yet passed in a single invocation; the steps
+  that failed in the closing run passed when run again on the same layout after their fixes.
+- The bench's runs take 51 s together on a loaded machine, over the 40 s that the bench aims at.
+- The accumulator's table data input is computed after a register, through the cache's sum, not
+  registered at the SRAM's pins as the plan has it. The path passes with margin, and the RTL is
+  frozen.
 
 RTL freeze: the RTL is frozen at commit 0c5fd7a. At that commit the partition synthesizes to
 47,666 cells, 0.72 mm2 of standard cells (1.02 mm2 with its four SRAMs), and the top's own logic to
 29,087 cells, 0.49 mm2 (0.59 mm2 with its two SRAMs). At 63% partition utilisation and 40 um channels
 the partition is 1,500 x 1,270 um and the die 3,560 x 2,627 um. A later RTL change needs a reason from
-a report, a review or a failing test, written in its commit. One change came after the freeze: six of
-the top's clock gates also run during reset (commit 54dc412, for gate simulation that failed from a
-random start). The top now synthesizes to 29,170 cells.
+a report, a review or a failing test, written in its commit. Two changes came after the freeze: six
+of the top's clock gates also run during reset (commit 54dc412, for gate simulation that failed from
+a random start), and the distributor starts an event only after two cycles in which every partition
+has room and no configuration request is open (commit efac30f, for partitions that lost step when a
+table word was written during events). The top now synthesizes to 29,331 cells.
 
 ## Targets and results
 
 | figure | target | measured | run |
 | --- | --- | --- | --- |
-| clock `clk_core`, setup at slow | 150 MHz, no negative slack | partition +0.069 ns; top -0.0013 ns (1 endpoint, pending) | part_signoff_2, top_signoff_1 |
-| hold at fast, every mode | no negative slack | partition +0.069 ns, top +0.042 ns | part_signoff_2, top_signoff_1 |
-| flat timing across both levels, func | no negative slack | setup +0.075 ns (slow), hold +0.064 ns (fast) | top_route_2, `make flat-timing` |
-| event interval, virus run | 640 cycles at most | 601.7 cycles (sustained 578.2) | top_signoff_1, `+test=virus` |
-| cells per partition | 29,000 planned, 87,000 at most | 47,666 at synthesis | synthesis at 0c5fd7a |
-| cells at the top | 20,000 planned, 60,000 at most | 29,170 at synthesis | synthesis at 54dc412 |
-| cells in all | 136,000 planned | 219,834 (4 x 47,666 + 29,170) | synthesis |
+| clock `clk_core`, setup at slow | 150 MHz, no negative slack | partition +0.075 ns, top +0.081 ns | part_signoff_3, top_signoff_2 |
+| hold at fast, every mode | no negative slack | partition +0.069 ns, top +0.131 ns | part_signoff_3, top_signoff_2 |
+| flat timing across both levels | no negative slack, every mode | setup +0.072 ns (func and mbist, slow), hold +0.069 ns (fast) | closing run, `make flat-timing` |
+| event interval, virus run | 640 cycles at most | 604.2 cycles | part_signoff_3, `+test=virus` |
+| cells per partition | 29,000 planned, 87,000 at most | 47,662 at synthesis | part_signoff_3 |
+| cells at the top | 20,000 planned, 60,000 at most | 29,331 at synthesis | top_signoff_2 |
 | LANES | 2 planned, 1 to 3 accepted | 2 | specification, Sizing |
-| partition utilisation at start | 63% | 63% at the floorplan, 66% routed | part_route_2 |
-| channel between partitions | 40 um at most | 40 um | floorplan check |
-| die area | 5.2 mm2 estimated | 9.35 mm2 (3,560 x 2,627 um) | top_route_2 |
-| insertion delay | 6.0 ns at most | 3.98 ns flat at slow (1.68 ns fast) | top_route_2, `make clock-report` |
-| clock skew | 0.7 ns at most | 0.663 ns flat at slow with SRAM pins, 0.462 ns over registers | top_route_2, `make clock-report` |
-| idle standard-cell power | 15% of sustained at most | 11.1% (9.47 of 85.01 mW) | final netlists with wires, typical, `make power POWER_STAGE=6_final` |
-| virus standard-cell power | 1.3 times sustained at least | 1.34 times (113.87 mW) | the same |
-| static IR drop, partition | 0.48% at virus power | 0.163% (1.96 mV) | part_signoff_2 |
-| static IR drop, top | 1.12% at virus power | 0.364% (4.16 mV VDD, 4.36 mV VSS); a partition copy's supply pins 2.5 to 3.6 mV | top_signoff_1 |
-| mutants | 26 of 30, 14 of 20 in control | partition 90% and 80% in control, top 90% and 90% | part_signoff_2, top_signoff_1 |
-| coverage | 90% lines and branches | partition 99.66% and 99.60%, top 99.79% and 99.39% (lines, branches) | part_signoff_2, top_signoff_1 |
-| scan shift through every chain | all chains shift | 8 chains of 4,124 flops, no bit wrong | `make scan-shift` on the final netlists |
-| BIST on the final netlists | passes clean, fails on a stuck bit | clean pass, 3 of 3 stuck bits caught | `make bist-netlist` |
+| die area, partition | 1,905,000 um2 at most | 1,904,510 um2 (1,499.52 x 1,270.08 um) | part_signoff_3 |
+| die area, top | 9,360,000 um2 at most | 9,351,635 um2 (3,559.68 x 2,627.10 um) | top_signoff_2 |
+| insertion delay | 6.0 ns at most | 4.157 ns flat at slow, 1.747 ns at fast | closing run, `make clock-report` |
+| clock skew | 0.7 ns at most | 0.686 ns at slow with SRAM clock pins (0.303 fast); 0.446 ns over registers (0.200 fast) | closing run, `make clock-report` |
+| idle standard-cell power | 15% of sustained at most | 11.1% (9.48 of 85.26 mW) | closing run, `make power` on the final netlists with wires, typical |
+| virus standard-cell power | 1.3 times sustained at least | 1.329 times (113.28 mW) | the same |
+| virus activity | every lane changes state each iteration, every SRAM cycles | 8 of 8 lanes in 51 of 51 iterations, 18 SRAMs enabled on every port | closing run, `make virus-report` |
+| static IR drop, partition | 0.48% at virus power | 0.163% (1.95 mV) | part_signoff_3 |
+| static IR drop, top | 1.12% at virus power | 0.416% (4.99 mV) | top_signoff_2 |
+| drop from the taps to a copy's cells | 2% at 1.25 times virus power | 4.98 mV at most (26% of the budget, u_part_se VDD) | closing run, `make ir-maps` |
+| mutants | 26 of 30, 14 of 20 in control | partition 93% and 80% in control, top 93% and 90% | part_signoff_3, top_signoff_2 |
+| coverage | 90% lines and branches | partition 99.66% and 99.60%, top 99.79% and 99.54% | part_signoff_3, top_signoff_2 |
+| scan shift through every chain | all chains shift | 8 chains of 4,124 flops, no bit wrong | closing run, `make scan-shift` |
+| BIST on the final netlists | passes clean, fails on a stuck bit | clean pass, 3 of 3 stuck bits caught | closing run, `make bist-netlist` |
 
 The die is larger than the plan's estimate because each lane selects six neighbor states a cycle from
 128 candidates, and the partition's flops (arrays, snapshot, halo caches and pipelines) alone take
@@ -87,18 +109,23 @@ its inputs changes.
 
 | command | result |
 | --- | --- |
+| `make` | both levels built to GDS and hand-off views |
+| `make signoff` | everything from the committed files: both levels to GDS and views, the partition's whole sign-off, then the top's, the extraction gap of each level and every project check, ending with one verdict line a step (`SIGNOFF_RECORD=--record` records the figures) |
+| `make release` | the release bars on each level, after a recorded `make signoff` |
 | `make synth` | netlists of both levels in `build/<level>/synth/` |
 | `make place` | placed layouts of the levels that have a flow |
+| `make gds-<level>` | a level through its ECO, final report and GDS |
+| `make views`, `make views-<level>` | hand-off views: GDS, LEF, Liberty for each corner, netlist, SPEF, the SDC and its resolved copy for each mode (func, shift, mbist) |
 | `make early` | sign-off's constraint checks on the placed layouts, or on the netlists before placement |
 | `make equivalence-<level>` | proof that the last netlist of the level's flow equals its RTL |
 | `make equivalence-rejects-inverted-port` | shows the proof failing on a partition netlist with one inverted output |
 | `make layout-check-<level>` | the flow's logs and reports held to constraints, placement, grid, routing and slack |
-| `make views-clu_part`, `make views-clu_top` | hand-off views of a level: LEF, Liberty for each corner, netlist, SPEF, SDC (and GDS for the top) |
-| `make checks` | the project's own checks: four-state, scan shift, clock latency, flat timing, power and BIST |
+| `make extraction-gap-<level>` | the worst endpoints timed with the ECO's extraction and with sign-off's, after the level's sign-off |
+| `make checks` | the project's own checks: four-state, scan shift, clock latency, flat timing in every mode, power, BIST and the virus report |
+| `make ir-maps` | static drop maps of the top and each partition copy at its own virus activity, into `doc/images/ir` |
 | `make check-cases` | shows each project check failing on a bad input |
 | `make signoff-part`, `make signoff-top` | the whole sign-off of one level, into `build/signoff/<level>` |
 | `make ci` | the continuous-integration run, which ends with `N passed, M failed` |
-| `make signoff` | the full sign-off of both levels |
 
 `THREADS` sets the number of threads for every tool (4 by default), and `CI_JOBS` the number of CI
 steps that run side by side (3 by default).
