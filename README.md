@@ -54,7 +54,8 @@ Open:
 - The IR hot spots are found and named but not cleared. Denser spine straps took the top's worst
   drop down by 14 to 18%, but also took 27% more tracks of global routing in the spine, and were
   not adopted (IR hot spots 1). Every spot is within its share of the budget.
-- Release 1.0: RELEASE_STATE
+- Release 1.0 is not recorded: the release runs (`make release`) on the layouts of the closing run had
+  not ended at this commit.
 - One `make signoff` from a clean checkout has not yet passed in a single invocation; the steps
   that failed in the closing run passed when run again on the same layout after their fixes.
 - The bench's runs take 51 s together on a loaded machine, over the 40 s that the bench aims at.
