@@ -11,9 +11,8 @@ Ports, registers and protocols are in Killinite-CLU interface, and the
 floorplan, grid and clock tree in Killinite-CLU floorplan, clocking and
 power.
 
-The partition is signed off (Partition sign-off 2). The top's sign-off is
-open on one item, a setup path 1.3 ps short at an SRAM data pin of the
-cluster table, on sign-off's extraction at the slow corner (Top sign-off 1).
+Both levels are signed off (Partition sign-off 3 and Top sign-off 2), and
+the views below are written from those layouts.
 
 Hand-off views
 --------------
@@ -27,7 +26,7 @@ used to lay out the top and by its sign-off.
 ===========  ==========================  ==============================================
 view         file                        content
 ===========  ==========================  ==============================================
-layout       ``clu_top.gds``             top only, merged with the partition's and the
+layout       ``NAME.gds``                the top's merged with the partition's and the
                                          SRAMs' layouts
 abstract     ``NAME.lef``                outline, signal pins, supply pins, and every
                                          routing layer blocked over the whole block
@@ -37,6 +36,8 @@ netlist      ``NAME.v``                  final netlist, with scan chains and loc
                                          latches
 parasitics   ``NAME.spef``               one extraction at nominal RC
 constraints  ``NAME.sdc``                one file for the modes func, shift and mbist
+constraints  ``NAME_MODE.sdc``           each mode written out on the final layout, with
+                                         the port delays resolved
 ===========  ==========================  ==============================================
 
 How the chip uses them:
@@ -63,7 +64,8 @@ How the chip uses them:
   (``func``, ``shift`` or ``mbist``). Left empty, it gives the flow's mode,
   with the functional clocks and ``scan_en`` and ``bist_mode`` free. It
   sources sign-off's SDC procedures for ``at_mean_arrival``, so a chip session
-  that reads it must provide the same procedure.
+  that reads it must provide the same procedure, or read ``NAME_MODE.sdc``,
+  which holds each mode with the port delays as numbers.
 - Gate-level simulation reads both netlists, the kit's SRAM models and the
   cell models. The scan chains exist only in these netlists. The RTL has no
   chains, and the equivalence proof holds ``scan_en`` at 0 and leaves out
