@@ -28,12 +28,15 @@ another run say so.
 
 - The partition is **signed off**: SIGNOFF PASS, 29 checks (Partition sign-off 3).
 - The top is **signed off**: SIGNOFF PASS, 30 checks (Top sign-off 2).
+- **Release 1.0**: `make release` on the same clone and layouts gave SIGNOFF PASS with the release
+  bars at both levels, the record check included (run record Release 1).
 - Every project check passes on the final netlists: four-state, scan shift through every chain, the
   BIST with stuck bits, flat timing in the func, shift and mbist modes at slow and fast, the clock
   report, power of the three workloads, the virus report and the IR maps. The extraction gap of
   each level is within its ECO's margin.
-- CI (`make ci`) passed on a clean clone at 9f04158 with an empty HOME: 19 steps in 30.5 minutes,
-  with two steps side by side on three threads while the closing run used eight more cores.
+- CI (`make ci`) passed on clean clones with an empty HOME at 9f04158 and at 26b45a6: 19 steps in
+  30.5 and 28 minutes, with two steps side by side on three threads while the closing and release
+  runs used eight more cores.
 
 Closed in this round: the extraction gap between the flow and sign-off (via resistance and a
 capacitance scale per corner, Extraction gap 1), the top's setup miss, the ECO's slow-edge and
@@ -54,8 +57,6 @@ Open:
 - The IR hot spots are found and named but not cleared. Denser spine straps took the top's worst
   drop down by 14 to 18%, but also took 27% more tracks of global routing in the spine, and were
   not adopted (IR hot spots 1). Every spot is within its share of the budget.
-- Release 1.0 is not recorded: the release runs (`make release`) on the layouts of the closing run had
-  not ended at this commit.
 - One `make signoff` from a clean checkout has not yet passed in a single invocation; the steps
   that failed in the closing run passed when run again on the same layout after their fixes.
 - The bench's runs take 51 s together on a loaded machine, over the 40 s that the bench aims at.
