@@ -90,6 +90,9 @@ export ECO_HOLD_MARGIN  ?= 0.02
 export ECO_PAD_MARGIN   ?= 0.1
 export ECO_LIMIT_MARGIN ?= 10
 export ECO_CROSSING_MARGIN ?= 0.15
+# Shift-mode hold pads stay off functional paths with less setup slack than a delay cell
+# (0.71 ns at the slow corner) and the setup margin.
+export ECO_SHIFT_PAD_GUARD ?= 0.8
 # Edges slower than ECO_SLOW_EDGE on paths within ECO_SLOW_EDGE_WINDOW get a buffer. The window
 # covers the 0.105 ns by which this extraction read a slow-edged path better than sign-off on
 # Partition route 3, with the setup margin on top.

@@ -62,12 +62,43 @@ global_route -start_incremental
 # SHIFT-MODE HOLD
 # Shift-mode hold pads slow functional paths that share their gates, which the shift mode
 # does not time, so they go in first and the functional misses are judged after them.
+# The shift mode does not time the functional paths, so a shift-mode hold pad could go on a
+# functional path without the setup slack to carry it (Top route 5 lost 0.94 ns so, at an
+# accumulator table's data pin). The nets of functional paths with less than
+# ECO_SHIFT_PAD_GUARD of setup slack are kept from the shift-mode repair, which then pads the
+# shift paths' own branches.
+proc eco_setup_critical_nets {} {
+  set nets [dict create]
+  foreach path [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 \
+      -slack_max $::env(ECO_SHIFT_PAD_GUARD)] {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin is_port]} {
+        continue
+      }
+      set net [get_nets -quiet -of_objects $pin]
+      if {$net ne ""} {
+        dict set nets [get_full_name $net] $net
+      }
+    }
+  }
+  dict values $nets
+}
+
 proc eco_repair_shift_hold {} {
+  set guarded [eco_setup_critical_nets]
+  puts "ECO: [llength $guarded] nets of setup-critical functional paths kept from shift-mode hold pads"
+  if {[llength $guarded]} {
+    set_dont_touch $guarded
+  }
   shift_clock 1 $::env(ECO_CROSSING_MARGIN)
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
   shift_clock 0
   read_sdc $::env(CLU_SDC_FILE)
   set_propagated_clock [all_clocks]
+  if {[llength $guarded]} {
+    unset_dont_touch $guarded
+  }
 }
 
 if {[dict get $misses shift_hold]} {
@@ -191,6 +222,7 @@ set shift_hold [eco_shift_hold]
 puts [format "ECO after functional repairs: shift hold %.3f ns" $shift_hold]
 if {$shift_hold < $::env(HOLD_SLACK_MARGIN)} {
   eco_repair_shift_hold
+  eco_report "after the second shift-mode hold repair"
 }
 detailed_placement
 check_placement
