@@ -146,9 +146,12 @@ PWell width between their wells, they take 151 of its width with their
 keep-outs. At 420 the columns beside them were 130 wide each, and
 global routing overflowed there by 11,366 tracks (run record Top global route
 1), because the south partitions' pins face those columns and all their
-links run north through them to the spine centre. The spine is therefore held
-at a floor of 500, where the cells and tables fill 56% of it and each column is
-about 175 wide.
+links run north through them to the spine centre. At 500 it still overflowed
+by 1,149 tracks beside the tables' north end (Top route 4). The spine is
+therefore held at a floor of 1,135 sites (544.80), the widest that keeps the
+die within its goal of 9,360,000 um2 once the channel between the north and
+south partitions is 10 instead of 40 (Top route 5). The cells and tables fill
+49% of it and each column beside the tables is about 192 wide.
 
 The tables end 60 below the channel between the partitions, which leaves the
 whole width of the spine's south end to the sorter and the south pins.
@@ -156,7 +159,10 @@ whole width of the spine's south end to the sorter and the south pins.
 ``u_acc/u_table_ping`` is its mirror image, with its pin edge to the west. The
 accumulator's cache reads and writes both tables, so its nets go round the
 tables' ends. Tables facing each other across a channel for the cache were
-tried and overflowed more, because the channel took the columns' width.
+tried, at a spine of 500 and again at 544.80 with channels of 100 and 140
+between them (1,819 and 985 tracks over at global route), and overflowed more,
+because the channel took the columns' width and the cache still spread into
+the west column.
 
 From north to south the spine contains:
 
@@ -170,7 +176,7 @@ From north to south the spine contains:
   the south end
 
 The north end has 68 pins and the south end 95, on Metal2 and Metal4 across
-the 500 um of each end. At two tracks (0.96) the south end needs 91 um.
+the 544.80 um of each end. At two tracks (0.96) the south end needs 91 um.
 
 Die
 ~~~
@@ -180,21 +186,22 @@ the north and south margins are rounded up to whole sites and rows:
 
 ::
 
-   W_die = 30.24 (ring) + 1,499.52 + 500.16 (spine) + 1,499.52 + 30.24 = 3,559.68
-   H_die = 22.68 + 2 x 1,270.08 + 40 (channel), rounded up to rows, + 22.68 = 2,627.10
+   W_die = 30.24 (ring) + 1,499.52 + 544.80 (spine) + 1,499.52 + 30.24 = 3,604.32
+   H_die = 22.68 + 2 x 1,270.08 + 10 (channel), rounded up to rows, + 22.68 = 2,596.86
 
-The die is 9.35 mm2: 7.62 in partitions, 1.29 in the spine and 0.44 in the
-ring, the channels and the edge margins. The 40 um channel between the north
-and south partitions is the widest that the floorplan rules allow, and holds
-no cells.
+The die is 9.36 mm2 (9,359,895 um2): 7.62 in partitions, 1.39 in the spine and
+0.35 in the ring, the channel and the edge margins. The channel between the
+north and south partitions holds no cells, and no signal crosses it, since
+every partition's ports face the spine. Of the 40 that the floorplan rules
+allow, 10 are kept, and the 30 saved widened the spine.
 
 ==============  =========  ===========  ====================
 instance        part_id    orientation  lower-left corner
 ==============  =========  ===========  ====================
 ``u_part_sw``   2          R0           (30.24, 22.68)
-``u_part_nw``   0          R0           (30.24, 1,332.76)
-``u_part_se``   3          MY           (2,029.92, 22.68)
-``u_part_ne``   1          MY           (2,029.92, 1,332.76)
+``u_part_nw``   0          R0           (30.24, 1,302.76)
+``u_part_se``   3          MY           (2,074.56, 22.68)
+``u_part_ne``   1          MY           (2,074.56, 1,302.76)
 ==============  =========  ===========  ====================
 
 Scan chains
@@ -237,13 +244,13 @@ east edge. The taps are the top's only supply pins, and the same points are
 the feed points of the top's sign-off IR analysis.
 
 =====  =====  =====================
-tap    edge   y (die height 2,627.10)
+tap    edge   y (die height 2,596.86)
 =====  =====  =====================
-W1     west   437.85 (1/6)
-W2     west   1,313.55 (1/2)
-W3     west   2,189.25 (5/6)
-E1     east   656.78 (1/4)
-E2     east   1,970.33 (3/4)
+W1     west   432.81 (1/6)
+W2     west   1,298.43 (1/2)
+W3     west   2,164.05 (5/6)
+E1     east   649.22 (1/4)
+E2     east   1,947.65 (3/4)
 =====  =====  =====================
 
 W2 lines up with the channel and the spine centre, where the drop is
@@ -349,7 +356,7 @@ Tree
 ~~~~
 
 ``clk_core`` enters at the north end of the spine and runs down a trunk of
-1,315 to the root at the spine centre, level with the channel and beside the
+1,298 to the root at the spine centre, level with the channel and beside the
 halo switch. The test clock mux (``clock_mux``) is the root, fixed there by the
 macro placement, and selects ``scan_clk`` when ``test_mode`` is 1. From the
 root, four branches of about 900 reach the partitions' clock pins, and the

@@ -40,6 +40,10 @@ export PRE_FINAL_REPORT_TCL = $(COMMON_DIR)/layer_rc.tcl
 export RC_CORNER_SCALE      = slow 1.12 typ 1.0 fast 0.88
 
 # FLOORPLAN
+# The channel between the north and south partitions holds no cells, and no signal crosses
+# it, since every partition pin faces the spine. 10 um of the 40 um that the floorplan rules
+# allow are kept, and the height saved widens the spine (floorplan.tcl).
+export TOP_CHANNEL         = 10
 export PRE_FLOORPLAN_TCL   = $(TOP_DIR)/floorplan.tcl
 export POST_FLOORPLAN_TCL  = $(COMMON_DIR)/scan_replace.tcl
 export IO_CONSTRAINTS      = $(TOP_DIR)/pins.tcl
@@ -76,7 +80,10 @@ export POST_CTS_TCL           = $(TOP_DIR)/post_cts.tcl
 export HOLD_SLACK_MARGIN      = 0.1
 
 # ROUTING AND FILL
+# Global routing was still removing overflow when it reached the flow's 30 congestion
+# iterations, and settles within 100 (Top route 5).
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_DIR)/antennas.tcl
+export GLOBAL_ROUTE_ARGS    = -congestion_iterations 100 -congestion_report_iter_step 25 -verbose
 export FILL_CELLS           = sg13g2_fill_1 sg13g2_fill_2
 
 # ECO

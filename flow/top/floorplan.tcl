@@ -21,18 +21,20 @@ set site_width 0.48
 set row_height 3.78
 set ring [expr {ceil(30.0 / $site_width) * $site_width}]
 set margin [expr {ceil(20.0 / $row_height) * $row_height}]
-set channel 40.0
+set channel $::env(TOP_CHANNEL)
 set core_height [expr {ceil((2 * $part_height + $channel) / $row_height) * $row_height}]
 set die_height [expr {$core_height + 2 * $margin}]
 
 # SPINE
-# The spine is kept at 500 um or more, because its columns beside the tables carry the
-# routes from the south partitions' pins to the spine centre. At 420 um they overflowed
-# at global routing.
+# The spine is kept at 1,135 sites (544.8 um) or more, because its columns beside the tables
+# carry the routes from the south partitions' pins to the spine centre. At 420 um they
+# overflowed at global routing, and at 500 um they still did beside the tables' north end.
+# 544.8 um is the widest spine, in whole sites, that keeps the die within its goal of
+# 9,360,000 um2 with a 10 um channel.
 set utilisation 0.63
-set spine_floor 500.0
+set spine_sites 1135
 set spine_area [expr {($cell_area + $table_area) / $utilisation}]
-set spine_width [expr {ceil(max($spine_floor, $spine_area / $core_height) / $site_width) * $site_width}]
+set spine_width [expr {max($spine_sites, int(ceil($spine_area / $core_height / $site_width))) * $site_width}]
 set die_width [expr {2 * $ring + 2 * $part_width + $spine_width}]
 
 puts [format "Floorplan: cells %.0f um2, tables %.0f um2, spine %.2f um, die %.2f x %.2f um" \

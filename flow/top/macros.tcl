@@ -6,7 +6,7 @@ set core_left [expr {[$core xMin] / double($dbu)}]
 set core_bottom [expr {[$core yMin] / double($dbu)}]
 set core_right [expr {[$core xMax] / double($dbu)}]
 set core_top [expr {[$core yMax] / double($dbu)}]
-set channel 40.0
+set channel $::env(TOP_CHANNEL)
 
 set tables {}
 foreach inst [$block getInsts] {
