@@ -1,10 +1,10 @@
 Killinite-CLU integration notes
 ===============================
 
-Killinite-CLU is delivered as one hard block, ``clu_top``, of 3,559.68 x
-2,627.10 um (Top route 1) on IHP SG13G2, timed at 150 MHz. It contains four
+Killinite-CLU is delivered as one hard block, ``clu_top``, of 3,604.32 x
+2,596.86 um (Top route 5) on IHP SG13G2, timed at 150 MHz. It contains four
 copies of the hardened partition ``clu_part`` (1,499.52 x 1,270.08 um), two
-on each side of a 500 um spine, and 18 SRAMs. The chip connects to it through
+on each side of a 544.80 um spine, and 18 SRAMs. The chip connects to it through
 an event stream in and a cluster stream out (64-bit AXI4-Stream), an SPI
 target for configuration, the test pins and five supply taps for each rail.
 Ports, registers and protocols are in Killinite-CLU interface, and the
@@ -231,13 +231,13 @@ which are the block's only supply pins. A tap is 20 um of its rail on
 TopMetal1, centred at the y below.
 
 =====  =====  =========================  =====================  =====================
-tap    edge   y, of die height 2,627.10  VDD x                  VSS x
+tap    edge   y, of die height 2,596.86  VDD x                  VSS x
 =====  =====  =========================  =====================  =====================
-W1     west   437.85 (1/6)               0.24 to 13.24          15.24 to 28.24
-W2     west   1,313.55 (1/2)             0.24 to 13.24          15.24 to 28.24
-W3     west   2,189.25 (5/6)             0.24 to 13.24          15.24 to 28.24
-E1     east   656.78 (1/4)               3,546.44 to 3,559.44   3,531.44 to 3,544.44
-E2     east   1,970.33 (3/4)             3,546.44 to 3,559.44   3,531.44 to 3,544.44
+W1     west   432.81 (1/6)               0.24 to 13.24          15.24 to 28.24
+W2     west   1,298.43 (1/2)             0.24 to 13.24          15.24 to 28.24
+W3     west   2,164.05 (5/6)             0.24 to 13.24          15.24 to 28.24
+E1     east   649.22 (1/4)               3,591.08 to 3,604.08   3,576.08 to 3,589.08
+E2     east   1,947.65 (3/4)             3,591.08 to 3,604.08   3,576.08 to 3,589.08
 =====  =====  =========================  =====================  =====================
 
 W2 lines up with the channel and the spine centre. From the ring, TopMetal2
