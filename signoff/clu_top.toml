@@ -65,12 +65,12 @@ reason = "lockup latches after each partition, at every change of clock branch a
 
 # CROSSINGS
 # The scan chain that closes with the clk_reg flops ends on one of them, which drives that chain's
-# scan_out port. Stitching by location decides which one: on this layout the second stage of the
-# crossing's core-reset synchroniser, on earlier ones a flop of the SPI target. The port is read
-# only by the tester, while both clocks run on scan_clk.
+# scan_out port. Stitching by location decides which one: on this layout the SPI target's
+# frame_write, on earlier ones the second stage of the crossing's core-reset synchroniser. The
+# port is read only by the tester, while both clocks run on scan_clk.
 [[crossing]]
 scheme = "other"
-from = ["u_cross.u_core_reset.stage2"]
+from = ["u_spi.frame_write"]
 to = ["scan_out*"]
 reason = "the last clk_reg flop of a scan chain drives its scan_out port, which the tester reads only in shift mode, where clk_reg and clk_core are both scan_clk"
 
