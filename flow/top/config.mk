@@ -100,6 +100,9 @@ export ECO_CROSSING_MARGIN ?= 0.15
 # Shift-mode hold pads stay off functional paths with less setup slack than a delay cell
 # (0.71 ns at the slow corner) and the setup margin.
 export ECO_SHIFT_PAD_GUARD ?= 0.8
+# The copies' clock pins are balanced when the tree leaves them more than this apart at the
+# slow corner. It is about a fifth of a leaf buffer's delay.
+export ECO_PART_CLOCK_SPREAD ?= 0.03
 # Edges slower than ECO_SLOW_EDGE on paths within ECO_SLOW_EDGE_WINDOW get a buffer. The window
 # covers the 0.105 ns by which this extraction read a slow-edged path better than sign-off on
 # Partition route 3, with the setup margin on top.

@@ -23,9 +23,53 @@ proc eco_shift_hold {} {
   return $slack
 }
 
+# PARTITION CLOCK PINS
+# The four copies are one block, so their clock pins should see one clock. The tree builder
+# left them up to 0.07 ns apart at the slow corner (Top sign-off 3), and the earliest copy's
+# SRAM clock pins then set the flat skew, because each of them stands two buffer stages early
+# inside the copy. Each copy's leaf buffer takes the size whose arrival at the pin comes
+# nearest the latest copy's without passing it.
+proc eco_part_clock_pins {} {
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq "clu_part"} {
+      lappend pins [get_pins [$inst getName]/clk_core]
+    }
+  }
+  return $pins
+}
+
+proc eco_part_clock_spread {} {
+  set arrivals [lmap pin [eco_part_clock_pins] {get_property $pin arrival_max}]
+  expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}
+}
+
+proc eco_balance_part_clocks {} {
+  set pins [eco_part_clock_pins]
+  set latest [tcl::mathfunc::max {*}[lmap pin $pins {get_property $pin arrival_max}]]
+  foreach pin $pins {
+    set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"]]
+    set best [get_property $driver ref_name]
+    set best_gap [expr {$latest - [get_property $pin arrival_max]}]
+    foreach size {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} {
+      replace_cell $driver $size
+      set gap [expr {$latest - [get_property $pin arrival_max]}]
+      if {$gap >= 0 && $gap < $best_gap} {
+        set best $size
+        set best_gap $gap
+      }
+    }
+    replace_cell $driver $best
+    puts [format "ECO: %s from %s, %.3f ns before the latest copy" [get_full_name $pin] $best $best_gap]
+  }
+}
+
 eco_extract
 eco_report "before"
 set misses [eco_misses]
+set part_clock_spread [eco_part_clock_spread]
+puts [format "ECO before: partition clock pins %.3f ns apart" $part_clock_spread]
+dict set misses part_clock [expr {$part_clock_spread > $::env(ECO_PART_CLOCK_SPREAD)}]
 dict set misses slow_edges [dict size [eco_slow_nets]]
 dict set misses sram_pins [llength [eco_slow_sram_pins]]
 # Shift-mode hold keeps the flow's hold margin, and paths between the two trees keep
@@ -58,6 +102,11 @@ foreach inst [$block getInsts] {
 
 remove_fillers
 global_route -start_incremental
+
+if {[dict get $misses part_clock]} {
+  eco_balance_part_clocks
+  puts [format "ECO after: partition clock pins %.3f ns apart" [eco_part_clock_spread]]
+}
 
 # SHIFT-MODE HOLD
 # Shift-mode hold pads slow functional paths that share their gates, which the shift mode
