@@ -67,7 +67,7 @@ Change
 - The channel between the north and south partitions holds no cells, and no
   signal crosses it. It is 10 um instead of 40 (``TOP_CHANNEL``), and the
   height saved widens the spine from 500.16 to 544.80 um, the widest within
-  the die goal: 3,604.32 x 2,596.86 um, 9,359,895 um2 against 9,360,000.
+  the die goal: 3,604.32 x 2,596.86 um, 9,359,914 um2 against 9,360,000.
 - Global routing runs up to 100 congestion iterations
   (``GLOBAL_ROUTE_ARGS``). It settled at 44 to 77 tracks from the 60th.
 - The tables stay where they were, 60 um below the channel.
@@ -128,7 +128,7 @@ setup, sign-off (slow)             +0.081 ns       +0.096 ns
 hold, sign-off                     +0.131 ns       +0.074 ns
 router violations                  0               0
 spine width                        500.16 um       544.80 um
-die area                           9,351,635 um2   9,359,895 um2
+die area                           9,351,635 um2   9,359,914 um2
 cell area with macros (um2)        8,395,225       8,393,909
 =================================  ==============  ==============
 
