@@ -189,7 +189,7 @@ the north and south margins are rounded up to whole sites and rows:
    W_die = 30.24 (ring) + 1,499.52 + 544.80 (spine) + 1,499.52 + 30.24 = 3,604.32
    H_die = 22.68 + 2 x 1,270.08 + 10 (channel), rounded up to rows, + 22.68 = 2,596.86
 
-The die is 9.36 mm2 (9,359,895 um2): 7.62 in partitions, 1.39 in the spine and
+The die is 9.36 mm2 (9,359,914 um2): 7.62 in partitions, 1.39 in the spine and
 0.35 in the ring, the channel and the edge margins. The channel between the
 north and south partitions holds no cells, and no signal crosses it, since
 every partition's ports face the spine. Of the 40 that the floorplan rules
@@ -208,7 +208,7 @@ Scan chains
 ~~~~~~~~~~~
 
 Each of the eight top chains leaves its partition at the second partition
-chain's ``scan_out`` and runs through about 680 of the top's 5,425 flops to its
+chain's ``scan_out`` and runs through about 680 of the top's 5,426 flops to its
 ``scan_out`` port. The flops are ordered branch by branch from the north end of
 the die, cut into eight equal pieces after the first global placement, and
 each piece goes to the partition pin nearest to its first flop. The 206 flops
@@ -371,7 +371,7 @@ In shift mode both trees run on ``scan_clk``, and the ``clk_reg`` tree alone
 would reach its registers about 3 ns before the ``clk_core`` tree reaches the
 top's registers. The crossing would then miss hold in the capture cycle, and
 ``spi_miso`` would leave far from the mean clock arrival. Delay cells
-(``sg13g2_dlygate4sd2_1``, ten in the current layout) at the root of the
+(``sg13g2_dlygate4sd2_1``, nine in the current layout) at the root of the
 ``clk_reg`` tree bring its mean shift-mode latency to that of the top's
 ``clk_core`` registers, and hold is
 repaired in shift mode after the tree and again in the ECO stage. ``clk_reg``
@@ -383,7 +383,11 @@ would add its delay to every register and eat into the insertion limit.
 The top's tree is balanced against the partitions' internal clock latency,
 which their timing views carry. The partition's leaves are farther from its
 pin than most of the top's leaves are from the root, so the top's leaves
-take the extra delay.
+take the extra delay. The tree builder leaves the four copies' clock pins up
+to 0.07 ns apart, and each copy's SRAM clock pins then follow its pin. The
+ECO stage therefore sizes the leaf buffer in front of each copy's pin so that
+the pins arrive within 0.035 ns of each other at the slow corner (Top
+sign-off 3).
 
 Insertion delay and skew
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -409,11 +413,11 @@ Sign-off measures the top's own registers only, so insertion delay and skew
 across both levels are measured flat by the project's insertion-delay script.
 
 Measured flat on sign-off's parasitics of the final layouts (run record Top
-sign-off 2), the insertion delay is 4.16 ns at the slow corner and 1.75 ns at
-the fast one. The skew is 0.69 and 0.30 ns over registers and SRAM clock
-pins, and 0.45 and 0.20 ns over registers alone. Both levels move their
+sign-off 4), the insertion delay is 4.12 ns at the slow corner and 1.72 ns at
+the fast one. The skew is 0.62 and 0.27 ns over registers and SRAM clock
+pins, and 0.38 and 0.15 ns over registers alone. Both levels move their
 SRAMs' clock pins up the tree for their read paths, so they are reached
-first, and the latest sinks are the top's accumulator registers.
+first, and the latest sinks are the top's sorter registers.
 
 Halo path
 ~~~~~~~~~

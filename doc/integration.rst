@@ -11,7 +11,7 @@ Ports, registers and protocols are in Killinite-CLU interface, and the
 floorplan, grid and clock tree in Killinite-CLU floorplan, clocking and
 power.
 
-Both levels are signed off (Partition sign-off 3 and Top sign-off 2), and
+Both levels are signed off (Partition sign-off 4 and Top sign-off 4), and
 the views below are written from those layouts.
 
 Hand-off views
@@ -86,9 +86,9 @@ clock         pin at      frequency      notes
 The three clocks are asynchronous to each other, and every crossing is inside
 the top. The tree of ``clk_core`` runs from its pin down the spine to a root
 at the spine centre, where the test clock mux sits, and on to the partitions'
-clock pins and the top's registers. The ``clk_reg`` tree has ten delay cells
+clock pins and the top's registers. The ``clk_reg`` tree has nine delay cells
 at its root, which match its shift-mode latency to that of the ``clk_core``
-tree (Top route 1).
+tree (Top route 5).
 
 Clock latency
 ~~~~~~~~~~~~~
@@ -114,11 +114,12 @@ arrival, and the top's tree is balanced against this internal delay, so the
 top's leaves take the extra delay and arrive close to the partitions'
 registers.
 
-Across both levels, the flat insertion delay from the ``clk_core`` pin was
-3.98 ns at the slow corner with 0.66 ns of skew over registers and SRAMs
-(Top route 2), against limits of 6.0 and 0.7 ns. On its own extraction,
-sign-off measured a latency of 4.63 ns to the top's registers, with 0.36 ns of
-skew (Top sign-off 1).
+Across both levels, the flat insertion delay from the ``clk_core`` pin is
+4.12 ns at the slow corner and 1.72 ns at the fast one, with 0.62 ns of skew
+over registers and SRAM clock pins at the slow corner and 0.38 ns over
+registers alone, against limits of 6.0 and 0.7 ns (Top sign-off 4, with
+sign-off's parasitics). On its own extraction, sign-off measured a latency
+of 4.58 ns to the top's registers, with 0.29 ns of skew among them.
 
 Port budgets
 ------------
@@ -259,34 +260,35 @@ virus power, so each level's sign-off limit is its share divided by 1.25:
 ================  =================  ===============  ==========  ======================================
 level             at 1.25 x virus    at virus power   at 1.20 V   measured at virus power
 ================  =================  ===============  ==========  ======================================
-top               1.4%               1.12%            13.4 mV     0.364%, 4.36 mV (Top sign-off 1)
-partition         0.6%               0.48%            5.8 mV      0.163%, 1.96 mV (Partition sign-off 2)
+top               1.4%               1.12%            13.4 mV     0.350%, 4.20 mV (Top sign-off 4)
+partition         0.6%               0.48%            5.8 mV      0.163%, 1.95 mV (Partition sign-off 4)
 sum               2.0%               1.6%             19.2 mV
 ================  =================  ===============  ==========  ======================================
 
 The drop in the chip's pads, package and supply network before the taps is
 outside this budget.
 
-Top sign-off 1 solved the top with the ten taps as ideal sources at the virus
-run's power of 171.5 mW, of which 4 x 33.14 mW in the partitions. The worst
-drop by tap region was:
+The closing run's drop maps (``make ir-maps``, Top sign-off 4) solve the top
+with the ten taps as ideal sources at the virus run's power of 149.7 mW, each
+copy at its own activity. The worst drop among the pins nearest to each tap
+was:
 
 =======  ==========  ==========
 region   VDD (mV)    VSS (mV)
 =======  ==========  ==========
-W1       3.82        3.34
-W2       3.86        3.99
-W3       3.65        3.96
-E1       4.16        4.10
-E2       3.87        4.36
-centre   3.85        3.77
+W1       3.74        3.36
+W2       4.20        3.93
+W3       3.77        3.51
+E1       4.18        3.95
+E2       3.56        3.62
 =======  ==========  ==========
 
-The partitions' supply pins stood at 2.52 to 3.58 mV. With the 1.96 mV
-inside the partition at the activity of ``u_part_nw`` (Partition sign-off 2),
-the worst copy reaches about 5.5 mV (0.46%) from the taps to its cells, or
-0.58% at 1.25 times virus power against the 2%. The drop inside the other
-three copies, at their own activity, was not computed.
+The partitions' supply pins stood at 2.37 to 2.64 mV, and inside each copy
+the worst drop was 2.21 to 2.33 mV. The worst copy, ``u_part_se``, reaches
+4.98 mV (0.415%) from the taps to its cells, or 0.52% at 1.25 times virus
+power against the 2%. These maps come from the project's own solver, which
+read 0.4 to 0.5 mV above sign-off's on the same layouts (Static drop maps
+1).
 
 The current at each tap at virus power was not reported. At 171.5 mW the
 block draws about 143 mA on each rail, and with each tap's share in Top
@@ -347,15 +349,15 @@ placement.
 - The top has eight chains. Top chain ``2p + h`` enters at ``scan_in[2p+h]``,
   runs through partition ``p``'s chains ``2h`` and ``2h+1``, which the RTL
   joins, and then through a share of the top's own registers to
-  ``scan_out[2p+h]``. The top's 5,425 registers (206 on ``clk_reg``) are
+  ``scan_out[2p+h]``. The top's 5,426 registers (206 on ``clk_reg``) are
   ordered branch by branch from the north end of the die and cut into eight
-  pieces of 679 (one of 672), each given to the partition pin nearest to its
+  pieces of 679 (one of 673), each given to the partition pin nearest to its
   first register. The ``clk_reg`` registers close one chain, which chain
   depending on the layout. A lockup latch stands after each partition, ahead
   of the ``clk_reg`` segment and at every other change of branch, 107 in all
-  (Top place 1).
-- A top chain is 4,124 registers (one of 4,117), so one load takes 4,124
-  ``scan_clk`` cycles, 165 us at 25 MHz (Top route 1). The scan shift check
+  (Top route 5).
+- A top chain is 4,124 registers (one of 4,118), so one load takes 4,124
+  ``scan_clk`` cycles, 165 us at 25 MHz (Top route 5). The scan shift check
   shifted 160 bits through each of the eight chains of the final netlists
   without error, with all 32,985 scan registers on a chain (Partition
   sign-off 1). No chain ends on a register that feeds only other registers'
@@ -411,8 +413,8 @@ and ``tb/cell_models.sv``, and pass ``+test=virus`` (``+period_ns`` and
 ``+seed`` are optional). It takes about 2 ms of simulated time, 15 s on the
 RTL (Top sign-off 1).
 
-In Top sign-off 1 the virus ran at an interval of 601.7 cycles, in a window
-of 24.1 us, and the block drew 171.5 mW, each partition 33.14 mW of it.
+In Top sign-off 4 the virus ran at an interval of 604.2 cycles, in a window
+of 24.2 us, and the block drew 170.0 mW, each partition 33.04 mW of it.
 
 Sizing parameter
 ----------------
@@ -439,9 +441,9 @@ because a lane's 96 cells do not fit a 64-word table.
 =========  =====  =====================  ==========================================  ======================
 level      LANES  cells at synthesis     cell area of the final layout               record
 =========  =====  =====================  ==========================================  ======================
-clu_part   2      47,662                 953,318 um2, with macros 1,246,830 um2      Partition sign-off 2
+clu_part   2      47,662                 953,333 um2, with macros 1,246,844 um2      Partition sign-off 4
 clu_part   3      not synthesised        --                                          --
-clu_top    2      29,164                 681,240 um2, without partitions and macros  Top sign-off 1
+clu_top    2      29,331                 674,665 um2, without partitions and macros  Top sign-off 4
 =========  =====  =====================  ==========================================  ======================
 
 Known limits
@@ -449,9 +451,9 @@ Known limits
 
 - Neighbor tables are written only with no event in flight, because of the
   start race in Killinite-CLU interface, section Where requests meet.
-- The top's sign-off is open on one setup path of 1.3 ps (Top sign-off 1).
-  Flat timing of the shift and mbist modes, and the power and IR drop of each
-  partition copy at its own activity, have not been run.
+- The top's global route ends 62 tracks over its adjusted capacity beside
+  the accumulator tables (Top route 5). Detailed routing is clean, and DRC
+  and LVS pass.
 - The SDC needs sign-off's procedure ``at_mean_arrival`` (see Hand-off
   views).
 - LANES = 3 is supported in the RTL and checked by lint and elaboration
