@@ -40,4 +40,5 @@ ir_hotspots_2     clu_top    global route   --        --       --        --     
 top_signoff_3     clu_top    sign-off       +0.096    0        +0.074    62        0      8,393,909      93%
 part_signoff_4    clu_part   sign-off       +0.075    0        +0.069    0         0      1,246,844      66%
 top_signoff_4     clu_top    sign-off       +0.061    0        +0.072    62        0      8,393,684      93%
+release_2         both       release        +0.061    0        +0.069    62        0      --             --
 ================  =========  =============  ========  =======  ========  ========  =====  =============  ====

@@ -8,7 +8,7 @@ clusters, largest first, on a second stream. It is built on IHP SG13G2 at 150 MH
 
 ![The routed top: four partitions, two per side of the spine, the east pair mirrored](doc/images/clu_top.png)
 
-The picture is written by `scripts/layout_picture` from the top's final DEF, layout of commit 9f04158.
+The picture is written by `scripts/layout_picture` from the top's final DEF, layout of commit b379a3d.
 
 The Killinite-CLU specification, the interface, the floorplan, clocking and power plan, the design
 review and the integration notes are in `doc/`. The installed `signoff` command is the project's
@@ -17,49 +17,53 @@ and the step each runs are listed in the Tools notes in `tools/`.
 
 ## Status
 
-Figures in this README come from the closing run at commit 9f04158 (run records Partition sign-off
-3 and Top sign-off 2): `make signoff THREADS=8 SIGNOFF_RECORD=--record` on a clean clone, which built
-both levels from the committed files to GDS and views, then ran the partition's whole sign-off, the
-top's, and every project check. In that invocation the top's sign-off failed one crossings item
-(the scan chain on `clk_reg` now ends in the crossing, not in the SPI target) and the two
-extraction-gap steps stopped on a Makefile variable. Both were corrected, and the top's whole
-sign-off and the extraction gaps ran again on the same layout at commit 8ea2dc7. Rows that name
-another run say so.
+Figures in this README come from the closing run at commit b379a3d (run records Partition sign-off
+4 and Top sign-off 4): `make signoff THREADS=8 SIGNOFF_RECORD=--record` on a clean clone, which built
+both levels from the committed files to GDS and views, ran the partition's whole sign-off, the top's,
+the extraction gap of each level and every project check, and passed every step in that one
+invocation. Rows that name another run say so.
 
-- The partition is **signed off**: SIGNOFF PASS, 29 checks (Partition sign-off 3).
-- The top is **signed off**: SIGNOFF PASS, 30 checks (Top sign-off 2).
+- The partition is **signed off**: SIGNOFF PASS, 29 checks (Partition sign-off 4).
+- The top is **signed off**: SIGNOFF PASS, 30 checks (Top sign-off 4).
 - **Release 1.0**: `make release` on the same clone and layouts gave SIGNOFF PASS with the release
-  bars at both levels, the record check included (run record Release 1).
+  bars at both levels, the record check included (run record Release 2).
 - Every project check passes on the final netlists: four-state, scan shift through every chain, the
   BIST with stuck bits, flat timing in the func, shift and mbist modes at slow and fast, the clock
   report, power of the three workloads, the virus report and the IR maps. The extraction gap of
   each level is within its ECO's margin.
-- CI (`make ci`) passed on clean clones with an empty HOME at 9f04158 and at 26b45a6: 19 steps in
-  30.5 and 28 minutes, with two steps side by side on three threads while the closing and release
-  runs used eight more cores.
+- CI (`make ci`) passed on clean clones with an empty HOME at b379a3d and at da34f36: 19 steps in 17
+  and 15 minutes, with two steps side by side on three threads while the closing or release run used
+  eight more cores.
 
-Closed in this round: the extraction gap between the flow and sign-off (via resistance and a
-capacitance scale per corner, Extraction gap 1), the top's setup miss, the ECO's slow-edge and
-SRAM-pin steps, the distributor's start condition under table writes (RTL, commit efac30f, found
-while the interface was written), flat timing in every mode on sign-off's parasitics (Flat timing 1),
-the clock latency figures (Clock latency 1), the mutant tests (28 of 30 at both levels), `make
-signoff` and `make release`, hand-off views with each mode's SDC, the interface and integration
-notes, the virus report, and the IR maps of every instance at its own activity.
+Closed in this round:
+
+- Global routing of the top from 1,149 to 62 tracks over its adjusted capacity: a 10 um channel
+  between the north and south partitions, which holds no cells, and the height saved given to a
+  544.80 um spine, within the die goal, with global routing run to convergence (Top route 5).
+- Shift-mode hold pads are kept off setup-critical functional paths, which had cost 0.94 ns at an
+  accumulator table's data pin (Top route 5).
+- The flat skew over registers and SRAM clock pins, 0.708 ns on the new layout against 0.7, is now
+  0.617 ns: the ECO sizes the leaf buffers of the four partitions' clock pins so that they arrive
+  within 0.035 ns of each other (Top sign-off 3).
+- One `make signoff` from a clean checkout passes at both levels with every project check.
 
 Open:
 
-- Global routing of the top ends 1,149 tracks over its adjusted capacity (none over the real
-  capacity), beside the accumulator tables, and detailed routing closes with no violation. The
-  tables stand back to back in the spine and block Metal1 to Metal4, so every route between the
-  spine's two sides goes round their ends. Metal5 cleared it (2 tracks), but the specification
-  keeps signals on Metal1 to Metal4 (Top route 3, Withdrawn). Lower density, a half-density band at
-  the spine centre and keep-outs along the spine's edges made it worse (Top route 3).
-- The IR hot spots are found and named but not cleared. Denser spine straps took the top's worst
-  drop down by 14 to 18%, but also took 27% more tracks of global routing in the spine, and were
-  not adopted (IR hot spots 1). Every spot is within its share of the budget.
-- One `make signoff` from a clean checkout has not yet passed in a single invocation; the steps
-  that failed in the closing run passed when run again on the same layout after their fixes.
-- The bench's runs take 51 s together on a loaded machine, over the 40 s that the bench aims at.
+- Global routing of the top ends 62 tracks over its adjusted capacity (47 gcell edges, none over the
+  real capacity) at the north-west corner of the ping table, where the routes that pass the tables'
+  north end meet the west column's links north. Detailed routing is clean. Sixteen changes of
+  the tables, channel and spine were tried (Top route 5), and the figure swings by up to 1,000 tracks
+  between placements that differ little. It stands in `signoff/pending`.
+- The IR hot spots are found and named but not cleared. Denser spine straps (IR hot spots 1), and
+  spread clock cells, wider spine straps, more cuts in the spine's stacks and wider partition
+  straps (IR hot spots 2) either cost global routing or did not close timing, so none was adopted.
+  Every spot is within its share of the budget, the worst at 21.9% of it.
+- The scan chain that closes with the `clk_reg` flops ends on whichever of them stitching places
+  last, and that flop drives a `scan_out` port. The top's `[[crossing]]` entry names the flop of the
+  current layout (`u_spi.frame_write`), so a layout that ends the chain elsewhere fails crossings
+  until the entry follows it (Top sign-off 3).
+- The bench's runs took 51 s together on a loaded machine (Partition sign-off 3), over the 40 s that
+  the bench aims at.
 - The accumulator's table data input is computed after a register, through the cache's sum, not
   registered at the SRAM's pins as the plan has it. The path passes with margin, and the RTL is
   frozen.
@@ -78,26 +82,26 @@ table word was written during events). The top now synthesizes to 29,331 cells.
 
 | figure | target | measured | run |
 | --- | --- | --- | --- |
-| clock `clk_core`, setup at slow | 150 MHz, no negative slack | partition +0.075 ns, top +0.081 ns | part_signoff_3, top_signoff_2 |
-| hold at fast, every mode | no negative slack | partition +0.069 ns, top +0.131 ns | part_signoff_3, top_signoff_2 |
-| flat timing across both levels | no negative slack, every mode | setup +0.072 ns (func and mbist, slow), hold +0.069 ns (fast) | closing run, `make flat-timing` |
-| event interval, virus run | 640 cycles at most | 604.2 cycles | part_signoff_3, `+test=virus` |
-| cells per partition | 29,000 planned, 87,000 at most | 47,662 at synthesis | part_signoff_3 |
-| cells at the top | 20,000 planned, 60,000 at most | 29,331 at synthesis | top_signoff_2 |
+| clock `clk_core`, setup at slow | 150 MHz, no negative slack | partition +0.075 ns, top +0.061 ns | part_signoff_4, top_signoff_4 |
+| hold at fast, every mode | no negative slack | partition +0.069 ns, top +0.072 ns | part_signoff_4, top_signoff_4 |
+| flat timing across both levels | no negative slack, every mode | setup +0.072 ns (func and mbist, slow), hold +0.050 ns (shift, fast) | closing run, `make flat-timing` |
+| event interval, virus run | 640 cycles at most | 604.2 cycles | part_signoff_4, `+test=virus` |
+| cells per partition | 29,000 planned, 87,000 at most | 47,662 at synthesis | part_signoff_4 |
+| cells at the top | 20,000 planned, 60,000 at most | 29,331 at synthesis | top_signoff_4 |
 | LANES | 2 planned, 1 to 3 accepted | 2 | specification, Sizing |
-| die area, partition | 1,905,000 um2 at most | 1,904,510 um2 (1,499.52 x 1,270.08 um) | part_signoff_3 |
-| die area, top | 9,360,000 um2 at most | 9,351,635 um2 (3,559.68 x 2,627.10 um) | top_signoff_2 |
-| insertion delay | 6.0 ns at most | 4.157 ns flat at slow, 1.747 ns at fast | closing run, `make clock-report` |
-| clock skew | 0.7 ns at most | 0.686 ns at slow with SRAM clock pins (0.303 fast); 0.446 ns over registers (0.200 fast) | closing run, `make clock-report` |
-| idle standard-cell power | 15% of sustained at most | 11.1% (9.48 of 85.26 mW) | closing run, `make power` on the final netlists with wires, typical |
-| virus standard-cell power | 1.3 times sustained at least | 1.329 times (113.28 mW) | the same |
+| die area, partition | 1,905,000 um2 at most | 1,904,510 um2 (1,499.52 x 1,270.08 um) | part_signoff_4 |
+| die area, top | 9,360,000 um2 at most | 9,359,914 um2 (3,604.32 x 2,596.86 um) | top_signoff_4 |
+| insertion delay | 6.0 ns at most | 4.116 ns flat at slow, 1.724 ns at fast | closing run, `make clock-report` |
+| clock skew | 0.7 ns at most | 0.617 ns at slow with SRAM clock pins (0.269 fast); 0.377 ns over registers (0.151 fast) | closing run, `make clock-report` |
+| idle standard-cell power | 15% of sustained at most | 11.2% (9.55 of 85.07 mW) | closing run, `make power` on the final netlists with wires, typical |
+| virus standard-cell power | 1.3 times sustained at least | 1.323 times (112.56 mW) | the same |
 | virus activity | every lane changes state each iteration, every SRAM cycles | 8 of 8 lanes in 51 of 51 iterations, 18 SRAMs enabled on every port | closing run, `make virus-report` |
-| static IR drop, partition | 0.48% at virus power | 0.163% (1.95 mV) | part_signoff_3 |
-| static IR drop, top | 1.12% at virus power | 0.416% (4.99 mV) | top_signoff_2 |
-| drop from the taps to a copy's cells | 2% at 1.25 times virus power | 4.98 mV at most (26% of the budget, u_part_se VDD) | closing run, `make ir-maps` |
-| mutants | 26 of 30, 14 of 20 in control | partition 93% and 80% in control, top 93% and 90% | part_signoff_3, top_signoff_2 |
-| coverage | 90% lines and branches | partition 99.66% and 99.60%, top 99.79% and 99.54% | part_signoff_3, top_signoff_2 |
-| scan shift through every chain | all chains shift | 8 chains of 4,124 flops, no bit wrong | closing run, `make scan-shift` |
+| static IR drop, partition | 0.48% at virus power | 0.163% (1.95 mV) | part_signoff_4 |
+| static IR drop, top | 1.12% at virus power | 0.350% (4.20 mV) | top_signoff_4 |
+| drop from the taps to a copy's cells | 2% at 1.25 times virus power | 4.98 mV at most (25.9% of the budget, u_part_se VDD) | closing run, `make ir-maps` |
+| mutants | 26 of 30, 14 of 20 in control | partition 93% and 80% in control, top 93% and 90% | part_signoff_4, top_signoff_4 |
+| coverage | 90% lines and branches | partition 99.66% and 99.60%, top 99.79% and 99.55% | part_signoff_4, top_signoff_4 |
+| scan shift through every chain | all chains shift | 8 chains of 4,124 flops (one of 4,118), no bit wrong | closing run, `make scan-shift` |
 | BIST on the final netlists | passes clean, fails on a stuck bit | clean pass, 3 of 3 stuck bits caught | closing run, `make bist-netlist` |
 
 The die is larger than the plan's estimate because each lane selects six neighbor states a cycle from
