@@ -71,7 +71,8 @@ Open:
 RTL freeze: the RTL is frozen at commit 0c5fd7a. At that commit the partition synthesizes to
 47,666 cells, 0.72 mm2 of standard cells (1.02 mm2 with its four SRAMs), and the top's own logic to
 29,087 cells, 0.49 mm2 (0.59 mm2 with its two SRAMs). At 63% partition utilisation and 40 um channels
-the partition is 1,500 x 1,270 um and the die 3,560 x 2,627 um. A later RTL change needs a reason from
+the partition is 1,500 x 1,270 um and the die 3,560 x 2,627 um (3,604 x 2,597 um since Top route 5, with a
+10 um channel and a wider spine). A later RTL change needs a reason from
 a report, a review or a failing test, written in its commit. Two changes came after the freeze: six
 of the top's clock gates also run during reset (commit 54dc412, for gate simulation that failed from
 a random start), and the distributor starts an event only after two cycles in which every partition
