@@ -82,7 +82,7 @@ export HOLD_SLACK_MARGIN      = 0.1
 # ROUTING AND FILL
 # Global routing was still removing overflow when it reached the flow's 30 congestion
 # iterations, and settles within 100 (Top route 5).
-export PRE_GLOBAL_ROUTE_TCL = $(TOP_DIR)/antennas.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_DIR)/pre_route.tcl
 export GLOBAL_ROUTE_ARGS    = -congestion_iterations 100 -congestion_report_iter_step 25 -verbose
 export FILL_CELLS           = sg13g2_fill_1 sg13g2_fill_2
 
