@@ -133,12 +133,18 @@ proc port_budget {reference inputs outputs max} {
 set test_inputs [get_ports {scan_in* scan_en}]
 set test_outputs [get_ports {scan_out* bist_done bist_fail}]
 
-if {$sdc_mode eq "shift"} {
+# The top's ECO also sets the shift mode's budgets, once it has made scan_clk the clock of both trees.
+proc shift_port_budgets {period} {
     # Every register runs on scan_clk. The tester gets 40% of its period on each side.
     set scan [at_mean_arrival scan_clk]
     port_budget $scan [get_ports {evt_tdata* evt_tvalid evt_tlast clu_tready spi_cs_n spi_mosi}] \
-        [get_ports {evt_tready clu_tdata* clu_tvalid clu_tlast spi_miso}] [expr {0.4 * $scan_period}]
-    port_budget $scan $test_inputs $test_outputs [expr {0.4 * $scan_period}]
+        [get_ports {evt_tready clu_tdata* clu_tvalid clu_tlast spi_miso}] [expr {0.4 * $period}]
+    port_budget $scan [get_ports {scan_in* scan_en}] [get_ports {scan_out* bist_done bist_fail}] \
+        [expr {0.4 * $period}]
+}
+
+if {$sdc_mode eq "shift"} {
+    shift_port_budgets $scan_period
 } else {
     set core [at_mean_arrival clk_core]
     set reg [at_mean_arrival clk_reg]

@@ -273,6 +273,46 @@ if {$shift_hold < $::env(HOLD_SLACK_MARGIN)} {
   eco_repair_shift_hold
   eco_report "after the second shift-mode hold repair"
 }
+# SHIFT-MODE PORT HOLD
+# The shift mode's port budgets count from the register nearest the mean scan_clk arrival, so a
+# layout that moves that register can leave an input with little hold to the latest registers
+# (+0.004 ns at sign-off and -0.001 ns flat on the layout of IR hot spots 3). The repair above
+# leaves the ports untimed. This session reads those paths up to 0.2 ns worse than sign-off, so
+# each input path of the shift mode with less than ECO_PAD_MARGIN of hold takes one small buffer
+# at its end's data pin, where the end's functional setup slack carries it.
+set port_pad_master sg13g2_buf_1
+set port_pad_guard 0.3
+proc eco_port_hold_ends {} {
+  shift_clock 1 0.0 1
+  set ends {}
+  foreach path [find_timing_paths -from [all_inputs] -path_delay min -group_path_count 500 \
+      -endpoint_path_count 1 -slack_max $::env(ECO_PAD_MARGIN)] {
+    lappend ends [get_full_name [get_property $path endpoint]]
+  }
+  shift_clock 0
+  read_sdc $::env(CLU_SDC_FILE)
+  set_propagated_clock [all_clocks]
+  return $ends
+}
+
+set port_pads 0
+set port_kept 0
+foreach end_pin [eco_port_hold_ends] {
+  set setup_path [lindex [find_timing_paths -to [get_pins $end_pin] -path_delay max] 0]
+  if {$setup_path eq "" || [get_property $setup_path slack] < $port_pad_guard} {
+    incr port_kept
+    continue
+  }
+  set name hold_port_$port_pads
+  insert_buffer -buffer_cell $port_pad_master -load_pins [get_pins $end_pin] -buffer_name $name \
+    -net_name ${name}_net
+  incr port_pads
+}
+puts "ECO: $port_pads buffers on shift-mode input paths, $port_kept ends without the setup slack for one"
+if {$port_pads} {
+  eco_report "after the shift-mode port hold buffers"
+}
+
 detailed_placement
 check_placement
 
@@ -324,6 +364,7 @@ check_placement
 eco_extract
 eco_report "after"
 puts [format "ECO after: shift hold %.3f ns" [eco_shift_hold]]
+puts "ECO after: [llength [eco_port_hold_ends]] shift-mode input paths with less than ECO_PAD_MARGIN of hold"
 
 write_db $results/6_1_fill.odb
 write_sdc -no_timestamp $results/6_1_fill.sdc

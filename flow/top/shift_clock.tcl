@@ -57,8 +57,9 @@ proc tree_means {block} {
 
 # The SDC must be read again after shift_clock 0, because the functional clocks are gone.
 # With a crossing margin, the clk_reg tree gets a clock of its own behind its mux, and paths
-# between the two trees take that much more hold uncertainty than the others.
-proc shift_clock {on {crossing_margin 0.0}} {
+# between the two trees take that much more hold uncertainty than the others. With port budgets,
+# the ports are timed against scan_clk as in sign-off's shift mode.
+proc shift_clock {on {crossing_margin 0.0} {port_budgets 0}} {
   if {$on} {
     delete_clock [get_clocks {clk_core clk_reg}]
     unset_case_analysis [get_ports {test_mode scan_clk}]
@@ -76,6 +77,10 @@ proc shift_clock {on {crossing_margin 0.0}} {
       }
     }
     set_propagated_clock [all_clocks]
+    if {$port_budgets} {
+      # The ports take sign-off's shift-mode budgets, from the procedure that the SDC defines.
+      shift_port_budgets 40.0
+    }
   } else {
     delete_clock [get_clocks scan_clk*]
     unset_case_analysis [get_ports test_mode]
