@@ -41,4 +41,8 @@ top_signoff_3     clu_top    sign-off       +0.096    0        +0.074    62     
 part_signoff_4    clu_part   sign-off       +0.075    0        +0.069    0         0      1,246,844      66%
 top_signoff_4     clu_top    sign-off       +0.061    0        +0.072    62        0      8,393,684      93%
 release_2         both       release        +0.061    0        +0.069    62        0      --             --
+ir_hotspots_3     clu_top    static drop    --        --       --        --        --     --             --
+part_signoff_5    clu_part   sign-off       +0.075    0        +0.069    0         0      1,246,844      66%
+top_signoff_5     clu_top    sign-off       +0.121    0        +0.042    323       0      8,398,628      93%
+release_3         both       release        +0.075    0        +0.042    323       0      --             --
 ================  =========  =============  ========  =======  ========  ========  =====  =============  ====
