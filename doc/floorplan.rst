@@ -275,7 +275,12 @@ top        TopMetal1             vertical    spine straps in VSS and VDD pairs  
 Widths and pitches are for each rail, with VDD and VSS straps alternating.
 In both levels each via stack from a rail to a TopMetal1 strap has two cuts
 in a row. A stack as wide as the strap blocks about nine Metal2 and Metal4
-tracks under every strap, which global routing could not spare. The ring is
+tracks under every strap, which global routing could not spare. In the
+top's spine, once the clock tree is placed, the stacks on the rails of the
+large clock buffers (``sg13g2_buf_8`` and ``sg13g2_buf_16``, within 60 um)
+and within 100 um of the clock root take four cuts a level from Via1 to
+Via4. The west column beside the channel keeps two, because the west
+partitions' links run north and south there. The ring is
 2 + 13 + 2 + 13 = 30 with the edge gap. The SRAMs' supply pins
 (``VDD!``, ``VDDARRAY!``, ``VSS!``) run north-south on Metal4, and the Metal5
 straps cross them. Turned by 90 degrees, the accumulator tables have these
