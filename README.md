@@ -38,10 +38,10 @@ Closed in this round:
 
 - The top's worst IR spots fell by 12% on VDD: the spine's via stacks beside the large clock buffers
   take four cuts a level from Via1 to Via4, added after the tree so that placement stays. The top's
-  worst drop went from 4.20 to 3.71 mV on VDD and from 3.95 to 3.80 mV on VSS, the accumulator
-  tables' from 4.13 to 3.62 mV, and the worst pins at the taps from 3.56 to 4.20 mV to 3.23 to 3.71
-  mV (`make ir-maps`, run records IR hot spots 3 and Top sign-off 5). Sign-off's IR check reads the
-  top at 0.319% (3.83 mV) against 0.350% before.
+  worst drop went from 4.20 to 3.71 mV on VDD and from 3.95 to 3.80 mV on VSS, and the accumulator
+  tables' from 4.13 to 3.62 mV. The worst pins near the five VDD taps read 3.23 to 3.71 mV, against
+  3.56 to 4.20 mV before (`make ir-maps`, run records IR hot spots 3 and Top sign-off 5). Sign-off's
+  IR check reads the top at 0.319% (3.83 mV) against 0.350% before.
 - The drop at a hot spot was split by layer: 2.6 of the 4.2 mV build up in the ring and TopMetal2
   between the taps and the spine, which the supply plan sets, 1.3 mV in the stacks and 0.5 mV in
   the Metal1 rails (IR hot spots 3).
