@@ -31,8 +31,9 @@ invocation. Rows that name another run say so.
   BIST with stuck bits, flat timing in the func, shift and mbist modes at slow and fast, the clock
   report, power of the three workloads, the virus report and the IR maps. The extraction gap of
   each level is within its ECO's margin.
-- CI (`make ci`) passed on a clean clone with an empty HOME at d235679: 19 steps in 21 minutes, with
-  two steps side by side on three threads while the closing run used eight more cores.
+- CI (`make ci`) passed on clean clones with an empty HOME at d235679 and at daacd32: 19 steps in 21
+  and 15 minutes, with two steps side by side on three threads (at d235679 while the closing run used
+  eight more cores).
 
 Closed in this round:
 
