@@ -159,7 +159,10 @@ Not cleared
 - Each copy's worst region is unchanged. The drop at its supply pins is
   the ring's and TopMetal2's, which the supply plan sets, and the drop
   inside would need the partition's stacks changed, its layout and views
-  redone, and the top placed again on them.
+  redone, and the top placed again on them. On the final partition of Top
+  sign-off 5, four cuts a level in every one of its stacks (drop maps only,
+  not routed) took ``u_part_se``'s own worst drop from 2.33 to 1.70 mV and
+  its path from the taps from 4.98 to 4.34 mV.
 - Global routing ends 323 tracks over its adjusted capacity, against 62
   before. Detailed routing is clean, and the figure stands in
   ``signoff/pending``. A full global route again after the repairs, on a
