@@ -29,6 +29,19 @@ proc eco_misses {} {
     fanout [sta::max_fanout_violation_count]
 }
 
+# Slew, capacitance and fanout are repaired first, then setup, then hold, each where missed.
+proc eco_repair {misses} {
+  if {[dict get $misses slew] || [dict get $misses capacitance] || [dict get $misses fanout]} {
+    repair_design -slew_margin $::env(ECO_LIMIT_MARGIN) -cap_margin $::env(ECO_LIMIT_MARGIN)
+  }
+  if {[dict get $misses setup]} {
+    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
+  }
+  if {[dict get $misses hold]} {
+    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+  }
+}
+
 proc eco_report {when} {
   puts [format "ECO %s: setup %.3f ns, hold %.3f ns, slew and capacitance %.0f%% and %.0f%% below their limits, %d fanout" \
     $when [worst_slack -max] [worst_slack -min] [expr {100 * [sta::max_slew_check_slack_limit]}] \
@@ -101,4 +114,66 @@ proc eco_buffer_sram_pins {iterms} {
     incr count
   }
   puts "ECO: $count SRAM pins buffered at the pin"
+}
+
+# REROUTING
+# Cells that exist now are recorded, so that the nets of new, resized or moved cells can be
+# rerouted.
+proc eco_snapshot {} {
+  set before [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  }
+  return $before
+}
+
+# The nets of cells that are new, resized or moved since the snapshot, and the nets named, lose
+# their wires and are routed again. The router can stop with a few violations left; another
+# call starts from its wires and usually clears them. Fill, supply connections and extraction
+# follow.
+proc eco_reroute {before extra_nets} {
+  set block [ord::get_db_block]
+  set touched {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name]
+        || [dict get $before $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+          dict set touched [$net getName] $net
+        }
+      }
+    }
+  }
+  foreach name $extra_nets {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} {
+      dict set touched $name $net
+    }
+  }
+  foreach net [dict values $touched] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "ECO: [dict size $touched] nets to route again"
+  global_route -end_incremental
+
+  set drc_report $::env(REPORTS_DIR)/6_0_eco_drc.rpt
+  for {set round 1} {$round <= 4} {incr round} {
+    detailed_route -output_drc $drc_report -verbose 1
+    set report [open $drc_report]
+    set violations [regexp -all -line {^violation type:} [read $report]]
+    close $report
+    puts "ECO: routing round $round left $violations violations"
+    if {$violations == 0} {
+      break
+    }
+  }
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  check_placement
+  eco_extract
 }

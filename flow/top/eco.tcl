@@ -92,13 +92,8 @@ if {![tcl::mathop::+ {*}[dict values $misses]]} {
 }
 
 # REPAIR
-# Cells that exist now are recorded, so that the nets of new, resized or moved cells can be
-# rerouted.
 set block [ord::get_db_block]
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-}
+set before [eco_snapshot]
 
 remove_fillers
 global_route -start_incremental
@@ -254,15 +249,7 @@ if {$moved} {
   repair_design -slew_margin $::env(ECO_LIMIT_MARGIN) -cap_margin $::env(ECO_LIMIT_MARGIN)
 }
 
-if {[dict get $misses slew] || [dict get $misses capacitance] || [dict get $misses fanout]} {
-  repair_design -slew_margin $::env(ECO_LIMIT_MARGIN) -cap_margin $::env(ECO_LIMIT_MARGIN)
-}
-if {[dict get $misses setup]} {
-  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
-}
-if {[dict get $misses hold]} {
-  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
-}
+eco_repair $misses
 eco_buffer_sram_pins [eco_slow_sram_pins]
 eco_buffer_slow_edges [eco_slow_nets]
 
@@ -315,54 +302,29 @@ if {$port_pads} {
 
 detailed_placement
 check_placement
+eco_reroute $before $moved_nets
+eco_report "after"
 
-set touched {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before $name]
-      || [dict get $before $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        dict set touched [$net getName] $net
-      }
-    }
-  }
-}
-foreach name $moved_nets {
-  set net [$block findNet $name]
-  if {$net ne "NULL"} {
-    dict set touched $name $net
-  }
-}
-foreach net [dict values $touched] {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-puts "ECO: [dict size $touched] nets to route again"
-global_route -end_incremental
-
-# ROUTE AND FILL
-# The router can stop with a few violations left. Another call starts from its wires and
-# usually clears them.
-set drc_report $::env(REPORTS_DIR)/6_0_eco_drc.rpt
-for {set round 1} {$round <= 4} {incr round} {
-  detailed_route -output_drc $drc_report -verbose 1
-  set report [open $drc_report]
-  set violations [regexp -all -line {^violation type:} [read $report]]
-  close $report
-  puts "ECO: routing round $round left $violations violations"
-  if {$violations == 0} {
+# MORE ROUNDS
+# Routing the touched nets again can lengthen some of them past what the repair saw. On the
+# layout of Top route 6, setup went from +0.088 ns before the routing round to -0.263 ns after
+# it, with a net over its capacitance limit, and a second round took setup to -0.174 ns. Up to
+# three more rounds repair the misses left on the new wires and route the nets that
+# they touch again.
+for {set round 2} {$round <= 4} {incr round} {
+  set misses [eco_misses]
+  if {![tcl::mathop::+ {*}[dict values $misses]]} {
     break
   }
+  set before [eco_snapshot]
+  remove_fillers
+  global_route -start_incremental
+  eco_repair $misses
+  detailed_placement
+  check_placement
+  eco_reroute $before {}
+  eco_report "after round $round"
 }
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
-eco_extract
-eco_report "after"
 puts [format "ECO after: shift hold %.3f ns" [eco_shift_hold]]
 puts "ECO after: [llength [eco_port_hold_ends]] shift-mode input paths with less than ECO_PAD_MARGIN of hold"
 
