@@ -241,7 +241,12 @@ Taps
 
 VDD and VSS each enter at five taps, three on the west edge and two on the
 east edge. The taps are the top's only supply pins, and the same points are
-the feed points of the top's sign-off IR analysis.
+the feed points of the top's sign-off IR analysis. Each tap is 80 of its
+ring rail on TopMetal1, centred at the y below: a tap is where a supply pad
+of the chip lands on the ring, and the kit's supply pads
+(``sg13g2_IOPadVdd``, ``sg13g2_IOPadVss``) are 80 wide, with their core-side
+supply across that width. Taps of 20 left every hot spot about 0.4 mV
+higher (IR hot spots 4).
 
 =====  =====  =====================
 tap    edge   y (die height 2,596.86)

@@ -1,11 +1,13 @@
 # SUPPLY TAPS
-# The taps are the top's only supply pins, each 20 um of its own rail of the ring.
+# The taps are the top's only supply pins, each 80 um of its own rail of the ring: the width
+# of the kit's supply pad (sg13g2_IOPadVdd and sg13g2_IOPadVss, 80 um), whose core-side
+# supply lands on the ring across that width.
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 set die [$block getDieArea]
 set core [$block getCoreArea]
 set height [expr {[$die yMax] - [$die yMin]}]
-set tap_length [expr {20 * $dbu}]
+set tap_length [expr {80 * $dbu}]
 set layer [[ord::get_db_tech] findLayer TopMetal1]
 
 proc ring_rail {net layer low high} {
