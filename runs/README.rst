@@ -45,4 +45,8 @@ ir_hotspots_3     clu_top    static drop    --        --       --        --     
 part_signoff_5    clu_part   sign-off       +0.075    0        +0.069    0         0      1,246,844      66%
 top_signoff_5     clu_top    sign-off       +0.121    0        +0.042    323       0      8,398,628      93%
 release_3         both       release        +0.075    0        +0.042    323       0      --             --
+ir_hotspots_4     clu_top    static drop    +0.065    0        +0.123    73        0      --             --
+part_signoff_6    clu_part   sign-off       +0.075    0        +0.069    0         0      1,246,844      66%
+top_signoff_6     clu_top    sign-off       +0.079    0        +0.097    73        0      8,392,752      93%
+release_4         both       release        +0.075    0        +0.069    73        0      --             --
 ================  =========  =============  ========  =======  ========  ========  =====  =============  ====

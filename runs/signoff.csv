@@ -26,16 +26,16 @@ clu_top,bench_sustained_end_ns,297094
 clu_top,bench_sustained_start_ns,273929
 clu_top,bench_virus_end_ns,1.5905e+06
 clu_top,bench_virus_start_ns,1.56634e+06
-clu_top,cell_area_um2,679609
+clu_top,cell_area_um2,673732
 clu_top,core_area_um2,1.39006e+06
 clu_top,die_area_um2,9.35991e+06
 clu_top,excepted_endpoints,420
 clu_top,exceptions,23
-clu_top,hold_slack_ns,0.041904
+clu_top,hold_slack_ns,0.096699
 clu_top,max_delays_ns,46.666
 clu_top,period_ns,6.666
-clu_top,power_mw,170.183
-clu_top,setup_slack_ns,0.120872
+clu_top,power_mw,170.058
+clu_top,setup_slack_ns,0.079258
 clu_top,synth_cells,29331
 clu_top,timed_endpoints,51955
-clu_top,wire_length_um,3.2368e+06
+clu_top,wire_length_um,3.2276e+06
