@@ -11,7 +11,7 @@ Ports, registers and protocols are in Killinite-CLU interface, and the
 floorplan, grid and clock tree in Killinite-CLU floorplan, clocking and
 power.
 
-Both levels are signed off (Partition sign-off 5 and Top sign-off 5), and
+Both levels are signed off (Partition sign-off 6 and Top sign-off 6), and
 the views below are written from those layouts.
 
 Hand-off views
@@ -115,15 +115,12 @@ top's leaves take the extra delay and arrive close to the partitions'
 registers.
 
 Across both levels, the flat insertion delay from the ``clk_core`` pin is
-4.17 ns at the slow corner and 1.80 ns at the fast one, with 0.66 ns of skew
-over registers and SRAM clock pins at the slow corner and 0.42 ns over
-registers alone, against limits of 6.0 and 0.7 ns (Top sign-off 5, with
+4.09 ns at the slow corner and 1.73 ns at the fast one, with 0.60 ns of skew
+over registers and SRAM clock pins at the slow corner and 0.36 ns over
+registers alone, against limits of 6.0 and 0.7 ns (Top sign-off 6, with
 sign-off's parasitics). On its own extraction, sign-off's worst clock
 figures come from the shift mode, in which both trees run on ``scan_clk``: a
-latency of 5.16 ns to the top's registers and 0.88 ns of skew among them,
-because the trunk's last leg to the clock root detours around the wider via
-stacks there and the ``clk_core`` tree starts 0.6 ns after the ``clk_reg``
-tree (IR hot spots 3). Shift-mode timing passes with that skew.
+latency of 4.57 ns to the top's registers and 0.33 ns of skew among them.
 
 Port budgets
 ------------
@@ -265,15 +262,15 @@ virus power, so each level's sign-off limit is its share divided by 1.25:
 ================  =================  ===============  ==========  ======================================
 level             at 1.25 x virus    at virus power   at 1.20 V   measured at virus power
 ================  =================  ===============  ==========  ======================================
-top               1.4%               1.12%            13.4 mV     0.319%, 3.83 mV (Top sign-off 5)
-partition         0.6%               0.48%            5.8 mV      0.163%, 1.95 mV (Partition sign-off 5)
+top               1.4%               1.12%            13.4 mV     0.268%, 3.21 mV (Top sign-off 6)
+partition         0.6%               0.48%            5.8 mV      0.163%, 1.95 mV (Partition sign-off 6)
 sum               2.0%               1.6%             19.2 mV
 ================  =================  ===============  ==========  ======================================
 
 The drop in the chip's pads, package and supply network before the taps is
 outside this budget.
 
-The closing run's drop maps (``make ir-maps``, Top sign-off 5) solve the top
+The closing run's drop maps (``make ir-maps``, Top sign-off 6) solve the top
 with the ten taps as ideal sources at the virus run's power of 149.9 mW, each
 copy at its own activity. The worst drop among the pins nearest to each tap
 was:
@@ -281,20 +278,22 @@ was:
 =======  ==========  ==========
 region   VDD (mV)    VSS (mV)
 =======  ==========  ==========
-W1       3.39        3.15
-W2       3.71        3.80
-W3       3.32        3.11
-E1       3.69        3.73
-E2       3.23        3.28
+W1       2.88        2.77
+W2       3.27        3.40
+W3       2.96        2.74
+E1       3.31        3.29
+E2       2.88        2.89
 =======  ==========  ==========
 
-The partitions' supply pins stood at 2.37 to 2.65 mV, and inside each copy
+The partitions' supply pins stood at 2.02 to 2.26 mV, and inside each copy
 the worst drop was 2.21 to 2.33 mV. The worst copy, ``u_part_se``, reaches
-4.98 mV (0.415%) from the taps to its cells, or 0.52% at 1.25 times virus
+4.59 mV (0.383%) from the taps to its cells, or 0.48% at 1.25 times virus
 power against the 2%. These maps come from the project's own solver, with
-each copy at its own activity. On the layouts of Top sign-off 5 they read
-the top's worst drop 0.12 mV below sign-off's (3.71 against 3.83 mV on
-VDD), and on those of Top sign-off 4 the same as sign-off (4.20 mV).
+each copy at its own activity. On the layouts of Top sign-off 6 they read
+the top's worst drop 0.10 mV above sign-off's (3.31 against 3.21 mV on
+VDD), on those of Top sign-off 5 0.12 mV below it (3.71 against 3.83 mV),
+and on those of Top sign-off 4 the same as sign-off (4.20 mV). Taps of 20
+um in place of 80 read every spot about 0.4 mV higher (IR hot spots 4).
 
 The current at each tap at virus power was not reported. At 171.5 mW the
 block draws about 143 mA on each rail, and with each tap's share in Top
@@ -419,8 +418,8 @@ and ``tb/cell_models.sv``, and pass ``+test=virus`` (``+period_ns`` and
 ``+seed`` are optional). It takes about 2 ms of simulated time, 15 s on the
 RTL (Top sign-off 1).
 
-In Top sign-off 5 the virus ran at an interval of 604.2 cycles, in a window
-of 24.2 us, and the block drew 170.2 mW, each partition 33.04 mW of it.
+In Top sign-off 6 the virus ran at an interval of 604.2 cycles, in a window
+of 24.2 us, and the block drew 170.1 mW, each partition 33.04 mW of it.
 
 Sizing parameter
 ----------------
@@ -447,9 +446,9 @@ because a lane's 96 cells do not fit a 64-word table.
 =========  =====  =====================  ==========================================  ======================
 level      LANES  cells at synthesis     cell area of the final layout               record
 =========  =====  =====================  ==========================================  ======================
-clu_part   2      47,662                 953,333 um2, with macros 1,246,844 um2      Partition sign-off 5
+clu_part   2      47,662                 953,333 um2, with macros 1,246,844 um2      Partition sign-off 6
 clu_part   3      not synthesised        --                                          --
-clu_top    2      29,331                 679,609 um2, without partitions and macros  Top sign-off 5
+clu_top    2      29,331                 673,732 um2, without partitions and macros  Top sign-off 6
 =========  =====  =====================  ==========================================  ======================
 
 Known limits
@@ -457,9 +456,9 @@ Known limits
 
 - Neighbor tables are written only with no event in flight, because of the
   start race in Killinite-CLU interface, section Where requests meet.
-- The top's global route ends 323 tracks over its adjusted capacity, most
-  of them in the west column beside the channel (Top sign-off 5). Detailed
-  routing is clean, and DRC and LVS pass.
+- The top's global route ends 73 tracks over its adjusted capacity, most
+  of them on Metal3 above the north-west corner of the accumulator tables
+  (Top sign-off 6). Detailed routing is clean, and DRC and LVS pass.
 - The SDC needs sign-off's procedure ``at_mean_arrival`` (see Hand-off
   views).
 - LANES = 3 is supported in the RTL and checked by lint and elaboration

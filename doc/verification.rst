@@ -11,11 +11,11 @@ project cover what sign-off does not measure.
 
 Status at this commit: the twelve runs pass on the RTL (51 s at the
 partition's sign-off on a loaded machine in Partition sign-off 3), and from random starts 1 to 9 and
-from all ones. The closing run (run records Partition sign-off 5 and Top
-sign-off 5) gave SIGNOFF PASS at both levels, with gate simulation of both
+from all ones. The closing run (run records Partition sign-off 6 and Top
+sign-off 6) gave SIGNOFF PASS at both levels, with gate simulation of both
 netlists, 93% of mutants at both levels (80% in control logic at the
 partition, 90% at the top), and coverage of 99.66% of lines and 99.60% of
-branches at the partition and 99.79% and 99.55% at the top. The four-state,
+branches at the partition and 99.79% and 99.54% at the top. The four-state,
 scan shift, BIST, power, clock, flat timing (func, shift and mbist), virus
 and IR map scripts pass on the final netlists in that run. The runs exceed
 the 40 s that the bench aims at when the machine is loaded.

@@ -8,7 +8,7 @@ clusters, largest first, on a second stream. It is built on IHP SG13G2 at 150 MH
 
 ![The routed top: four partitions, two per side of the spine, the east pair mirrored](doc/images/clu_top.png)
 
-The picture is written by `scripts/layout_picture` from the top's final DEF, layout of commit d235679.
+The picture is written by `scripts/layout_picture` from the top's final DEF, layout of commit 19de162.
 
 The Killinite-CLU specification, the interface, the floorplan, clocking and power plan, the design
 review and the integration notes are in `doc/`. The installed `signoff` command is the project's
@@ -17,56 +17,52 @@ and the step each runs are listed in the Tools notes in `tools/`.
 
 ## Status
 
-Figures in this README come from the closing run at commit d235679 (run records Partition sign-off
-5 and Top sign-off 5): `make signoff THREADS=8 SIGNOFF_RECORD=--record` on a clean clone, which built
+Figures in this README come from the closing run at commit 19de162 (run records Partition sign-off
+6 and Top sign-off 6): `make signoff THREADS=8 SIGNOFF_RECORD=--record` on a clean clone, which built
 both levels from the committed files to GDS and views, ran the partition's whole sign-off, the top's,
 the extraction gap of each level and every project check, and passed every step in that one
 invocation. Rows that name another run say so.
 
-- The partition is **signed off**: SIGNOFF PASS, 29 checks (Partition sign-off 5).
-- The top is **signed off**: SIGNOFF PASS, 30 checks (Top sign-off 5).
+- The partition is **signed off**: SIGNOFF PASS, 29 checks (Partition sign-off 6).
+- The top is **signed off**: SIGNOFF PASS, 30 checks (Top sign-off 6).
 - **Release 1.0**: `make release` on the same clone and layouts gave SIGNOFF PASS with the release
-  bars at both levels, the record check included (run record Release 3).
+  bars at both levels, the record check included (run record Release 4).
 - Every project check passes on the final netlists: four-state, scan shift through every chain, the
   BIST with stuck bits, flat timing in the func, shift and mbist modes at slow and fast, the clock
   report, power of the three workloads, the virus report and the IR maps. The extraction gap of
   each level is within its ECO's margin.
-- CI (`make ci`) passed on clean clones with an empty HOME at d235679 and at daacd32: 19 steps in 21
-  and 15 minutes, with two steps side by side on three threads (at d235679 while the closing run used
-  eight more cores).
+- CI (`make ci`) passed on a clean clone with an empty HOME at 19de162: 19 steps in 13 minutes, with
+  two steps side by side on three threads while the closing run used eight more cores.
 
 Closed in this round:
 
-- The top's worst IR spots fell by 12% on VDD: the spine's via stacks beside the large clock buffers
-  take four cuts a level from Via1 to Via4, added after the tree so that placement stays. The top's
-  worst drop went from 4.20 to 3.71 mV on VDD and from 3.95 to 3.80 mV on VSS, and the accumulator
-  tables' from 4.13 to 3.62 mV. The worst pins near the five VDD taps read 3.23 to 3.71 mV, against
-  3.56 to 4.20 mV before (`make ir-maps`, run records IR hot spots 3 and Top sign-off 5). Sign-off's
-  IR check reads the top at 0.319% (3.83 mV) against 0.350% before.
-- The drop at a hot spot was split by layer: 2.6 of the 4.2 mV build up in the ring and TopMetal2
-  between the taps and the spine, which the supply plan sets, 1.3 mV in the stacks and 0.5 mV in
-  the Metal1 rails (IR hot spots 3).
-- The ECO now times the shift mode's input paths against the SDC's port budgets and buffers those
-  short of hold, which the new wires had left at +0.004 ns in sign-off and -0.001 ns flat. Hold is
-  now +0.042 ns in sign-off and +0.037 ns flat.
+- Every hot spot of the top fell by 0.39 to 0.50 mV, and each copy's path from the taps by 0.39 mV:
+  the ten supply taps are 80 um long, the width of the kit's supply pad, where they were 20 um. In
+  the drop maps (`make ir-maps`) the top's worst is 3.31 mV on VDD and 3.40 mV on VSS (3.71 and
+  3.80 before), the spine centre beside the clock root and the halo switch 2.95 mV (3.44), the
+  accumulator tables 3.17 mV (3.62), the worst pins near the taps 2.88 to 3.31 mV (3.23 to 3.71),
+  and the worst copy, `u_part_se`, 4.59 mV from the taps, 23.9% of the budget (4.98 mV, 26.0%).
+  Sign-off's IR check reads the top at 0.268% (3.21 mV) against 0.319% (run records IR hot spots 4
+  and Top sign-off 6).
+- The top's ECO repairs and routes again while the rerouted wires miss, up to three more rounds. On
+  this layout its routing round had left -0.263 ns of setup and a net over its capacitance limit;
+  the third round ended at +0.065 ns. Sign-off reads setup +0.079 ns and hold +0.097 ns.
+- The `scan_clk` trunk no longer detours: sign-off's shift-mode figures read 4.57 ns of latency, 0.33
+  ns of skew over the top's registers and 0.26 ns of port skew (5.16, 0.88 and 0.71 ns before).
 
 Open:
 
-- The IR hot spots are not all cleared. The spine centre did not move (3.44 against 3.45 mV on VDD),
-  because its worst cell is now the clock root's first buffer, in the west column beside the channel
-  where the stacks keep two cuts. Each partition copy's worst path is unchanged (4.98 mV from the
-  taps, 26.0% of the budget), of which 2.4 to 2.65 mV is the ring's and TopMetal2's and the rest
-  inside the copy, whose stacks were not changed. Every spot is within its share of the budget.
-- Global routing of the top ends 323 tracks over its adjusted capacity (296 gcell edges, none over
-  the real capacity), against 62 before the stack change, 255 of them in the west column beside the
-  channel. The first pass ends at 52, and the repairs after it add the rest. Detailed routing is
-  clean. It stands in `signoff/pending`.
-- The wider stacks around the clock root sent the `scan_clk` trunk's last leg on a 0.8 mm detour, so
-  in shift mode the `clk_core` tree starts 0.6 ns after the `clk_reg` tree. Sign-off's clock figures,
-  which take the worst mode, read 5.16 ns of latency and 0.88 ns of skew over the top's registers
-  (4.58 and 0.29 ns before). Sign-off sets no limit on them and shift-mode timing passes. The 0.7 ns
-  limit of the specification is on `clk_core`, measured below. A trial that kept the root's stacks at
-  two cuts ended with -0.504 ns of setup after its ECO and was not adopted.
+- Each partition copy's own drop is unchanged (2.21 to 2.33 mV inside the copy). Four or three cuts a
+  level in the partition's stacks overflowed its global route (5 and 8 tracks, against 0), and so did
+  four cuts kept out of the middle of the band between its macro rows (1 to 2 tracks), so the
+  partition keeps two (IR hot spots 4). Every spot is within its share of the budget.
+- Global routing of the top ends 73 tracks over its adjusted capacity (52 gcell edges, none over the
+  real capacity; 323 on the last round's layout), most of them on Metal3, the only horizontal signal layer, in a strip 20 um wide
+  above the north-west corner of the accumulator tables. The tables block every signal layer
+  (Metal1 to Metal4) over 784 um of the spine, so the links between the spine's two columns pass
+  round their ends. The first pass ends at 54. Detailed routing is clean. It stands in
+  `signoff/pending`. A trial with Metal5 as a signal layer had no overflow, but the specification
+  keeps signals on Metal1 to Metal4.
 - The scan chain that closes with the `clk_reg` flops ends on whichever of them stitching places
   last, and that flop drives a `scan_out` port. The top's `[[crossing]]` entry names the flop of the
   current layout (`u_spi.frame_write`), so a layout that ends the chain elsewhere fails crossings
@@ -92,25 +88,25 @@ table word was written during events). The top now synthesizes to 29,331 cells.
 
 | figure | target | measured | run |
 | --- | --- | --- | --- |
-| clock `clk_core`, setup at slow | 150 MHz, no negative slack | partition +0.075 ns, top +0.121 ns | part_signoff_5, top_signoff_5 |
-| hold at fast, every mode | no negative slack | partition +0.069 ns, top +0.042 ns (shift) | part_signoff_5, top_signoff_5 |
-| flat timing across both levels | no negative slack, every mode | setup +0.072 ns (func and mbist, slow), hold +0.037 ns (shift, fast) | closing run, `make flat-timing` |
-| event interval, virus run | 640 cycles at most | 604.2 cycles | part_signoff_5, `+test=virus` |
-| cells per partition | 29,000 planned, 87,000 at most | 47,662 at synthesis | part_signoff_5 |
-| cells at the top | 20,000 planned, 60,000 at most | 29,331 at synthesis | top_signoff_5 |
+| clock `clk_core`, setup at slow | 150 MHz, no negative slack | partition +0.075 ns, top +0.079 ns | part_signoff_6, top_signoff_6 |
+| hold at fast, every mode | no negative slack | partition +0.069 ns, top +0.097 ns (shift) | part_signoff_6, top_signoff_6 |
+| flat timing across both levels | no negative slack, every mode | setup +0.024 ns (func and mbist, slow), hold +0.066 ns (shift, fast) | closing run, `make flat-timing` |
+| event interval, virus run | 640 cycles at most | 604.2 cycles | part_signoff_6, `+test=virus` |
+| cells per partition | 29,000 planned, 87,000 at most | 47,662 at synthesis | part_signoff_6 |
+| cells at the top | 20,000 planned, 60,000 at most | 29,331 at synthesis | top_signoff_6 |
 | LANES | 2 planned, 1 to 3 accepted | 2 | specification, Sizing |
-| die area, partition | 1,905,000 um2 at most | 1,904,510 um2 (1,499.52 x 1,270.08 um) | part_signoff_5 |
-| die area, top | 9,360,000 um2 at most | 9,359,914 um2 (3,604.32 x 2,596.86 um) | top_signoff_5 |
-| insertion delay | 6.0 ns at most | 4.170 ns flat at slow, 1.795 ns at fast | closing run, `make clock-report` |
-| clock skew | 0.7 ns at most | 0.656 ns at slow with SRAM clock pins (0.347 fast); 0.416 ns over registers (0.231 fast) | closing run, `make clock-report` |
-| idle standard-cell power | 15% of sustained at most | 11.3% (9.58 of 85.14 mW) | closing run, `make power` on the final netlists with wires, typical |
-| virus standard-cell power | 1.3 times sustained at least | 1.324 times (112.75 mW) | the same |
+| die area, partition | 1,905,000 um2 at most | 1,904,510 um2 (1,499.52 x 1,270.08 um) | part_signoff_6 |
+| die area, top | 9,360,000 um2 at most | 9,359,914 um2 (3,604.32 x 2,596.86 um) | top_signoff_6 |
+| insertion delay | 6.0 ns at most | 4.089 ns flat at slow, 1.727 ns at fast | closing run, `make clock-report` |
+| clock skew | 0.7 ns at most | 0.603 ns at slow with SRAM clock pins (0.267 fast); 0.363 ns over registers (0.161 fast) | closing run, `make clock-report` |
+| idle standard-cell power | 15% of sustained at most | 11.2% (9.54 of 85.08 mW) | closing run, `make power` on the final netlists with wires, typical |
+| virus standard-cell power | 1.3 times sustained at least | 1.324 times (112.63 mW) | the same |
 | virus activity | every lane changes state each iteration, every SRAM cycles | 8 of 8 lanes in 51 of 51 iterations, 18 SRAMs enabled on every port | closing run, `make virus-report` |
-| static IR drop, partition | 0.48% at virus power | 0.163% (1.95 mV) | part_signoff_5 |
-| static IR drop, top | 1.12% at virus power | 0.319% (3.83 mV) | top_signoff_5 |
-| drop from the taps to a copy's cells | 2% at 1.25 times virus power | 4.98 mV at most (26.0% of the budget, u_part_se VDD) | closing run, `make ir-maps` |
-| mutants | 26 of 30, 14 of 20 in control | partition 93% and 80% in control, top 93% and 90% | part_signoff_5, top_signoff_5 |
-| coverage | 90% lines and branches | partition 99.66% and 99.60%, top 99.79% and 99.55% | part_signoff_5, top_signoff_5 |
+| static IR drop, partition | 0.48% at virus power | 0.163% (1.95 mV) | part_signoff_6 |
+| static IR drop, top | 1.12% at virus power | 0.268% (3.21 mV) | top_signoff_6 |
+| drop from the taps to a copy's cells | 2% at 1.25 times virus power | 4.59 mV at most (23.9% of the budget, u_part_se VDD) | closing run, `make ir-maps` |
+| mutants | 26 of 30, 14 of 20 in control | partition 93% and 80% in control, top 93% and 90% | part_signoff_6, top_signoff_6 |
+| coverage | 90% lines and branches | partition 99.66% and 99.60%, top 99.79% and 99.54% | part_signoff_6, top_signoff_6 |
 | scan shift through every chain | all chains shift | 8 chains of 4,124 flops (one of 4,118), no bit wrong | closing run, `make scan-shift` |
 | BIST on the final netlists | passes clean, fails on a stuck bit | clean pass, 3 of 3 stuck bits caught | closing run, `make bist-netlist` |
 
