@@ -34,9 +34,10 @@ top without the global route's repairs                 52 tracks over (first pas
 taps 80 um long in place of 20                         adopted (below)
 =====================================================  ==========================================================
 
-Both levels route signals on Metal1 to Metal4 only, as the specification's
-floorplan and power plan require, and the project's floorplan check holds
-the flow's settings to that. With Metal5 free for signals over the
+Both levels route signals on Metal1 to Metal4 only, as the layer plan
+requires (Killinite-CLU floorplan, clocking and power, section Routing
+layers), and the project's floorplan check holds the flow's settings to
+that. With Metal5 free for signals over the
 accumulator tables, the cache's nets would cross the tables instead of
 passing round their ends, and the top's global route had no overflow at
 all. That is recorded here as the cause of the overflow (the tables block

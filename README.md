@@ -61,8 +61,8 @@ Open:
   above the north-west corner of the accumulator tables. The tables block every signal layer
   (Metal1 to Metal4) over 784 um of the spine, so the links between the spine's two columns pass
   round their ends. The first pass ends at 54. Detailed routing is clean. It stands in
-  `signoff/pending`. A trial with Metal5 as a signal layer had no overflow, but the specification
-  keeps signals on Metal1 to Metal4.
+  `signoff/pending`. A trial with Metal5 as a signal layer had no overflow, but the layer plan keeps
+  signals on Metal1 to Metal4 (Killinite-CLU floorplan, clocking and power, section Routing layers).
 - The scan chain that closes with the `clk_reg` flops ends on whichever of them stitching places
   last, and that flop drives a `scan_out` port. The top's `[[crossing]]` entry names the flop of the
   current layout (`u_spi.frame_write`), so a layout that ends the chain elsewhere fails crossings
