@@ -18,6 +18,8 @@ TABLE_GAP = 5.0             # most space between two macros that stand side by s
 MAX_CHANNEL = 40.0          # plain channel between north and south partitions
 RING = 30.0                 # supply ring along the west and east die edges
 SPINE_FLOOR = 544.8         # the spine is kept this wide even when its cells need less
+DIE_GOAL = 9360000.0        # um2, the top's die area limit, which a spine wider than its floor fills
+SITE_WIDTH = 0.48
 TAP_TOLERANCE = 10.0
 SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4"]
 GRID_LAYERS = {"part": {"Metal1", "Metal5", "TopMetal1"},
@@ -645,12 +647,18 @@ def check_top(report, floorplan, placed, sizes, blocks, stitched=False, chain_re
     tables = [c for c in floorplan.macros(sizes, blocks) if c["master"] != "clu_part"]
     cells = sum(c["area"] for c in floorplan.components if c["master"] not in blocks)
     utilisation = 100.0 * (cells + sum(t["area"] for t in tables)) / area(spine)
-    at_floor = spine[2] - spine[0] <= SPINE_FLOOR + 1.0
+    # A spine that its cells leave under-filled is either at its floor width or the widest, in
+    # whole sites, that keeps the die within its goal.
+    spine_width = spine[2] - spine[0]
+    at_floor = abs(spine_width - SPINE_FLOOR) <= 1.0
+    widest = (spine_width >= SPINE_FLOOR and width * height <= DIE_GOAL
+              and (width + SITE_WIDTH) * height > DIE_GOAL)
     report.check(level, "spine utilisation",
                  abs(utilisation - UTILISATION) <= UTILISATION_TOLERANCE
-                 or (at_floor and utilisation < UTILISATION),
-                 f"{utilisation:.1f}% of a {spine[2] - spine[0]:.1f} um spine"
-                 + (" (held at its floor width)" if at_floor else ""))
+                 or ((at_floor or widest) and utilisation < UTILISATION),
+                 f"{utilisation:.1f}% of a {spine_width:.1f} um spine"
+                 + (" (held at its floor width)" if at_floor
+                    else " (the widest within the die goal)" if widest else ""))
     roles = {("ping" if "ping" in t["name"] else "pong"): t for t in tables}
     report.check(level, "accumulator tables", set(roles) == {"ping", "pong"},
                  " ".join(t["name"] for t in tables) or "none")

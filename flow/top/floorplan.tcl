@@ -16,23 +16,26 @@ foreach inst [$block getInsts] {
 
 # DIE
 # The ring and margins are rounded up to whole sites and rows, so that the partitions
-# sit exactly on the core's edges.
+# sit exactly on the core's edges. The north and south margins hold the ring's two
+# TopMetal2 rails, each 2 um off the one inside it (pdn.tcl).
 set site_width 0.48
 set row_height 3.78
 set ring [expr {ceil(30.0 / $site_width) * $site_width}]
-set margin [expr {ceil(20.0 / $row_height) * $row_height}]
+set ns_ring_width 5.5
+set margin [expr {ceil((2 * (2.0 + $ns_ring_width)) / $row_height) * $row_height}]
 set channel $::env(TOP_CHANNEL)
 set core_height [expr {ceil((2 * $part_height + $channel) / $row_height) * $row_height}]
 set die_height [expr {$core_height + 2 * $margin}]
 
 # SPINE
-# The spine is kept at 1,135 sites (544.8 um) or more, because its columns beside the tables
-# carry the routes from the south partitions' pins to the spine centre. At 420 um they
-# overflowed at global routing, and at 500 um they still did beside the tables' north end.
-# 544.8 um is the widest spine, in whole sites, that keeps the die within its goal of
-# 9,360,000 um2 with a 10 um channel.
+# The spine is as wide as the die's goal of 9,360,000 um2 allows, in whole sites, because its
+# columns beside the tables carry the routes from the south partitions' pins to the spine
+# centre, and the links between the columns pass round the tables' ends. At 420 um they
+# overflowed at global routing, at 500 um they still did beside the tables' north end, and
+# at 544.8 um (22.68 um margins) by 73 tracks round the tables' corners (Top route 6).
 set utilisation 0.63
-set spine_sites 1135
+set die_goal 9360000.0
+set spine_sites [expr {int(floor(($die_goal / $die_height - 2 * $ring - 2 * $part_width) / $site_width))}]
 set spine_area [expr {($cell_area + $table_area) / $utilisation}]
 set spine_width [expr {max($spine_sites, int(ceil($spine_area / $core_height / $site_width))) * $site_width}]
 set die_width [expr {2 * $ring + 2 * $part_width + $spine_width}]

@@ -10,10 +10,12 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # RING AND DIE GRID
 # The ring stands 2 um off the core, because the partitions' abstract blocks TopMetal1 up
-# to their edge and an inner rail closer than TopMetal1 spacing is dropped. The north and
-# south sides are 9 um of TopMetal2 to fit the margins.
+# to their edge and an inner rail closer than TopMetal1 spacing is dropped. Every tap lands
+# on the west and east sides, and the TopMetal2 straps carry the current across the die, so
+# the north and south sides only close the ring: 5.5 um of TopMetal2 each, in margins of
+# four rows (floorplan.tcl), which left the spine 21 um more of the die's goal.
 define_pdn_grid -name top -voltage_domains CORE
-add_pdn_ring -grid top -layers {TopMetal2 TopMetal1} -widths {9.0 13.0} -spacings {2.0 2.0} \
+add_pdn_ring -grid top -layers {TopMetal2 TopMetal1} -widths {5.5 13.0} -spacings {2.0 2.0} \
   -core_offsets {2.0 2.0}
 # TopMetal2 carries the whole die's current from the rings to the spine, and no signal uses
 # it, so each rail takes 20 um of every 50.
@@ -22,7 +24,8 @@ add_pdn_stripe -grid top -layer TopMetal2 -width 20.0 -pitch 50.0 -offset 20.0 -
 # SPINE GRID
 # The spine's TopMetal1 straps come in VSS and VDD pairs. The tables' keep-outs cut the
 # rows, so the spine is taken as spans between the keep-out edges, each with a pair just
-# inside both of its ends, so that no rail runs on for long past its last strap.
+# inside both of its ends, so that no rail runs on for long past its last strap. Where two
+# spans meet, their end pairs become one (below).
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 set core_left [expr {[[$block getCoreArea] xMin] / double($dbu)}]
@@ -55,17 +58,38 @@ foreach keepout [lsort -real -index 0 $keepouts] {
 set edges [lsort -real -unique [concat $edges {*}$merged]]
 set strap_width 4.0
 set strap_spacing 2.0
+set max_gap 75.6
 set edge_gap 5.0
 set pair [expr {2 * $strap_width + $strap_spacing}]
 add_pdn_stripe -grid top -layer Metal1 -width 0.44 -followpins
+set pairs {}
 foreach low [lrange $edges 0 end-1] high [lrange $edges 1 end] {
   set span [expr {$high - $low - 2 * $edge_gap - $pair}]
-  set gaps [expr {max(1, int(ceil($span / 75.6)))}]
+  set gaps [expr {max(1, int(ceil($span / $max_gap)))}]
   set pitch [expr {floor($span / $gaps / 0.01) * 0.01}]
-  set offset [expr {round(($low + $edge_gap + $strap_width / 2 - $core_left) / 0.01) * 0.01}]
-  add_pdn_stripe -grid top -layer TopMetal1 -width $strap_width -spacing $strap_spacing -pitch $pitch \
-    -offset $offset -number_of_straps [expr {$gaps + 1}]
+  for {set i 0} {$i <= $gaps} {incr i} {
+    lappend pairs [expr {$low + $edge_gap + $i * $pitch}]
+  }
 }
+# Where two spans meet at a keep-out's edge, their end pairs stand 20 apart over the whole
+# height of the spine. Both pairs' stacks take Metal2 to Metal4 tracks just where the links
+# between the spine's columns pass round the tables' ends, and global routing overflowed
+# there (Top route 6). Pairs closer than half the largest gap are merged into one between
+# them, which still stands within 20 of the rails' ends beside the tables.
+set merged_pairs {}
+foreach x $pairs {
+  if {[llength $merged_pairs] && $x - [lindex $merged_pairs end] < $max_gap / 2} {
+    lset merged_pairs end [expr {([lindex $merged_pairs end] + $x) / 2}]
+  } else {
+    lappend merged_pairs $x
+  }
+}
+foreach x $merged_pairs {
+  set offset [expr {round(($x + $strap_width / 2 - $core_left) / 0.01) * 0.01}]
+  add_pdn_stripe -grid top -layer TopMetal1 -width $strap_width -spacing $strap_spacing -pitch $max_gap \
+    -offset $offset -number_of_straps 1
+}
+puts "Spine straps: [llength $merged_pairs] pairs at [join [lmap x $merged_pairs {format %.2f $x}] {, }]."
 # Each stack from a rail to a strap takes two cuts in a row, as in the partition, to leave
 # Metal2 and Metal4 tracks for the routes that pass the tables.
 add_pdn_connect -grid top -layers {Metal1 TopMetal1} -max_columns 2
