@@ -19,6 +19,31 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width 4.0 -pitch 75.6 -offset 20.0
+
+# EDGE STRAP
+# The regular pitch leaves the VDD rails about 70 um past their last VDD strap at the
+# core's east edge, which faces the spine and holds the ingress, and every copy's worst VDD
+# drop stood there (IR hot spots 4). A net whose rails run on for more than half the pitch
+# at that edge gets a strap 5 um inside it (IR hot spots 5). The VDD rails also start 58 um
+# before their first strap at the west edge, where the SRAMs stand and the drop is low; a
+# strap there overflowed global routing in the band between the SRAM rows.
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set core [$block getCoreArea]
+set core_width [expr {([$core xMax] - [$core xMin]) / double($dbu)}]
+set strap_pitch 75.6
+set strap_width 4.0
+set edge_gap 5.0
+# Offsets are the straps' centres from the core's west edge, VSS first.
+foreach net {VSS VDD} first [list 20.0 [expr {20.0 + $strap_pitch / 2}]] {
+  set last [expr {$first + floor(($core_width - $first - $strap_width / 2) / $strap_pitch) * $strap_pitch}]
+  if {$core_width - $last > $strap_pitch / 2} {
+    set offset [expr {$core_width - $edge_gap - $strap_width / 2}]
+    add_pdn_stripe -grid core -layer TopMetal1 -width $strap_width -pitch $strap_pitch -nets $net \
+      -offset $offset -number_of_straps 1
+    puts [format "Edge strap: %s centred %.2f um from the core's west edge" $net $offset]
+  }
+}
 # Each stack from a rail to a strap takes two cuts in a row. A stack as wide as the strap
 # blocks about nine Metal2 and Metal4 tracks under every strap, which left global routing
 # short of tracks along the straps.
