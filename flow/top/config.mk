@@ -75,6 +75,9 @@ export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets \
                                 -sink_clustering_size $(CTS_CLUSTER_SIZE) \
                                 -distance_between_buffers $(CTS_BUF_DISTANCE) \
                                 -buf_list {$(CTS_BUF_LIST)} -max_skew $(CTS_MAX_SKEW)
+# The tree builder may copy gates of the clock network; the two clock muxes are kept single
+# (pre_cts.tcl), because the clk_reg delay cells sit behind one of them.
+export PRE_CTS_TCL            = $(TOP_DIR)/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(TOP_DIR)/post_cts.tcl
 export HOLD_SLACK_MARGIN      = 0.1

@@ -1,3 +1,10 @@
+# CLOCK MUXES
+# pre_cts.tcl kept the clock muxes from copies through the tree; the steps below put buffers
+# and delay cells at their pins.
+foreach name {u_clk_core_mux.u_cell u_clk_reg_mux.u_cell} {
+  [[ord::get_db_block] findInst $name] setDoNotTouch 0
+}
+
 # SRAM CLOCK PINS
 # An SRAM's read path binds, while its address and data pins have nanoseconds to spare, and
 # the tree builder can clock an SRAM as late as its latest registers, which cost the read path
