@@ -147,11 +147,14 @@ keep-outs. At 420 the columns beside them were 130 wide each, and
 global routing overflowed there by 11,366 tracks (run record Top global route
 1), because the south partitions' pins face those columns and all their
 links run north through them to the spine centre. At 500 it still overflowed
-by 1,149 tracks beside the tables' north end (Top route 4). The spine is
-therefore held at a floor of 1,135 sites (544.80), the widest that keeps the
-die within its goal of 9,360,000 um2 once the channel between the north and
-south partitions is 10 instead of 40 (Top route 5). The cells and tables fill
-49% of it and each column beside the tables is about 192 wide.
+by 1,149 tracks beside the tables' north end (Top route 4), and at 544.80
+(1,135 sites, once the channel between the north and south partitions was 10
+instead of 40) by 73 round the tables' corners (Top route 5, Top route 6).
+The spine is therefore as wide as the die's goal of 9,360,000 um2 allows in
+whole sites, with the north and south margins cut to what the ring's two
+rails need: 1,179 sites (565.92), which left 7 tracks over (Top route 6).
+The cells and tables fill 47% of it and each column beside the tables is
+about 203 wide.
 
 The tables end 60 below the channel between the partitions, which leaves the
 whole width of the spine's south end to the sorter and the south pins.
@@ -175,8 +178,15 @@ From north to south the spine contains:
   top's BIST, the test pins, ``clk_reg``, ``scan_clk`` and both reset pins at
   the south end
 
+That is the plan. The placer keeps the pins, the sorter and the BIST there,
+but puts the SPI target, its crossing and the configuration registers in the
+northern half, beside the north partitions' configuration pins (mean y of
+2,062, 2,065 and 2,105 um on Top sign-off 7), and the ``clk_reg`` mux near
+the spine centre. The SPI pins' paths cross the die in the 16 ns that each
+way has on the 40 ns ``clk_reg`` period.
+
 The north end has 68 pins and the south end 95, on Metal2 and Metal4 across
-the 544.80 um of each end. At two tracks (0.96) the south end needs 91 um.
+the 565.92 um of each end. At two tracks (0.96) the south end needs 91 um.
 
 Die
 ~~~
@@ -186,11 +196,13 @@ the north and south margins are rounded up to whole sites and rows:
 
 ::
 
-   W_die = 30.24 (ring) + 1,499.52 + 544.80 (spine) + 1,499.52 + 30.24 = 3,604.32
-   H_die = 22.68 + 2 x 1,270.08 + 10 (channel), rounded up to rows, + 22.68 = 2,596.86
+   H_die = 15.12 + 2 x 1,270.08 + 10 (channel), rounded up to rows, + 15.12 = 2,581.74
+   W_die = 30.24 (ring) + 1,499.52 + 565.92 (spine) + 1,499.52 + 30.24 = 3,625.44
 
-The die is 9.36 mm2 (9,359,914 um2): 7.62 in partitions, 1.39 in the spine and
-0.35 in the ring, the channel and the edge margins. The channel between the
+The die is 9.36 mm2 (9,359,944 um2): 7.62 in partitions, 1.44 in the spine and
+0.30 in the ring, the channel and the edge margins. Each north and south
+margin is four rows (15.12), which holds the ring's two TopMetal2 rails of 5.5
+with their 2 of spacing and offset; the spine takes the rest of the goal. The channel between the
 north and south partitions holds no cells, and no signal crosses it, since
 every partition's ports face the spine. Of the 40 that the floorplan rules
 allow, 10 are kept, and the 30 saved widened the spine.
@@ -198,10 +210,10 @@ allow, 10 are kept, and the 30 saved widened the spine.
 ==============  =========  ===========  ====================
 instance        part_id    orientation  lower-left corner
 ==============  =========  ===========  ====================
-``u_part_sw``   2          R0           (30.24, 22.68)
-``u_part_nw``   0          R0           (30.24, 1,302.76)
-``u_part_se``   3          MY           (2,074.56, 22.68)
-``u_part_ne``   1          MY           (2,074.56, 1,302.76)
+``u_part_sw``   2          R0           (30.24, 15.12)
+``u_part_nw``   0          R0           (30.24, 1,295.20)
+``u_part_se``   3          MY           (2,095.68, 15.12)
+``u_part_ne``   1          MY           (2,095.68, 1,295.20)
 ==============  =========  ===========  ====================
 
 Scan chains
@@ -249,13 +261,13 @@ supply across that width. Taps of 20 left every hot spot about 0.4 mV
 higher (IR hot spots 4).
 
 =====  =====  =====================
-tap    edge   y (die height 2,596.86)
+tap    edge   y (die height 2,581.74)
 =====  =====  =====================
-W1     west   432.81 (1/6)
-W2     west   1,298.43 (1/2)
-W3     west   2,164.05 (5/6)
-E1     east   649.22 (1/4)
-E2     east   1,947.65 (3/4)
+W1     west   430.29 (1/6)
+W2     west   1,290.87 (1/2)
+W3     west   2,151.45 (5/6)
+E1     east   645.44 (1/4)
+E2     east   1,936.31 (3/4)
 =====  =====  =====================
 
 W2 lines up with the channel and the spine centre, where the drop is
@@ -269,9 +281,11 @@ level      layer                 direction   use                                
 =========  ====================  ==========  ==================================  ==================
 partition  Metal1                horizontal  row rails                           0.44 / 7.56
 partition  Metal5                horizontal  straps over the SRAMs               2 / 15
-partition  TopMetal1             vertical    straps, also the supply pins        4 / 75.6
+partition  TopMetal1             vertical    straps, also the supply pins        4 / 75.6, and VDD
+                                                                                 5 inside the east
+                                                                                 edge
 top        TopMetal1             vertical    ring at west and east, each rail    13
-top        TopMetal2             horizontal  ring at north and south, each rail  9
+top        TopMetal2             horizontal  ring at north and south, each rail  5.5
 top        TopMetal2             horizontal  straps across the die               20 / 50
 top        Metal1                horizontal  spine rails                         0.44 / 7.56
 top        TopMetal1             vertical    spine straps in VSS and VDD pairs   4 / at most 75.6
@@ -286,7 +300,9 @@ large clock buffers (``sg13g2_buf_8`` and ``sg13g2_buf_16``, within 60 um)
 and within 100 um of the clock root take four cuts a level from Via1 to
 Via4. The west column beside the channel keeps two, because the west
 partitions' links run north and south there. The ring is
-2 + 13 + 2 + 13 = 30 with the edge gap. The SRAMs' supply pins
+2 + 13 + 2 + 13 = 30 with the edge gap at the west and east, where every tap
+lands, and 2 + 5.5 + 2 + 5.5 = 15 at the north and south, which only close it:
+the TopMetal2 straps carry the current across the die. The SRAMs' supply pins
 (``VDD!``, ``VDDARRAY!``, ``VSS!``) run north-south on Metal4, and the Metal5
 straps cross them. Turned by 90 degrees, the accumulator tables have these
 pins running east-west, so TopMetal1 straps every 20 cross them instead,
@@ -296,7 +312,11 @@ The spine's straps are laid out span by span between the partitions' edges
 and the tables' keep-outs, with a VSS and VDD pair 5 inside each end of every
 span. A rail that runs on 60 to 70 past its last strap of the same net, as the
 regular pitch left at the spine's edges and against the keep-outs, was the
-worst spot of the first drop analysis. No signal uses TopMetal2, so its
+worst spot of the first drop analysis. Where two spans meet at a keep-out's
+edge, their end pairs would stand 20 apart over the spine's whole height, and
+both pairs' stacks take tracks where the links between the spine's columns
+pass round the tables' ends; pairs closer than half of 75.6 are merged into
+one between them (Top route 6). No signal uses TopMetal2, so its
 straps take 40% of the layer for each rail.
 
 IR budget
@@ -347,7 +367,12 @@ toward the west taps, which lowers the drop, and the vias, which raise it.
 Inside a partition the TopMetal1 straps every 75.6 um leave the Metal1 rails
 with about 0.14 mV per 100 mW/mm2 (``j x 7.56 x R_M1 x p^2 / 8``, with
 ``R_M1`` = 0.31 ohm/um), so most of the 5.8 mV goes to the via stacks from
-Metal1 to TopMetal1 and to the supply around the SRAMs.
+Metal1 to TopMetal1 and to the supply around the SRAMs. That holds between
+two straps of a net. The regular pitch left the VDD rails about 70 past their
+last VDD strap at the core's east edge, which faces the spine, and a rail fed
+from one end drops four times as much as one fed from both over the same
+length: every copy's worst drop stood there, beside the ingress (IR hot spots
+4). A VDD strap 5 inside that edge now feeds them (IR hot spots 5).
 
 Solved with the ten taps as the only sources, 75 mW in each partition and
 about 90 mW in the top's cells (about 42 mW/mm2 over the die), the routed top
@@ -366,16 +391,16 @@ Tree
 ~~~~
 
 ``clk_core`` enters at the north end of the spine and runs down a trunk of
-1,298 to the root at the spine centre, level with the channel and beside the
+1,291 to the root at the spine centre, level with the channel and beside the
 halo switch. The test clock mux (``clock_mux``) is the root, fixed there by the
 macro placement, and selects ``scan_clk`` when ``test_mode`` is 1. From the
 root, four branches of about 900 reach the partitions' clock pins, and the
 top's own registers hang on the same root. The tree is built from
 ``sg13g2_buf_4``, ``_8`` and ``_16`` at most 500 apart. ``scan_clk`` enters at
 the south end and runs through a buffer at its pin and repeaters every 400 or
-less to the root's mux, and from the pin buffer to the mux of ``clk_reg``,
-which sits beside the SPI target at the south end. ``clk_reg`` clocks only the
-SPI target and the register side of the crossing.
+less to the root's mux, and from the pin buffer to the mux of ``clk_reg``.
+``clk_reg`` clocks only the SPI target and the register side of the
+crossing.
 
 In shift mode both trees run on ``scan_clk``, and the ``clk_reg`` tree alone
 would reach its registers about 3 ns before the ``clk_core`` tree reaches the
@@ -461,7 +486,7 @@ Resets
 The core reset synchroniser sits beside the clock root, and its output is
 buffered out to the four partitions' ``rst_n`` and the top's core registers
 on paths of equal length, so its release is timed at every register. The
-register-domain synchroniser sits beside the SPI target.
+register-domain synchroniser sits with the crossing.
 
 Figures still open
 ------------------

@@ -1,17 +1,17 @@
 Killinite-CLU integration notes
 ===============================
 
-Killinite-CLU is delivered as one hard block, ``clu_top``, of 3,604.32 x
-2,596.86 um (Top route 5) on IHP SG13G2, timed at 150 MHz. It contains four
+Killinite-CLU is delivered as one hard block, ``clu_top``, of 3,625.44 x
+2,581.74 um (Top route 6) on IHP SG13G2, timed at 150 MHz. It contains four
 copies of the hardened partition ``clu_part`` (1,499.52 x 1,270.08 um), two
-on each side of a 544.80 um spine, and 18 SRAMs. The chip connects to it through
+on each side of a 565.92 um spine, and 18 SRAMs. The chip connects to it through
 an event stream in and a cluster stream out (64-bit AXI4-Stream), an SPI
 target for configuration, the test pins and five supply taps for each rail.
 Ports, registers and protocols are in Killinite-CLU interface, and the
 floorplan, grid and clock tree in Killinite-CLU floorplan, clocking and
 power.
 
-Both levels are signed off (Partition sign-off 6 and Top sign-off 6), and
+Both levels are signed off (Partition sign-off 7 and Top sign-off 7), and
 the views below are written from those layouts.
 
 Hand-off views
@@ -88,39 +88,46 @@ the top. The tree of ``clk_core`` runs from its pin down the spine to a root
 at the spine centre, where the test clock mux sits, and on to the partitions'
 clock pins and the top's registers. The ``clk_reg`` tree has nine delay cells
 at its root, which match its shift-mode latency to that of the ``clk_core``
-tree (Top route 5).
+tree (Top route 5), and the tree builder keeps both clock muxes single, so
+that the delay cells serve every ``clk_reg`` register (Top sign-off 7).
 
 Clock latency
 ~~~~~~~~~~~~~
 
 The partition's abstract is written from its routed tree with propagated
 clocks and no source latency at ``clk_core``, so its timing views count from
-the pin and carry the tree's delay inside. In the partition's views as last
-built from its final layout, which took the nominal wires at every corner,
-the tree takes, at zero input slew:
+the pin and carry the tree's delay inside. In the partition's views built
+from the final layout of Partition sign-off 7, with the extracted wires
+scaled for each corner, the tree takes, at the smallest input slew of the
+tables (the earlier of the rising and falling edge for the minimum, the
+later for the maximum):
 
 ==========  =======================  =======================
 corner      ``min_clock_tree_path``  ``max_clock_tree_path``
 ==========  =======================  =======================
-slow        1.78 ns                  2.24 ns
-typical     1.14 ns                  1.43 ns
-fast        0.78 ns                  0.97 ns
+slow        1.42 ns                  1.96 ns
+typical     0.91 ns                  1.24 ns
+fast        0.62 ns                  0.83 ns
 ==========  =======================  =======================
 
 The view's tables rise by about 0.5 ns at the slowest input edge. Sign-off
-put the partition's mean register latency at 2.31 ns at the slow corner
-(Partition sign-off 1). The partition's port budgets count from that mean
+put the partition's mean register latency at 2.03 ns at the slow corner
+(Partition sign-off 7). The partition's port budgets count from that mean
 arrival, and the top's tree is balanced against this internal delay, so the
 top's leaves take the extra delay and arrive close to the partitions'
 registers.
 
 Across both levels, the flat insertion delay from the ``clk_core`` pin is
-4.09 ns at the slow corner and 1.73 ns at the fast one, with 0.60 ns of skew
-over registers and SRAM clock pins at the slow corner and 0.36 ns over
-registers alone, against limits of 6.0 and 0.7 ns (Top sign-off 6, with
+3.91 ns at the slow corner and 1.59 ns at the fast one, with 0.62 ns of skew
+over registers and SRAM clock pins at the slow corner and 0.31 ns over
+registers alone, against limits of 6.0 and 0.7 ns (Top sign-off 7, with
 sign-off's parasitics). On its own extraction, sign-off's worst clock
 figures come from the shift mode, in which both trees run on ``scan_clk``: a
-latency of 4.57 ns to the top's registers and 0.33 ns of skew among them.
+latency of 4.13 ns to the top's registers and 0.40 ns of skew among them.
+The skew over SRAM clock pins depends on where the tree builder puts the
+top's leaf buffers: the tables block the wires between the spine's columns,
+and a branch that crossed them twice took one layout to 0.805 ns (Top route
+6).
 
 Port budgets
 ------------
@@ -174,12 +181,12 @@ North edge (68 pins):
 =====================  =====  ======================
 pins                   count  x
 =====================  =====  ======================
-``evt_tdata[0:31]``    32     1,747.68 to 1,777.44
-``evt_tvalid``         1      1,778.40
-``clk_core``           1      1,779.36
-``evt_tready``         1      1,780.32
-``evt_tlast``          1      1,781.28
-``evt_tdata[32:63]``   32     1,782.24 to 1,812.00
+``evt_tdata[0:31]``    32     1,780.80 to 1,810.56
+``evt_tvalid``         1      1,811.52
+``clk_core``           1      1,812.48
+``evt_tready``         1      1,813.44
+``evt_tlast``          1      1,814.40
+``evt_tdata[32:63]``   32     1,815.36 to 1,845.12
 =====================  =====  ======================
 
 South edge (95 pins):
@@ -187,17 +194,17 @@ South edge (95 pins):
 =============================================  =====  ======================
 pins                                           count  x
 =============================================  =====  ======================
-``test_mode``, ``scan_en``                     2      1,734.72 to 1,735.68
-``scan_in[0:7]``                               8      1,736.64 to 1,743.36
-``scan_out[0:7]``                              8      1,744.32 to 1,751.04
-``bist_done``, ``bist_fail``, ``bist_mode``    3      1,752.00 to 1,753.92
-``scan_clk``                                   1      1,754.88
-``rst_core_n``                                 1      1,755.84
-``clu_tlast``, ``clu_tready``, ``clu_tvalid``  3      1,756.80 to 1,758.72
-``clu_tdata[0:63]``                            64     1,759.68 to 1,820.16
-``spi_cs_n``, ``spi_miso``, ``spi_mosi``       3      1,821.12 to 1,823.04
-``clk_reg``                                    1      1,824.00
-``rst_reg_n``                                  1      1,824.96
+``test_mode``, ``scan_en``                     2      1,767.84 to 1,768.80
+``scan_in[0:7]``                               8      1,769.76 to 1,776.48
+``scan_out[0:7]``                              8      1,777.44 to 1,784.16
+``bist_done``, ``bist_fail``, ``bist_mode``    3      1,785.12 to 1,787.04
+``scan_clk``                                   1      1,788.00
+``rst_core_n``                                 1      1,788.96
+``clu_tlast``, ``clu_tready``, ``clu_tvalid``  3      1,789.92 to 1,791.84
+``clu_tdata[0:63]``                            64     1,792.80 to 1,853.28
+``spi_cs_n``, ``spi_miso``, ``spi_mosi``       3      1,854.24 to 1,856.16
+``clk_reg``                                    1      1,857.12
+``rst_reg_n``                                  1      1,858.08
 =============================================  =====  ======================
 
 The partition has its 430 pins on one edge on Metal3, 1.68 um apart: the
@@ -227,26 +234,27 @@ Power
 
 The block runs from one supply, VDD and VSS at 1.20 V nominal (1.08 V at the
 slow corner). A ring runs round the core, 13 um of TopMetal1 for each rail on
-the west and east sides and 9 um of TopMetal2 on the north and south sides,
+the west and east sides and 5.5 um of TopMetal2 on the north and south sides,
 with VDD outside and VSS inside. Each rail enters at five taps on the ring,
 which are the block's only supply pins. A tap is 80 um of its rail on
 TopMetal1, the width of the kit's supply pad, centred at the y below. The
 chip's supply pad for each tap should land on the ring across that length.
 
 =====  =====  =========================  =====================  =====================
-tap    edge   y, of die height 2,596.86  VDD x                  VSS x
+tap    edge   y, of die height 2,581.74  VDD x                  VSS x
 =====  =====  =========================  =====================  =====================
-W1     west   432.81 (1/6)               0.24 to 13.24          15.24 to 28.24
-W2     west   1,298.43 (1/2)             0.24 to 13.24          15.24 to 28.24
-W3     west   2,164.05 (5/6)             0.24 to 13.24          15.24 to 28.24
-E1     east   649.22 (1/4)               3,591.08 to 3,604.08   3,576.08 to 3,589.08
-E2     east   1,947.65 (3/4)             3,591.08 to 3,604.08   3,576.08 to 3,589.08
+W1     west   430.29 (1/6)               0.24 to 13.24          15.24 to 28.24
+W2     west   1,290.87 (1/2)             0.24 to 13.24          15.24 to 28.24
+W3     west   2,151.45 (5/6)             0.24 to 13.24          15.24 to 28.24
+E1     east   645.44 (1/4)               3,612.20 to 3,625.20   3,597.20 to 3,610.20
+E2     east   1,936.31 (3/4)             3,612.20 to 3,625.20   3,597.20 to 3,610.20
 =====  =====  =========================  =====================  =====================
 
 W2 lines up with the channel and the spine centre. From the ring, TopMetal2
 straps 20 um wide every 50 um per rail cross the whole die east to west. They
 meet each partition's supply pins, TopMetal1 straps 4 um wide every 75.6 um
-per rail over the partition's full height, through vias at each crossing.
+per rail over the partition's full height, with one more VDD strap 5 um
+inside the edge that faces the spine, through vias at each crossing.
 The grid is described in Killinite-CLU floorplan, clocking and power,
 section Grid.
 
@@ -262,38 +270,40 @@ virus power, so each level's sign-off limit is its share divided by 1.25:
 ================  =================  ===============  ==========  ======================================
 level             at 1.25 x virus    at virus power   at 1.20 V   measured at virus power
 ================  =================  ===============  ==========  ======================================
-top               1.4%               1.12%            13.4 mV     0.268%, 3.21 mV (Top sign-off 6)
-partition         0.6%               0.48%            5.8 mV      0.163%, 1.95 mV (Partition sign-off 6)
+top               1.4%               1.12%            13.4 mV     0.279%, 3.35 mV (Top sign-off 7)
+partition         0.6%               0.48%            5.8 mV      0.131%, 1.57 mV (Partition sign-off 7)
 sum               2.0%               1.6%             19.2 mV
 ================  =================  ===============  ==========  ======================================
 
 The drop in the chip's pads, package and supply network before the taps is
 outside this budget.
 
-The closing run's drop maps (``make ir-maps``, Top sign-off 6) solve the top
-with the ten taps as ideal sources at the virus run's power of 149.9 mW, each
+The closing run's drop maps (``make ir-maps``, Top sign-off 7) solve the top
+with the ten taps as ideal sources at the virus run's power of 142.8 mW, each
 copy at its own activity. The worst drop among the pins nearest to each tap
 was:
 
 =======  ==========  ==========
 region   VDD (mV)    VSS (mV)
 =======  ==========  ==========
-W1       2.88        2.77
-W2       3.27        3.40
-W3       2.96        2.74
-E1       3.31        3.29
-E2       2.88        2.89
+W1       2.81        2.57
+W2       3.67        3.54
+W3       2.90        2.82
+E1       3.54        3.01
+E2       3.04        2.88
 =======  ==========  ==========
 
-The partitions' supply pins stood at 2.02 to 2.26 mV, and inside each copy
-the worst drop was 2.21 to 2.33 mV. The worst copy, ``u_part_se``, reaches
-4.59 mV (0.383%) from the taps to its cells, or 0.48% at 1.25 times virus
-power against the 2%. These maps come from the project's own solver, with
-each copy at its own activity. On the layouts of Top sign-off 6 they read
-the top's worst drop 0.10 mV above sign-off's (3.31 against 3.21 mV on
-VDD), on those of Top sign-off 5 0.12 mV below it (3.71 against 3.83 mV),
-and on those of Top sign-off 4 the same as sign-off (4.20 mV). Taps of 20
-um in place of 80 read every spot about 0.4 mV higher (IR hot spots 4).
+The partitions' supply pins stood at 1.93 to 2.16 mV, and inside each copy
+the worst drop was 1.39 to 1.53 mV. The worst copies, ``u_part_ne`` and
+``u_part_se``, reach 3.68 mV (0.307%) from the taps to their cells, or 0.38%
+at 1.25 times virus power against the 2%. These maps come from the project's
+own solver, with each copy at its own activity. On the layouts of Top
+sign-off 7 they read the top's worst drop 0.32 mV above sign-off's (3.67
+against 3.35 mV on VDD), on those of Top sign-off 6 0.10 mV above it (3.31
+against 3.21 mV), on those of Top sign-off 5 0.12 mV below it (3.71 against
+3.83 mV), and on those of Top sign-off 4 the same as sign-off (4.20 mV).
+Taps of 20 um in place of 80 read every spot about 0.4 mV higher (IR hot
+spots 4). The before and after of each spot is in IR hot spots 5.
 
 The current at each tap at virus power was not reported. At 171.5 mW the
 block draws about 143 mA on each rail, and with each tap's share in Top
@@ -418,8 +428,8 @@ and ``tb/cell_models.sv``, and pass ``+test=virus`` (``+period_ns`` and
 ``+seed`` are optional). It takes about 2 ms of simulated time, 15 s on the
 RTL (Top sign-off 1).
 
-In Top sign-off 6 the virus ran at an interval of 604.2 cycles, in a window
-of 24.2 us, and the block drew 170.1 mW, each partition 33.04 mW of it.
+In Top sign-off 7 the virus ran at an interval of 604.2 cycles, in a window
+of 24.2 us, and the block drew 162.9 mW, each partition 31.34 mW of it.
 
 Sizing parameter
 ----------------
@@ -446,9 +456,9 @@ because a lane's 96 cells do not fit a 64-word table.
 =========  =====  =====================  ==========================================  ======================
 level      LANES  cells at synthesis     cell area of the final layout               record
 =========  =====  =====================  ==========================================  ======================
-clu_part   2      47,662                 953,333 um2, with macros 1,246,844 um2      Partition sign-off 6
+clu_part   2      47,662                 952,364 um2, with macros 1,245,876 um2      Partition sign-off 7
 clu_part   3      not synthesised        --                                          --
-clu_top    2      29,331                 673,732 um2, without partitions and macros  Top sign-off 6
+clu_top    2      29,331                 674,227 um2, without partitions and macros  Top sign-off 7
 =========  =====  =====================  ==========================================  ======================
 
 Known limits
@@ -456,9 +466,9 @@ Known limits
 
 - Neighbor tables are written only with no event in flight, because of the
   start race in Killinite-CLU interface, section Where requests meet.
-- The top's global route ends 73 tracks over its adjusted capacity, most
-  of them on Metal3 above the north-west corner of the accumulator tables
-  (Top sign-off 6). Detailed routing is clean, and DRC and LVS pass.
+- The top's global route ends 20 tracks over its adjusted capacity round
+  the accumulator tables' corners, and the partition's 2 (Top sign-off 7,
+  Partition sign-off 7). Detailed routing is clean, and DRC and LVS pass.
 - The SDC needs sign-off's procedure ``at_mean_arrival`` (see Hand-off
   views).
 - LANES = 3 is supported in the RTL and checked by lint and elaboration
