@@ -49,4 +49,9 @@ ir_hotspots_4     clu_top    static drop    +0.065    0        +0.123    73     
 part_signoff_6    clu_part   sign-off       +0.075    0        +0.069    0         0      1,246,844      66%
 top_signoff_6     clu_top    sign-off       +0.079    0        +0.097    73        0      8,392,752      93%
 release_4         both       release        +0.075    0        +0.069    73        0      --             --
+top_route_6       clu_top    GDS            +0.163    0        +0.129    7         0      8,394,553      92%
+ir_hotspots_5     clu_part   static drop    +0.171    0        +0.060    2         0      --             --
+part_signoff_7    clu_part   sign-off       +0.171    0        +0.060    2         0      1,245,876      66%
+top_signoff_7     clu_top    sign-off       +0.041    0        +0.098    20        0      8,393,247      92%
+release_5         both       release        +0.041    0        +0.060    20        0      --             --
 ================  =========  =============  ========  =======  ========  ========  =====  =============  ====
