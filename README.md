@@ -32,7 +32,9 @@ invocation. Rows that name another run say so.
   report, power of the three workloads, the virus report and the IR maps. The extraction gap of
   each level is within its ECO's margin.
 - CI (`make ci`) passed on a clean clone with an empty HOME at a915888: 19 steps in 13 minutes, with
-  two steps side by side on three threads while the closing run used eight more cores.
+  two steps side by side on three threads while the closing run used eight more cores. It passed
+  again at c99c78b (19 steps, 13 minutes); the commits after a915888 change only notes, run records,
+  recorded figures, pictures and `signoff/pending`.
 
 Closed in this round:
 
