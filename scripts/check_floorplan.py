@@ -15,6 +15,7 @@ UTILISATION_TOLERANCE = 2.0
 PIN_KEEPOUT = 15.0          # um in front of an SRAM's pin edge
 SIDE_KEEPOUT = 5.0          # um along the other free edges
 TABLE_GAP = 5.0             # most space between two macros that stand side by side
+TOP_TABLE_GAP = (2.4, 9.6)  # the top's tables: wells 2.4 apart at least, pin edges on the router's 7.2 um gcells
 MAX_CHANNEL = 40.0          # plain channel between north and south partitions
 RING = 30.0                 # supply ring along the west and east die edges
 SPINE_FLOOR = 544.8         # the spine is kept this wide even when its cells need less
@@ -671,7 +672,7 @@ def check_top(report, floorplan, placed, sizes, blocks, stitched=False, chain_re
                          contains(spine, table["box"]) and table["box"][3] <= (die[1] + die[3]) / 2,
                          f"{table['box']}")
         gap = pong["box"][0] - ping["box"][2]
-        report.check(level, "tables back to back", 0 <= gap <= TABLE_GAP, f"{gap:.2f} um apart")
+        report.check(level, "tables back to back", TOP_TABLE_GAP[0] <= gap <= TOP_TABLE_GAP[1], f"{gap:.2f} um apart")
 
     # Keep-outs and channels
     zones = []

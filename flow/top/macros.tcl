@@ -53,33 +53,48 @@ foreach row [$block getRows] {
 }
 
 # ACCUMULATOR TABLES
-# R90 turns the pin edge east and MXR90 west, so the tables stand back to back, 2.4 um apart
-# for the kit's PWell width between their wells (NW.b1 failed at 1 um). They end
-# 60 um below the channel between the partitions, which leaves the whole width of the
+# R90 turns the pin edge east and MXR90 west, so the tables stand back to back, at least
+# 2.4 um apart for the kit's PWell width between their wells (NW.b1 failed at 1 um). Their
+# pin edges lie on the global router's grid of gcells, 15 Metal2 tracks (7.2 um) from the
+# die's origin, so the gcells in front of the pins are whole. Off the grid, the column of
+# gcells at each pin edge kept a sliver of 0.92 um beside the table, with two tracks that
+# the routes to the pins at the tables' corners overflowed (Top route 7). The gap is then
+# 8.08 um. Their north ends lie on the grid too, about 60 um below the channel between the
+# partitions, so that the gcells above them are whole; that leaves the whole width of the
 # spine's south end to the sorter and the south pins.
 set spine_centre [expr {($core_left + $part_width + $east_left) / 2.0}]
-set table_top [expr {$channel_bottom - 60.0}]
-set table_gap 2.4
+set gcell 7.2
+set table_top [expr {floor(($channel_bottom - 60.0) / $gcell) * $gcell}]
+set min_gap 2.4
 set pin_keepout 15.0
 set side_keepout 5.0
 
+set table_width 0.0
+foreach inst $tables {
+  set table_width [expr {max($table_width, [[$inst getMaster] getHeight] / double($dbu))}]
+}
+set span [expr {ceil((2 * $table_width + $min_gap) / $gcell) * $gcell}]
+set pins_west [expr {round(($spine_centre - $span / 2) / $gcell) * $gcell}]
+set pins_east [expr {$pins_west + $span}]
 foreach inst $tables {
   set master [$inst getMaster]
   set width [expr {[$master getHeight] / double($dbu)}]
   set length [expr {[$master getWidth] / double($dbu)}]
   set bottom [expr {round(($table_top - $length) / 0.005) * 0.005}]
   if {[string match *ping* [$inst getName]]} {
-    set left [expr {$spine_centre - $table_gap / 2 - $width}]
+    set left $pins_west
     place_macro -macro_name [$inst getName] -orientation MXR90 -exact -location [list $left $bottom]
     set keepout [list [expr {$left - $pin_keepout}] [expr {$left + $width + $side_keepout}]]
   } else {
-    set left [expr {$spine_centre + $table_gap / 2}]
+    set left [expr {$pins_east - $width}]
     place_macro -macro_name [$inst getName] -orientation R90 -exact -location [list $left $bottom]
     set keepout [list [expr {$left - $side_keepout}] [expr {$left + $width + $pin_keepout}]]
   }
   create_blockage -region [list [lindex $keepout 0] [expr {$bottom - $side_keepout}] \
     [lindex $keepout 1] [expr {$bottom + $length + $side_keepout}]]
 }
+puts [format "Tables: pin edges at %.2f and %.2f um, %.2f um apart" $pins_west $pins_east \
+  [expr {$span - 2 * $table_width}]]
 
 # CLOCK ROOT
 # The test clock mux of clk_core is the root of the tree. It is fixed at the spine centre,

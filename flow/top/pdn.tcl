@@ -84,8 +84,17 @@ foreach x $pairs {
     lappend merged_pairs $x
   }
 }
+# A stack's Metal2 and Metal4 pads (0.61 um for two cuts) block the tracks that they cover
+# and, within the kit's spacing, those beside them: three tracks when a pad is centred on a
+# track, two when it is centred between two. Each strap's centre, and so each stack, is put
+# halfway between two of the 0.48 um Metal2 and Metal4 tracks (flow/common/tracks.tcl), and
+# the two straps of a pair stand 13 tracks apart (Top route 7).
+set track 0.48
+set pair_step [expr {13 * $track}]
+set strap_spacing [expr {$pair_step - $strap_width}]
 foreach x $merged_pairs {
-  set offset [expr {round(($x + $strap_width / 2 - $core_left) / 0.01) * 0.01}]
+  set centre [expr {(floor(($x + $strap_width / 2) / $track) + 0.5) * $track}]
+  set offset [expr {round(($centre - $core_left) / 0.005) * 0.005}]
   add_pdn_stripe -grid top -layer TopMetal1 -width $strap_width -spacing $strap_spacing -pitch $max_gap \
     -offset $offset -number_of_straps 1
 }

@@ -5,12 +5,15 @@
 # clock root, get four cuts a level once the cells are placed, so that placement
 # does not change. The west column beside the channel keeps two cuts, because the
 # west partitions' links run north and south there and the wider pads take their
-# Metal2 and Metal4 tracks (IR hot spots 3).
+# Metal2 and Metal4 tracks (IR hot spots 3). The clock root's reach is 60 um, as a
+# buffer's: at 100 um it took in the strap pairs at the tables' north corners, where the
+# routes from the tables' pins turn north, and global routing overflowed on the wider
+# pads there (Top route 7).
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 set cut_count 4
 set buffer_reach [expr {round(60.0 * $dbu)}]
-set root_reach [expr {round(100.0 * $dbu)}]
+set root_reach [expr {round(60.0 * $dbu)}]
 set channel_reach [expr {round(250.0 * $dbu)}]
 set clock_masters {sg13g2_buf_8 sg13g2_buf_16}
 
