@@ -141,9 +141,9 @@ The spine holds the top's cells and the two accumulator tables at the same
 
 The top's netlist (29,087 cells) comes to 580,027 um2 at the floorplan, which
 at 63% gives a spine of 420. The tables are turned by 90 degrees so that their
-784.48 length runs along the spine, and back to back, 2.4 apart for the kit's
-PWell width between their wells, they take 151 of its width with their
-keep-outs. At 420 the columns beside them were 130 wide each, and
+784.48 length runs along the spine, and back to back, at least 2.4 apart for
+the kit's PWell width between their wells, they take 167 of its width with
+their keep-outs (8.08 apart, below). At 420 the columns beside them were 130 wide each, and
 global routing overflowed there by 11,366 tracks (run record Top global route
 1), because the south partitions' pins face those columns and all their
 links run north through them to the spine centre. At 500 it still overflowed
@@ -153,11 +153,16 @@ instead of 40) by 73 round the tables' corners (Top route 5, Top route 6).
 The spine is therefore as wide as the die's goal of 9,360,000 um2 allows in
 whole sites, with the north and south margins cut to what the ring's two
 rails need: 1,179 sites (565.92), which left 7 tracks over (Top route 6).
-The cells and tables fill 47% of it and each column beside the tables is
-about 203 wide.
+The cells and tables fill 47% of it and the columns beside the tables' keep-outs
+are 198 (west) and 201 (east) wide.
 
-The tables end 60 below the channel between the partitions, which leaves the
-whole width of the spine's south end to the sorter and the south pins.
+The tables end 60 to 67 below the channel between the partitions, which
+leaves the whole width of the spine's south end to the sorter and the south
+pins. Their pin edges and north ends lie on the global router's grid of
+7.2 gcells from the die's origin (pin edges at x = 1,742.4 and 1,879.2, north
+ends at y = 1,224.0), which puts them 8.08 apart. Off that grid the column of
+gcells at each pin edge kept a sliver of 0.92 with two tracks, and the
+routes to the pins at the tables' corners overflowed it (Top route 7).
 ``u_acc/u_table_pong`` is placed R90, which turns its pin edge to the east, and
 ``u_acc/u_table_ping`` is its mirror image, with its pin edge to the west. The
 accumulator's cache reads and writes both tables, so its nets go round the
@@ -181,7 +186,7 @@ From north to south the spine contains:
 That is the plan. The placer keeps the pins, the sorter and the BIST there,
 but puts the SPI target, its crossing and the configuration registers in the
 northern half, beside the north partitions' configuration pins (mean y of
-2,062, 2,065 and 2,105 um on Top sign-off 7), and the ``clk_reg`` mux near
+2,096, 2,096 and 2,133 um on Top sign-off 8), and the ``clk_reg`` mux near
 the spine centre. The SPI pins' paths cross the die in the 16 ns that each
 way has on the 40 ns ``clk_reg`` period.
 
@@ -245,6 +250,15 @@ The top's TopMetal2 straps run east-west over the whole die and cross the
 partitions' TopMetal1 pins, to which they are joined by vias at each
 crossing.
 
+Global routing holds part of each layer back for detailed routing: Metal2,
+which also reaches the cells' Metal1 pins, keeps 30% in the partition and
+20% at the top, and Metal3 and Metal4 keep 10%. The figures of global route
+overflow in the run records count tracks over the capacity after these
+reserves. The partition kept 40% of Metal2 until Partition route 4 and the
+top 30% until Top route 7; at both levels the result moves by several tracks
+between placements of the same netlist, and those records give it over
+several draws of the placer's seed.
+
 Power
 -----
 
@@ -297,8 +311,10 @@ in a row. A stack as wide as the strap blocks about nine Metal2 and Metal4
 tracks under every strap, which global routing could not spare. In the
 top's spine, once the clock tree is placed, the stacks on the rails of the
 large clock buffers (``sg13g2_buf_8`` and ``sg13g2_buf_16``, within 60 um)
-and within 100 um of the clock root take four cuts a level from Via1 to
-Via4. The west column beside the channel keeps two, because the west
+and within 60 um of the clock root take four cuts a level from Via1 to
+Via4. At 100 um round the root the wider pads stood on the strap pairs at the
+tables' north corners, where the routes from the tables' pins turn north
+(Top route 7). The west column beside the channel keeps two, because the west
 partitions' links run north and south there. The ring is
 2 + 13 + 2 + 13 = 30 with the edge gap at the west and east, where every tap
 lands, and 2 + 5.5 + 2 + 5.5 = 15 at the north and south, which only close it:
@@ -316,8 +332,12 @@ worst spot of the first drop analysis. Where two spans meet at a keep-out's
 edge, their end pairs would stand 20 apart over the spine's whole height, and
 both pairs' stacks take tracks where the links between the spine's columns
 pass round the tables' ends; pairs closer than half of 75.6 are merged into
-one between them (Top route 6). No signal uses TopMetal2, so its
-straps take 40% of the layer for each rail.
+one between them (Top route 6). Each spine strap is centred halfway between
+two of the 0.48 Metal2 and Metal4 tracks, and the two straps of a pair
+stand 13 tracks (6.24) apart: a two-cut stack's 0.61 pads then take two
+tracks a layer, where one centred on a track takes three within the kit's
+spacing (Top route 7). No signal uses TopMetal2, so its straps take 40% of
+the layer for each rail.
 
 IR budget
 ~~~~~~~~~

@@ -11,7 +11,7 @@ Ports, registers and protocols are in Killinite-CLU interface, and the
 floorplan, grid and clock tree in Killinite-CLU floorplan, clocking and
 power.
 
-Both levels are signed off (Partition sign-off 7 and Top sign-off 7), and
+Both levels are signed off (Partition sign-off 8 and Top sign-off 8), and
 the views below are written from those layouts.
 
 Hand-off views
@@ -97,7 +97,7 @@ Clock latency
 The partition's abstract is written from its routed tree with propagated
 clocks and no source latency at ``clk_core``, so its timing views count from
 the pin and carry the tree's delay inside. In the partition's views built
-from the final layout of Partition sign-off 7, with the extracted wires
+from the final layout of Partition sign-off 8, with the extracted wires
 scaled for each corner, the tree takes, at the smallest input slew of the
 tables (the earlier of the rising and falling edge for the minimum, the
 later for the maximum):
@@ -105,25 +105,25 @@ later for the maximum):
 ==========  =======================  =======================
 corner      ``min_clock_tree_path``  ``max_clock_tree_path``
 ==========  =======================  =======================
-slow        1.42 ns                  1.96 ns
-typical     0.91 ns                  1.24 ns
-fast        0.62 ns                  0.83 ns
+slow        1.51 ns                  2.18 ns
+typical     0.95 ns                  1.37 ns
+fast        0.63 ns                  0.90 ns
 ==========  =======================  =======================
 
 The view's tables rise by about 0.5 ns at the slowest input edge. Sign-off
-put the partition's mean register latency at 2.03 ns at the slow corner
-(Partition sign-off 7). The partition's port budgets count from that mean
+put the partition's mean register latency at 2.18 ns at the slow corner
+(Partition sign-off 8). The partition's port budgets count from that mean
 arrival, and the top's tree is balanced against this internal delay, so the
 top's leaves take the extra delay and arrive close to the partitions'
 registers.
 
 Across both levels, the flat insertion delay from the ``clk_core`` pin is
-3.91 ns at the slow corner and 1.59 ns at the fast one, with 0.62 ns of skew
-over registers and SRAM clock pins at the slow corner and 0.31 ns over
-registers alone, against limits of 6.0 and 0.7 ns (Top sign-off 7, with
+3.89 ns at the slow corner and 1.63 ns at the fast one, with 0.65 ns of skew
+over registers and SRAM clock pins at the slow corner and 0.34 ns over
+registers alone, against limits of 6.0 and 0.7 ns (Top sign-off 8, with
 sign-off's parasitics). On its own extraction, sign-off's worst clock
 figures come from the shift mode, in which both trees run on ``scan_clk``: a
-latency of 4.13 ns to the top's registers and 0.40 ns of skew among them.
+latency of 4.19 ns to the top's registers and 0.40 ns of skew among them.
 The skew over SRAM clock pins depends on where the tree builder puts the
 top's leaf buffers: the tables block the wires between the spine's columns,
 and a branch that crossed them twice took one layout to 0.805 ns (Top route
@@ -270,40 +270,42 @@ virus power, so each level's sign-off limit is its share divided by 1.25:
 ================  =================  ===============  ==========  ======================================
 level             at 1.25 x virus    at virus power   at 1.20 V   measured at virus power
 ================  =================  ===============  ==========  ======================================
-top               1.4%               1.12%            13.4 mV     0.279%, 3.35 mV (Top sign-off 7)
-partition         0.6%               0.48%            5.8 mV      0.131%, 1.57 mV (Partition sign-off 7)
+top               1.4%               1.12%            13.4 mV     0.287%, 3.44 mV (Top sign-off 8)
+partition         0.6%               0.48%            5.8 mV      0.136%, 1.63 mV (Partition sign-off 8)
 sum               2.0%               1.6%             19.2 mV
 ================  =================  ===============  ==========  ======================================
 
 The drop in the chip's pads, package and supply network before the taps is
 outside this budget.
 
-The closing run's drop maps (``make ir-maps``, Top sign-off 7) solve the top
-with the ten taps as ideal sources at the virus run's power of 142.8 mW, each
+The closing run's drop maps (``make ir-maps``, Top sign-off 8) solve the top
+with the ten taps as ideal sources at the virus run's power of 142.7 mW, each
 copy at its own activity. The worst drop among the pins nearest to each tap
 was:
 
 =======  ==========  ==========
 region   VDD (mV)    VSS (mV)
 =======  ==========  ==========
-W1       2.81        2.57
-W2       3.67        3.54
-W3       2.90        2.82
-E1       3.54        3.01
-E2       3.04        2.88
+W1       2.85        2.71
+W2       3.43        3.25
+W3       3.05        2.94
+E1       2.94        3.15
+E2       2.89        2.74
 =======  ==========  ==========
 
-The partitions' supply pins stood at 1.93 to 2.16 mV, and inside each copy
-the worst drop was 1.39 to 1.53 mV. The worst copies, ``u_part_ne`` and
-``u_part_se``, reach 3.68 mV (0.307%) from the taps to their cells, or 0.38%
-at 1.25 times virus power against the 2%. These maps come from the project's
+The partitions' supply pins stood at 1.91 to 2.15 mV, and inside each copy
+the worst drop was 1.61 to 1.70 mV. The worst copy, ``u_part_ne``, reaches
+3.85 mV (0.321%) from the taps to its cells, or 0.40% at 1.25 times virus
+power against the 2%. These maps come from the project's
 own solver, with each copy at its own activity. On the layouts of Top
-sign-off 7 they read the top's worst drop 0.32 mV above sign-off's (3.67
-against 3.35 mV on VDD), on those of Top sign-off 6 0.10 mV above it (3.31
+sign-off 8 they read the top's worst drop 0.01 mV below sign-off's (3.43
+against 3.44 mV on VDD), on those of Top sign-off 7 0.32 mV above it (3.67
+against 3.35 mV), on those of Top sign-off 6 0.10 mV above it (3.31
 against 3.21 mV), on those of Top sign-off 5 0.12 mV below it (3.71 against
 3.83 mV), and on those of Top sign-off 4 the same as sign-off (4.20 mV).
 Taps of 20 um in place of 80 read every spot about 0.4 mV higher (IR hot
-spots 4). The before and after of each spot is in IR hot spots 5.
+spots 4). The before and after of each spot is in IR hot spots 5 and Top
+sign-off 8.
 
 The current at each tap at virus power was not reported. At 171.5 mW the
 block draws about 143 mA on each rail, and with each tap's share in Top
@@ -428,8 +430,8 @@ and ``tb/cell_models.sv``, and pass ``+test=virus`` (``+period_ns`` and
 ``+seed`` are optional). It takes about 2 ms of simulated time, 15 s on the
 RTL (Top sign-off 1).
 
-In Top sign-off 7 the virus ran at an interval of 604.2 cycles, in a window
-of 24.2 us, and the block drew 162.9 mW, each partition 31.34 mW of it.
+In Top sign-off 8 the virus ran at an interval of 604.2 cycles, in a window
+of 24.2 us, and the block drew 162.6 mW, each partition 31.26 mW of it.
 
 Sizing parameter
 ----------------
@@ -456,9 +458,9 @@ because a lane's 96 cells do not fit a 64-word table.
 =========  =====  =====================  ==========================================  ======================
 level      LANES  cells at synthesis     cell area of the final layout               record
 =========  =====  =====================  ==========================================  ======================
-clu_part   2      47,662                 952,364 um2, with macros 1,245,876 um2      Partition sign-off 7
+clu_part   2      47,662                 948,133 um2, with macros 1,241,644 um2      Partition sign-off 8
 clu_part   3      not synthesised        --                                          --
-clu_top    2      29,331                 674,227 um2, without partitions and macros  Top sign-off 7
+clu_top    2      29,331                 674,474 um2, without partitions and macros  Top sign-off 8
 =========  =====  =====================  ==========================================  ======================
 
 Known limits
@@ -466,9 +468,15 @@ Known limits
 
 - Neighbor tables are written only with no event in flight, because of the
   start race in Killinite-CLU interface, section Where requests meet.
-- The top's global route ends 20 tracks over its adjusted capacity round
-  the accumulator tables' corners, and the partition's 2 (Top sign-off 7,
-  Partition sign-off 7). Detailed routing is clean, and DRC and LVS pass.
+- Global routing ends with no track over its adjusted capacity at both
+  levels on the closing layouts, but other placements of the same netlists
+  end up to 4 tracks over at the partition and 5 at the top (Partition route
+  4, Top route 7). Detailed routing is clean, and DRC and LVS pass.
+- Four lockup latches at the top take the partitions' ``scan_out`` in
+  functional mode after they open, and one borrows 0.23 ns, so sign-off's
+  setup slack at the top reads 0.000 ns; the worst path into a flop or an
+  SRAM pin has +0.26 ns (Top route 7). A partition placed again can move
+  its chain ends, and with them these arrivals.
 - The SDC needs sign-off's procedure ``at_mean_arrival`` (see Hand-off
   views).
 - LANES = 3 is supported in the RTL and checked by lint and elaboration
