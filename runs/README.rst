@@ -54,4 +54,13 @@ ir_hotspots_5     clu_part   static drop    +0.171    0        +0.060    2      
 part_signoff_7    clu_part   sign-off       +0.171    0        +0.060    2         0      1,245,876      66%
 top_signoff_7     clu_top    sign-off       +0.041    0        +0.098    20        0      8,393,247      92%
 release_5         both       release        +0.041    0        +0.060    20        0      --             --
+part_route_4      clu_part   GDS, views     +0.203    0        +0.068    0         0      1,241,644      66%
+top_route_7       clu_top    GDS, views     0.000     0        +0.126    0         0      8,393,494      92%
+part_signoff_8    clu_part   sign-off       +0.208    0        +0.067    0         0      1,241,644      66%
+top_signoff_8     clu_top    sign-off       0.000     0        +0.090    0         0      8,393,494      92%
+release_6         both       release        0.000     0        +0.067    0         0      --             --
 ================  =========  =============  ========  =======  ========  ========  =====  =============  ====
+
+The WNS of 0.000 ns in top_route_7, top_signoff_8 and release_6 is a lockup latch at a
+partition's scan_out that borrows 0.23 ns of its open half period; the worst path into a flop or
+an SRAM pin there has +0.26 ns (Top route 7).

@@ -8,7 +8,7 @@ clusters, largest first, on a second stream. It is built on IHP SG13G2 at 150 MH
 
 ![The routed top: four partitions, two per side of the spine, the east pair mirrored](doc/images/clu_top.png)
 
-The picture is written by `scripts/layout_picture` from the top's final DEF, layout of commit a915888.
+The picture is written by `scripts/layout_picture` from the top's final DEF, layout of commit 915cd29.
 
 The Killinite-CLU specification, the interface, the floorplan, clocking and power plan, the design
 review and the integration notes are in `doc/`. The installed `signoff` command is the project's
@@ -17,72 +17,65 @@ and the step each runs are listed in the Tools notes in `tools/`.
 
 ## Status
 
-Figures in this README come from the closing run at commit a915888 (run records Partition sign-off
-7 and Top sign-off 7): `make signoff THREADS=8 SIGNOFF_RECORD=--record` on a clean clone, which built
+Figures in this README come from the closing run at commit 915cd29 (run records Partition sign-off
+8 and Top sign-off 8): `make signoff THREADS=8 SIGNOFF_RECORD=--record` on a clean clone, which built
 both levels from the committed files to GDS and views, ran the partition's whole sign-off, the top's,
 the extraction gap of each level and every project check, and passed every step in that one
 invocation. Rows that name another run say so.
 
-- The partition is **signed off**: SIGNOFF PASS, 29 checks (Partition sign-off 7).
-- The top is **signed off**: SIGNOFF PASS, 30 checks (Top sign-off 7).
+- The partition is **signed off**: SIGNOFF PASS, 29 checks (Partition sign-off 8).
+- The top is **signed off**: SIGNOFF PASS, 30 checks (Top sign-off 8).
 - **Release 1.0**: `make release` on the same clone and layouts gave SIGNOFF PASS with the release
-  bars at both levels, the record check included (run record Release 5).
+  bars at both levels, the record check included (run record Release 6).
 - Every project check passes on the final netlists: four-state, scan shift through every chain, the
   BIST with stuck bits, flat timing in the func, shift and mbist modes at slow and fast, the clock
   report, power of the three workloads, the virus report and the IR maps. The extraction gap of
   each level is within its ECO's margin.
-- CI (`make ci`) passed on a clean clone with an empty HOME at a915888: 19 steps in 13 minutes, with
-  two steps side by side on three threads while the closing run used eight more cores. It passed
-  again at c99c78b (19 steps, 13 minutes); the commits after a915888 change only notes, run records,
-  recorded figures, pictures and `signoff/pending`.
+- CI (`make ci`) passed on a clean clone with an empty HOME at 915cd29: 19 steps in 11 minutes, with
+  two steps side by side on three threads while the closing run used eight more cores.
 
 Closed in this round:
 
-- The worst drop on the die, from the taps to a partition copy's cells, fell from 4.59 to 3.68 mV
-  (23.9% to 19.2% of the budget): the partition has a VDD strap 5 um inside its core's east edge,
-  where the VDD rails ran on about 70 um past their last strap beside the ingress. Inside each copy
-  the worst drop fell from 2.21-2.33 to 1.39-1.53 mV, and sign-off's IR check reads the partition at
-  0.131% (1.57 mV) against 0.163% (run records IR hot spots 5 and Partition sign-off 7).
-- Global routing of the top ends 20 tracks over its adjusted capacity, against 73: the ring's north
-  and south sides, which only close it, are 5.5 um of TopMetal2 instead of 9, the margins four rows,
-  and the spine 565.92 um instead of 544.80, as wide as the die goal of 9,360,000 um2 allows; the
-  spine's two strap pairs 20 um apart at each keep-out edge are merged into one (Top route 6).
-- The tree builder keeps the clock muxes single. On one layout it copied the `clk_reg` mux four
-  times, past the delay cells that match the `clk_reg` tree to the `clk_core` tree in shift mode,
-  and sign-off's clocks check failed on `clk_reg` port skew (2.48 ns against 1.2); it passes now
-  (Top sign-off 7).
-- The bench's twelve runs take 21.8 s of simulation together (sign-off's `rtl_simulation_s`,
-  Partition sign-off 7), within the 40 s that the bench aims at; earlier records had set the bench
-  check's time, build included, against that aim.
-- The integration notes' pin positions are now those of the final layout; they had been left at an
-  earlier layout's.
+- Global routing ends with no track over its adjusted capacity at both levels: the partition after
+  its first pass and after its repairs, the top after its repairs (1 after the first pass), against
+  2 and 20. The partition keeps 30% of Metal2 in reserve instead of 40% (Partition route 4). At the
+  top, the tables' pin edges and north ends lie on the router's 7.2 um gcells, so no gcell in front
+  of their pins keeps a sliver of two tracks; each spine strap is centred between two Metal2/Metal4
+  tracks, so its stacks block two tracks a layer instead of three; the clock root widens stacks
+  within 60 um instead of 100, which kept wide pads off the strap pairs at the tables' north
+  corners; and Metal2 keeps 20% in reserve instead of 30% (Top route 7). Both rows left
+  `signoff/pending`, which is now empty.
+- The top's own drop fell at its spots: worst 3.43 mV on VDD (3.67) and 3.25 on VSS (3.54), the
+  accumulator tables 3.18 and 3.08 mV (3.52 and 3.49), in the project's drop maps (Top sign-off 8).
+- The top's worst path into a flop or an SRAM pin has +0.26 ns at the slow corner, against a
+  sign-off setup margin of +0.041 ns before (Top route 7; but see the first open item).
 
 Open:
 
-- The top's own drop rose by 0.14 to 0.48 mV at its spots (worst 3.67 mV on VDD against 3.31, sign-off
-  0.279% against 0.268%), because the merged strap pairs leave the longest span between pairs beside
-  the tables' north-west corner. The pins near taps W1 and W3 fell by 0.06 to 0.07 mV. Every spot is
-  within its share of the budget (IR hot spots 5).
-- Global routing ends over its adjusted capacity at both levels: the top 20 tracks (18 gcell edges,
-  first pass 22), round the accumulator tables' corners, where the tables block every signal layer
-  (Metal1 to Metal4) over 784 um of the spine, so the links between the spine's two columns pass
-  round their ends; the partition 2 tracks (2 edges, 0 before its new strap), on a VSS strap's
-  column. None is over the real capacity, and detailed routing is clean. Both stand in
-  `signoff/pending`. A trial with Metal5 as a signal layer had no overflow at the top, but the layer
-  plan keeps signals on Metal1 to Metal4 (Killinite-CLU floorplan, clocking and power, section Routing
-  layers). The top's figure swings by hundreds of tracks between layouts that differ by a micron (7,
-  20, 56 and 1,078 over four layouts with the wider spine, Top route 6).
+- The global route's figure moves between placements of the same netlist. Over eight draws of the
+  placer's seed the adopted top settings ended 0 to 5 tracks over, and over four the partition's
+  0 to 4; the closing layouts are the flow's default draw, at 0 (Partition route 4, Top route 7).
+- Sign-off's setup slack at the top reads 0.000 ns (func and mbist, slow; flat timing the same): the
+  lockup latch `scan_lockup_top_105` at `u_part_se/scan_out[3]` borrows 0.23 ns of its open half
+  period, since the partition's chain 3 ends in its north band and its route to the pin takes 2.5 ns.
+  Three more lockup latches at partitions' `scan_out` meet with 0.03 to 0.15 ns. A budget of 60% of
+  the period on the partition's `scan_out` was tried and not adopted, because every change of the
+  partition's constraints places it anew, and the draws that followed missed global routing or a
+  reset recovery path (Partition route 4, Top route 7).
+- Each copy's own drop rose from 1.53 to 1.70 mV inside with the partition's new placement, and the
+  worst path from the taps to a copy's cells from 3.68 to 3.85 mV (20.0% of the budget at 1.25 times
+  virus power); sign-off reads the partition at 0.136% and the top at 0.287% (0.131% and 0.279%
+  before). Every spot is within its share of the budget.
 - The flat clock skew with SRAM clock pins depends on where the tree builder puts the top's leaf
   buffers, since it does not see that the tables block the wires between the spine's columns: it is
-  0.622 ns on this layout, and one layout with a branch that crossed the tables twice read 0.805 ns
+  0.645 ns on this layout, and one layout with a branch that crossed the tables twice read 0.805 ns
   against the 0.7 ns limit (Top route 6).
-- The top's setup margin is +0.041 ns in sign-off (+0.079 ns before); the ECO ended under its 0.05 ns
-  target after four rounds.
 - The scan chain that closes with the `clk_reg` flops ends on whichever of them stitching places
   last, and that flop drives a `scan_out` port. The top's `[[crossing]]` entry names the flop of the
-  current layout (`u_spi.frame_shift`), so a layout that ends the chain elsewhere fails crossings
-  until the entry follows it (Top sign-off 3, Top route 6). Sign-off asks each name listed there to
-  match, so the entry cannot name every register that could end the chain.
+  current layout (`u_spi.miso_shift`), so a layout that ends the chain elsewhere fails crossings
+  until the entry follows it, as the first invocation of this round's closing run did (Top sign-off
+  8). Sign-off asks each name listed there to match, so the entry cannot name every register that
+  could end the chain.
 - The accumulator's table data input is computed after a register, through the cache's sum, not
   registered at the SRAM's pins as the plan has it. The path passes with margin, and the RTL is
   frozen.
@@ -102,25 +95,25 @@ table word was written during events). The top now synthesizes to 29,331 cells.
 
 | figure | target | measured | run |
 | --- | --- | --- | --- |
-| clock `clk_core`, setup at slow | 150 MHz, no negative slack | partition +0.171 ns, top +0.041 ns | part_signoff_7, top_signoff_7 |
-| hold at fast, every mode | no negative slack | partition +0.060 ns, top +0.098 ns (shift) | part_signoff_7, top_signoff_7 |
-| flat timing across both levels | no negative slack, every mode | setup +0.042 ns (func, slow), hold +0.060 ns (fast, every mode) | closing run, `make flat-timing` |
-| event interval, virus run | 640 cycles at most | 604.2 cycles | part_signoff_7, `+test=virus` |
-| cells per partition | 29,000 planned, 87,000 at most | 47,662 at synthesis | part_signoff_7 |
-| cells at the top | 20,000 planned, 60,000 at most | 29,331 at synthesis | top_signoff_7 |
+| clock `clk_core`, setup at slow | 150 MHz, no negative slack | partition +0.208 ns, top 0.000 ns (a lockup latch borrows 0.23 ns; +0.26 ns into flops and SRAM pins) | part_signoff_8, top_signoff_8 |
+| hold at fast, every mode | no negative slack | partition +0.067 ns, top +0.090 ns (shift) | part_signoff_8, top_signoff_8 |
+| flat timing across both levels | no negative slack, every mode | setup 0.000 ns (func and mbist, slow, the same latch), hold +0.055 ns (shift, fast) | closing run, `make flat-timing` |
+| event interval, virus run | 640 cycles at most | 604.2 cycles | part_signoff_8, `+test=virus` |
+| cells per partition | 29,000 planned, 87,000 at most | 47,662 at synthesis | part_signoff_8 |
+| cells at the top | 20,000 planned, 60,000 at most | 29,331 at synthesis | top_signoff_8 |
 | LANES | 2 planned, 1 to 3 accepted | 2 | specification, Sizing |
-| die area, partition | 1,905,000 um2 at most | 1,904,510 um2 (1,499.52 x 1,270.08 um) | part_signoff_7 |
-| die area, top | 9,360,000 um2 at most | 9,359,943 um2 (3,625.44 x 2,581.74 um) | top_signoff_7 |
-| insertion delay | 6.0 ns at most | 3.905 ns flat at slow, 1.591 ns at fast | closing run, `make clock-report` |
-| clock skew | 0.7 ns at most | 0.622 ns at slow with SRAM clock pins (0.245 fast); 0.311 ns over registers (0.151 fast) | closing run, `make clock-report` |
-| idle standard-cell power | 15% of sustained at most | 9.1% (7.12 of 78.41 mW) | closing run, `make power` on the final netlists with wires, typical |
-| virus standard-cell power | 1.3 times sustained at least | 1.347 times (105.60 mW) | the same |
+| die area, partition | 1,905,000 um2 at most | 1,904,510 um2 (1,499.52 x 1,270.08 um) | part_signoff_8 |
+| die area, top | 9,360,000 um2 at most | 9,359,943 um2 (3,625.44 x 2,581.74 um) | top_signoff_8 |
+| insertion delay | 6.0 ns at most | 3.893 ns flat at slow, 1.634 ns at fast | closing run, `make clock-report` |
+| clock skew | 0.7 ns at most | 0.645 ns at slow with SRAM clock pins (0.317 fast); 0.343 ns over registers (0.194 fast) | closing run, `make clock-report` |
+| idle standard-cell power | 15% of sustained at most | 9.2% (7.18 of 78.45 mW) | closing run, `make power` on the final netlists with wires, typical |
+| virus standard-cell power | 1.3 times sustained at least | 1.341 times (105.24 mW) | the same |
 | virus activity | every lane changes state each iteration, every SRAM cycles | 8 of 8 lanes in 51 of 51 iterations, 18 SRAMs enabled on every port | closing run, `make virus-report` |
-| static IR drop, partition | 0.48% at virus power | 0.131% (1.57 mV) | part_signoff_7 |
-| static IR drop, top | 1.12% at virus power | 0.279% (3.35 mV) | top_signoff_7 |
-| drop from the taps to a copy's cells | 2% at 1.25 times virus power | 3.68 mV at most (19.2% of the budget, u_part_ne and u_part_se VDD) | closing run, `make ir-maps` |
-| mutants | 26 of 30, 14 of 20 in control | partition 93% and 85% in control, top 93% and 90% | part_signoff_7, top_signoff_7 |
-| coverage | 90% lines and branches | partition 99.66% and 99.60%, top 99.79% and 99.54% | part_signoff_7, top_signoff_7 |
+| static IR drop, partition | 0.48% at virus power | 0.136% (1.63 mV) | part_signoff_8 |
+| static IR drop, top | 1.12% at virus power | 0.287% (3.44 mV) | top_signoff_8 |
+| drop from the taps to a copy's cells | 2% at 1.25 times virus power | 3.85 mV at most (20.0% of the budget, u_part_ne VDD) | closing run, `make ir-maps` |
+| mutants | 26 of 30, 14 of 20 in control | partition 93% and 85% in control, top 93% and 90% | part_signoff_8, top_signoff_8 |
+| coverage | 90% lines and branches | partition 99.66% and 99.60%, top 99.79% and 99.54% | part_signoff_8, top_signoff_8 |
 | scan shift through every chain | all chains shift | 8 chains of 4,124 flops (one of 4,118), no bit wrong | closing run, `make scan-shift` |
 | BIST on the final netlists | passes clean, fails on a stuck bit | clean pass, 3 of 3 stuck bits caught | closing run, `make bist-netlist` |
 
