@@ -32,7 +32,9 @@ invocation. Rows that name another run say so.
   report, power of the three workloads, the virus report and the IR maps. The extraction gap of
   each level is within its ECO's margin.
 - CI (`make ci`) passed on a clean clone with an empty HOME at 915cd29: 19 steps in 11 minutes, with
-  two steps side by side on three threads while the closing run used eight more cores.
+  two steps side by side on three threads while the closing run used eight more cores. It passed
+  again at f9ba8af (19 steps, 10 minutes); the commits after 915cd29 change only notes, run records,
+  recorded figures, the layout picture and `signoff/pending`, and the last one only the README.
 
 Closed in this round:
 
