@@ -112,8 +112,8 @@ virus-report:
 
 # CASES
 # Each case runs a check on a small netlist that breaks one rule, and passes only when the check
-# fails for that reason. tests/fixtures/small holds the netlists that the cases change.
-SMALL := tests/fixtures/small
+# fails for that reason. tests/cases/small holds the netlists that the cases change.
+SMALL := tests/cases/small
 
 # $(call rejects,CASE,MESSAGE,COMMAND)
 define rejects
