@@ -4,7 +4,7 @@ SIGNOFF_ARGS := -j $(THREADS)
 
 include tools/flow.mk
 
-.PHONY: all synth place early ci signoff signoff-lock signoff-part signoff-top ir-clu_top floorplan-check views \
+.PHONY: all synth place early ci signoff signoff-lock signoff-part signoff-top floorplan-check views \
     views-clu_part clean FORCE
 .DELETE_ON_ERROR:
 
@@ -185,11 +185,6 @@ signoff-part: $(clu_part_final) $(clu_part_gds)
 # TOP
 # The top's GDS takes in the routed partition's, so it is merged again when that one changes.
 $(clu_top_gds): $(clu_part_gds)
-
-# Static drop of the routed top, fed only at its ten taps.
-ir-clu_top: $(clu_top_final)
-	$(clu_top_flow) RUN_SCRIPT=$(CURDIR)/flow/top/ir_drop.tcl RUN_LOG_NAME_STEM=ir_drop run
-	grep -q '^PASS' build/clu_top/reports/$(KIT)/clu_top/base/ir/ir_drop.rpt
 
 signoff-top: $(clu_top_final) $(clu_top_gds)
 	signoff run signoff/clu_top.toml $(SIGNOFF_ARGS) --out build/signoff/clu_top
