@@ -22,6 +22,7 @@ SPINE_FLOOR = 544.8         # the spine is kept this wide even when its cells ne
 DIE_GOAL = 9360000.0        # um2, the top's die area limit, which a spine wider than its floor fills
 SITE_WIDTH = 0.48
 TAP_TOLERANCE = 10.0
+SCAN_END_DISTANCE = 100.0   # um, most from a chain's first or last flop to the pin it meets
 SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4"]
 GRID_LAYERS = {"part": {"Metal1", "Metal5", "TopMetal1"},
                "top": {"Metal1", "Metal5", "TopMetal1", "TopMetal2"}}
@@ -105,6 +106,21 @@ def read_lef_sizes(paths):
                 r"^\s*MACRO\s+(\S+).*?^\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", text, re.M | re.S):
             sizes[name] = (float(width), float(height))
     return sizes
+
+
+def read_lef_pins(paths, macros):
+    """Pin boxes of MACROS, relative to each macro's origin: {macro: {pin: box}}."""
+    pins = {}
+    for path in paths:
+        text = Path(path).read_text()
+        for name, body in re.findall(r"^\s*MACRO\s+(\S+)(.*?)^\s*END\s+\1(?=\s)", text, re.M | re.S):
+            if name not in macros:
+                continue
+            for pin, pin_body in re.findall(r"^\s*PIN\s+(\S+)(.*?)^\s*END\s+\1(?=\s)", body, re.M | re.S):
+                rect = re.search(r"RECT\s+(-?[\d.]+)\s+(-?[\d.]+)\s+(-?[\d.]+)\s+(-?[\d.]+)", pin_body)
+                if rect:
+                    pins.setdefault(name, {})[pin] = tuple(float(v) for v in rect.groups())
+    return pins
 
 
 # DEF
@@ -311,7 +327,7 @@ def keepout(box, orient, core):
             min(core[2], box[2] + SIDE_KEEPOUT), min(core[3], top))
 
 
-def check_part(report, floorplan, placed, sizes, blocks, stitched=False, chain_report=None):
+def check_part(report, floorplan, placed, sizes, blocks, stitched=False, chain_report=None, block_pins=None):
     level = "clu_part"
     die = floorplan.die
     cells = sum(c["area"] for c in floorplan.components if c["master"] not in blocks)
@@ -384,7 +400,7 @@ def check_part(report, floorplan, placed, sizes, blocks, stitched=False, chain_r
                  f"{len(supply)} shapes on {' '.join(sorted(set(supply))) or 'nothing'}")
     check_grid(report, level, floorplan, macros, "part")
     if placed:
-        check_scan(report, level, placed, stitched, chain_report)
+        check_scan(report, level, placed, stitched, chain_report, block_pins, sizes)
 
 
 def check_part_groups(report, level, pins, die):
@@ -495,7 +511,7 @@ def trace_chain(netlist, index, blocks):
             return elements, f"{inst} is passed twice"
         visited.add(key)
         if master in blocks:
-            elements.append(("block", inst, None))
+            elements.append(("block", inst, pin))
             net = netlist.pin_net.get((inst, pin.replace("scan_in", "scan_out")))
         elif LOCKUP.match(master):
             elements.append(("latch", inst, netlist.pin_net.get((inst, "GATE_N"))))
@@ -515,7 +531,59 @@ def read_chain_report(path):
     return counts
 
 
-def check_scan(report, level, placed, stitched=False, chain_report=None):
+def block_pin_place(component, pin, block_pins, sizes):
+    """Centre of PIN of a placed block COMPONENT, or None where its LEF or its orientation is unknown."""
+    rect = block_pins.get(component["master"], {}).get(pin)
+    size = sizes.get(component["master"])
+    if not rect or not size or not component["box"]:
+        return None
+    x, y = (rect[0] + rect[2]) / 2, (rect[1] + rect[3]) / 2
+    turned = {"R0": (x, y), "MY": (size[0] - x, y), "MX": (x, size[1] - y),
+              "R180": (size[0] - x, size[1] - y)}.get(component["orient"])
+    if turned is None:
+        return None
+    return component["box"][0] + turned[0], component["box"][1] + turned[1]
+
+
+def chain_ends(placed, chains, block_pins, sizes):
+    """(pin, flop, distance) for each flop that starts or ends a stretch of a chain at a pin: the
+    chain's scan_in and scan_out ports and the scan pins of the blocks that it passes."""
+    components = {c["name"]: c for c in placed.components}
+    ports = {p["name"]: p["ports"][0][1] for p in placed.pins if p["ports"]}
+
+    def centre(box):
+        return ((box[0] + box[2]) / 2, (box[1] + box[3]) / 2) if box else None
+
+    def distance(pin, place, flop):
+        flop_place = centre(components[flop]["box"]) if flop in components else None
+        if place is None or flop_place is None:
+            return (pin, flop, None)
+        return (pin, flop, abs(place[0] - flop_place[0]) + abs(place[1] - flop_place[1]))
+
+    ends = []
+    for index, elements in chains.items():
+        pin = (f"scan_in[{index}]", centre(ports.get(f"scan_in[{index}]")))
+        last = None
+        for kind, name, extra in elements:
+            if kind == "flop":
+                if pin:
+                    ends.append(distance(pin[0], pin[1], name))
+                    pin = None
+                last = name
+            elif kind == "block":
+                component = components.get(name)
+                if last:
+                    ends.append(distance(f"{name}/{extra}", component and block_pin_place(
+                        component, extra, block_pins, sizes), last))
+                exit_pin = extra.replace("scan_in", "scan_out")
+                pin = (f"{name}/{exit_pin}", component and block_pin_place(component, exit_pin, block_pins, sizes))
+                last = None
+        if last:
+            ends.append(distance(f"scan_out[{index}]", centre(ports.get(f"scan_out[{index}]")), last))
+    return ends
+
+
+def check_scan(report, level, placed, stitched=False, chain_report=None, block_pins=None, sizes=None):
     plain = [c["name"] for c in placed.components if re.match(r"sg13g2_dfrbpq?_", c["master"])]
     scan = [c["name"] for c in placed.components if SCAN_FLOP.match(c["master"])]
     report.check(level, "scan flops", not plain and scan,
@@ -564,6 +632,20 @@ def check_scan(report, level, placed, stitched=False, chain_report=None):
     report.check(level, "chain ends", not ends,
                  f"{len(ends)} chains end on a flop that feeds only flops, first {ends[0]}" if ends
                  else "no chain ends on a flop that feeds only flops")
+
+    # Chain ends
+    # Each chain starts on a flop beside the pin that it comes from (its scan_in port or the
+    # scan_out pin of the block that it leaves) and ends on one beside the pin that it goes to,
+    # so that no port's path crosses the level, whatever the placement.
+    ends = chain_ends(placed, chains, block_pins or {}, sizes or {})
+    unknown = [(pin, flop) for pin, flop, far in ends if far is None]
+    farthest = max((end for end in ends if end[2] is not None), key=lambda end: end[2], default=None)
+    far = [end for end in ends if end[2] is not None and end[2] > SCAN_END_DISTANCE]
+    report.check(level, "chain ends at pins", ends and not unknown and not far,
+                 f"no place for {unknown[0][0]} or {unknown[0][1]}" if unknown else
+                 "no chain end" if not ends else
+                 f"{len(ends)} chain ends, {len(far)} over {SCAN_END_DISTANCE:.0f} um, farthest "
+                 f"{farthest[1]} at {farthest[2]:.1f} um from {farthest[0]}")
 
     # Lockup latches
     # Clock nets are those of the placed design, one for each clock gate's branch.
@@ -617,7 +699,7 @@ def check_scan(report, level, placed, stitched=False, chain_report=None):
 
 
 # TOP
-def check_top(report, floorplan, placed, sizes, blocks, stitched=False, chain_report=None):
+def check_top(report, floorplan, placed, sizes, blocks, stitched=False, chain_report=None, block_pins=None):
     level = "clu_top"
     die = floorplan.die
     width, height = die[2] - die[0], die[3] - die[1]
@@ -726,7 +808,7 @@ def check_top(report, floorplan, placed, sizes, blocks, stitched=False, chain_re
                      ", ".join(f"{edge} {y:.0f}" for edge, y in taps) or "none")
     check_grid(report, level, floorplan, tables, "top")
     if placed:
-        check_scan(report, level, placed, stitched, chain_report)
+        check_scan(report, level, placed, stitched, chain_report, block_pins, sizes)
 
 
 # MAIN
@@ -763,6 +845,7 @@ def main():
                 raise RuntimeError("missing " + " ".join(str(path) for path in missing))
             sizes = read_lef_sizes(lefs)
             blocks = {name for lef in values["ADDITIONAL_LEFS"] for name in read_lef_sizes([lef])}
+            block_pins = read_lef_pins(values["ADDITIONAL_LEFS"], {name for name in blocks if name.startswith("clu_")})
             floorplan = Def(floorplan_def, sizes)
             placed = Def(placed_def, sizes) if placed_def else None
         except (RuntimeError, OSError, ValueError, IndexError) as error:
@@ -770,9 +853,11 @@ def main():
             continue
         check_settings(report, design, config, values)
         if level == "part":
-            check_part(report, floorplan, placed, sizes, blocks, bool(values.get(STITCH_HOOK)), chain_report)
+            check_part(report, floorplan, placed, sizes, blocks, bool(values.get(STITCH_HOOK)), chain_report,
+                       block_pins)
         else:
-            check_top(report, floorplan, placed, sizes, blocks, bool(values.get(STITCH_HOOK)), chain_report)
+            check_top(report, floorplan, placed, sizes, blocks, bool(values.get(STITCH_HOOK)), chain_report,
+                      block_pins)
 
     print(f"{report.passed} passed, {report.failed} failed")
     return 1 if report.failed or not report.passed else 0

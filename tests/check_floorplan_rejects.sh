@@ -15,7 +15,7 @@ if [ $status -ne 1 ]; then
 fi
 for item in "utilisation" "input queue orientation" "lane 1 table on west edge" "south macro row" \
             "keep-out blockages" "keep-outs clear" "pins on east edge" "pin layer" "pin groups" \
-            "supply pins" "grid layers" "scan flops"; do
+            "supply pins" "grid layers" "scan flops" "chain ends at pins"; do
   if ! grep -q "^FAIL clu_part: $item:" <<< "$output"; then
     echo "floorplan check let '$item' pass on $case_def"
     echo "0 passed, 1 failed"
