@@ -73,8 +73,13 @@ lane 1 table    ``u_lane1/u_table``  south edge, west end    MX           north
 output queue    ``u_outq``           south edge, east end    MX           north
 ==============  ===================  ======================  ===========  ==========
 
-Cells keep 15 clear of each pin edge, where the pins need room to escape, and
-5 clear of the other free edges. Lane 0 fills the northern half of the band
+Each macro's pin edge lies on the global router's 7.2 grid of gcells (15
+Metal2 tracks from the die's origin), so a macro stands up to 7.2 back from
+its core edge. Flush with the edge, the gcells in front of the pins kept a
+sliver beside the macro, and the routes to the pins at the queues' corners
+overflowed it (Partition route 5). Cells keep 15 clear of each pin edge,
+where the pins need room to escape, and 5 clear of the other free edges, and
+none stand in the strip behind a macro. Lane 0 fills the northern half of the band
 between the rows and lane 1 the southern half, with the snapshot, the halo
 caches, ingress, egress, configuration and BIST between them and toward the
 east edge.
@@ -90,7 +95,8 @@ Pins
 
 Every signal pin is on the spine-side edge (east in the drawn view), on
 Metal3, the horizontal signal layer, between the two macro rows and their
-pin keep-outs. That leaves 1,262.52 - 2 x (136.97 + 15) = 959 of the edge.
+pin keep-outs, with the 7.2 that a macro may stand back. That leaves
+1,262.52 - 2 x (136.97 + 7.2 + 15) = 944 of the edge.
 The groups run from north to south:
 
 ==================  ===================================================  =====  ===========
@@ -116,14 +122,20 @@ Scan chains
 ~~~~~~~~~~~
 
 The partition's 6,890 flops form four chains from ``scan_in[i]`` to
-``scan_out[i]``, stitched by location after the first global placement. A
-chain takes all flops of one clock gate's branch before it moves to the
-nearest next branch, and a lockup latch (``sg13g2_dllrq_1``, clocked by the
-branch that the chain leaves) stands at each change of branch, because each
-gated branch is a tree of its own, which takes 155 latches. No
-chain ends on a flop that feeds only other flops' data pins, which could be
-the first stage of a synchroniser. The chain lengths are written to the
-layout's scan chain report.
+``scan_out[i]``, stitched by location after the first global placement. Each
+chain starts on the flop nearest its ``scan_in`` pin and ends on the flop
+nearest its ``scan_out`` pin, whatever the placement, so neither port's path
+crosses the partition. These eight end flops are taken first; the rest are
+ordered branch by branch and cut into four equal pieces, and each piece joins
+the two ends that it reaches most closely. Within a piece a chain takes all
+flops of one clock gate's branch before it moves to the nearest next branch,
+and a lockup latch (``sg13g2_dllrq_1``, clocked by the branch that the chain
+leaves) stands at each change of branch, because each gated branch is a tree
+of its own, which takes about 160 latches. No chain ends on a flop that feeds
+only other flops' data pins, which could be the first stage of a
+synchroniser. The floorplan check holds each chain's first and last flop
+within 100 of its pin, and the chain lengths are written to the layout's scan
+chain report.
 
 Top
 ---
@@ -226,14 +238,16 @@ Scan chains
 
 Each of the eight top chains leaves its partition at the second partition
 chain's ``scan_out`` and runs through about 680 of the top's 5,426 flops to its
-``scan_out`` port. The flops are ordered branch by branch from the north end of
-the die, cut into eight equal pieces after the first global placement, and
-each piece goes to the partition pin nearest to its first flop. The 206 flops
-on ``clk_reg`` (SPI target, the register side of the crossing and its reset
-synchroniser) close the last piece. A lockup latch (``sg13g2_dllrq_1``,
-clocked by the branch that the chain leaves) stands after each partition,
-ahead of the ``clk_reg`` segment and at every other change of clock branch,
-107 in all. No chain ends on a flop that feeds only other flops' data pins.
+``scan_out`` port. As in the partition, each chain starts on the ``clk_core``
+flop nearest the partition pin that it leaves and ends on the ``clk_core``
+flop nearest its port, and the other flops are ordered branch by branch and
+cut into eight equal pieces between those ends. The 206 flops on ``clk_reg``
+(SPI target, the register side of the crossing and its reset synchroniser)
+lie inside chains and never end one, so no ``clk_reg`` register drives a
+``scan_out`` port on any layout. A lockup latch (``sg13g2_dllrq_1``, clocked
+by the branch that the chain leaves) stands after each partition and at every
+change of clock branch, about 120 in all. No chain ends on a flop that feeds
+only other flops' data pins.
 
 Routing layers
 ~~~~~~~~~~~~~~
@@ -295,7 +309,7 @@ level      layer                 direction   use                                
 =========  ====================  ==========  ==================================  ==================
 partition  Metal1                horizontal  row rails                           0.44 / 7.56
 partition  Metal5                horizontal  straps over the SRAMs               2 / 15
-partition  TopMetal1             vertical    straps, also the supply pins        4 / 75.6, and VDD
+partition  TopMetal1             vertical    straps, also the supply pins        4 / 75.84, and VDD
                                                                                  5 inside the east
                                                                                  edge
 top        TopMetal1             vertical    ring at west and east, each rail    13
@@ -308,7 +322,10 @@ top        TopMetal1             vertical    spine straps in VSS and VDD pairs  
 Widths and pitches are for each rail, with VDD and VSS straps alternating.
 In both levels each via stack from a rail to a TopMetal1 strap has two cuts
 in a row. A stack as wide as the strap blocks about nine Metal2 and Metal4
-tracks under every strap, which global routing could not spare. In the
+tracks under every strap, which global routing could not spare. Each strap
+is centred between two of the 0.48 Metal2 and Metal4 tracks, where a
+two-cut pad (0.61 wide) blocks two tracks a layer instead of three, so the
+partition's pitch is 79 pairs of tracks. In the
 top's spine, once the clock tree is placed, the stacks on the rails of the
 large clock buffers (``sg13g2_buf_8`` and ``sg13g2_buf_16``, within 60 um)
 and within 60 um of the clock root take four cuts a level from Via1 to
@@ -384,7 +401,7 @@ top's 13.4 mV then holds up to about 140 mW/mm2, or 0.74 W of virus power for
 the whole die. The estimate leaves out the current that the mesh shifts
 toward the west taps, which lowers the drop, and the vias, which raise it.
 
-Inside a partition the TopMetal1 straps every 75.6 um leave the Metal1 rails
+Inside a partition the TopMetal1 straps every 75.84 um leave the Metal1 rails
 with about 0.14 mV per 100 mW/mm2 (``j x 7.56 x R_M1 x p^2 / 8``, with
 ``R_M1`` = 0.31 ohm/um), so most of the 5.8 mV goes to the via stacks from
 Metal1 to TopMetal1 and to the supply around the SRAMs. That holds between

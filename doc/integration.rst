@@ -252,7 +252,7 @@ E2     east   1,936.31 (3/4)             3,612.20 to 3,625.20   3,597.20 to 3,61
 
 W2 lines up with the channel and the spine centre. From the ring, TopMetal2
 straps 20 um wide every 50 um per rail cross the whole die east to west. They
-meet each partition's supply pins, TopMetal1 straps 4 um wide every 75.6 um
+meet each partition's supply pins, TopMetal1 straps 4 um wide every 75.84 um
 per rail over the partition's full height, with one more VDD strap 5 um
 inside the edge that faces the spine, through vias at each crossing.
 The grid is described in Killinite-CLU floorplan, clocking and power,

@@ -15,6 +15,7 @@ UTILISATION_TOLERANCE = 2.0
 PIN_KEEPOUT = 15.0          # um in front of an SRAM's pin edge
 SIDE_KEEPOUT = 5.0          # um along the other free edges
 TABLE_GAP = 5.0             # most space between two macros that stand side by side
+GCELL = 7.2                 # the global router's gcells, 15 Metal2 tracks, from the die's origin
 TOP_TABLE_GAP = (2.4, 9.6)  # the top's tables: wells 2.4 apart at least, pin edges on the router's 7.2 um gcells
 MAX_CHANNEL = 40.0          # plain channel between north and south partitions
 RING = 30.0                 # supply ring along the west and east die edges
@@ -357,8 +358,14 @@ def check_part(report, floorplan, placed, sizes, blocks, stitched=False, chain_r
         report.check(level, f"{role} orientation", macro["orient"] == orient,
                      f"{macro['orient']}, expected {orient}")
         report.check(level, f"{role} inside core", contains(core, box), f"{box}")
+        # A macro stands back from its core edge by less than a gcell, so that its pin edge
+        # lies on the gcell grid.
         distance = core[3] - box[3] if edge == "north" else box[1] - core[1]
-        report.check(level, f"{role} on {edge} edge", abs(distance) < 0.01, f"{distance:.3f} um from the core edge")
+        pin_edge = box[1] if edge == "north" else box[3]
+        on_grid = abs(pin_edge - round(pin_edge / GCELL) * GCELL) < 0.01
+        report.check(level, f"{role} on {edge} edge", -0.01 < distance < GCELL and on_grid,
+                     f"{distance:.3f} um from the core edge, pin edge at {pin_edge:.2f} um"
+                     + ("" if on_grid else f", off the {GCELL} um gcell grid"))
         distance = box[0] - core[0] if end == "west" else core[2] - box[2]
         report.check(level, f"{role} on {end} edge", abs(distance) < 0.01, f"{distance:.3f} um from the core edge")
     for edge, table, queue in (("north", "lane 0 table", "input queue"), ("south", "lane 1 table", "output queue")):

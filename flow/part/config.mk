@@ -56,6 +56,9 @@ export MAX_ROUTING_LAYER = Metal4
 export PLACE_DENSITY         = 0.62
 export GPL_TIMING_DRIVEN     = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+# Cells swell until global routes use 90% of the capacity, not 100%, which leaves room for the
+# tree and the repairs that come after placement (Partition route 5).
+export GLOBAL_PLACEMENT_ARGS = -routability_target_rc_metric 0.9
 export POST_GLOBAL_PLACE_TCL = $(COMMON_DIR)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(COMMON_DIR)/post_place.tcl
 
@@ -74,6 +77,9 @@ export POST_CTS_TCL           = $(COMMON_DIR)/post_cts.tcl
 export HOLD_SLACK_MARGIN      = 0.1
 
 # ROUTING AND FILL
+# The first routes settle after about 20 rounds; the limit of 100 lets them go on where one
+# track is still over, as at the top.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -congestion_report_iter_step 25 -verbose
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 
 # ECO

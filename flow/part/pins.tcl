@@ -54,7 +54,8 @@ if {$placed != [llength [$block getBTerms]]} {
 # TRACKS
 # The clock, reset and halo groups are centred on the edge, because the north and south
 # partitions of a side are the same block placed the same way up. No port faces a macro
-# row: the slots end at the tallest macro and its pin keep-out.
+# row: the slots end at the tallest macro, the gcell by which a macro may stand back from
+# the core's edge (macros.tcl) and its pin keep-out.
 set dbu [$block getDefUnits]
 set die [$block getDieArea]
 set core [$block getCoreArea]
@@ -66,7 +67,7 @@ foreach inst [$block getInsts] {
     set tallest_macro [expr {max($tallest_macro, [[$inst getMaster] getHeight] / double($dbu))}]
   }
 }
-set band [expr {$tallest_macro + 15.0}]
+set band [expr {$tallest_macro + 7.2 + 15.0}]
 set top_slot [expr {int(floor(([$core yMax] / double($dbu) - $band) / $track)) - $pitch}]
 set bottom_slot [expr {int(ceil(([$core yMin] / double($dbu) + $band) / $track)) + $pitch}]
 set middle_slot [expr {int(round(([$core yMin] + [$core yMax]) / 2.0 / $dbu / $track))}]
