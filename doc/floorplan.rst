@@ -430,14 +430,36 @@ Tree
 ``clk_core`` enters at the north end of the spine and runs down a trunk of
 1,291 to the root at the spine centre, level with the channel and beside the
 halo switch. The test clock mux (``clock_mux``) is the root, fixed there by the
-macro placement, and selects ``scan_clk`` when ``test_mode`` is 1. From the
-root, four branches of about 900 reach the partitions' clock pins, and the
-top's own registers hang on the same root. The tree is built from
-``sg13g2_buf_4``, ``_8`` and ``_16`` at most 500 apart. ``scan_clk`` enters at
-the south end and runs through a buffer at its pin and repeaters every 400 or
-less to the root's mux, and from the pin buffer to the mux of ``clk_reg``.
-``clk_reg`` clocks only the SPI target and the register side of the
-crossing.
+macro placement, and selects ``scan_clk`` when ``test_mode`` is 1.
+
+The accumulator tables stand in the middle of the spine and block Metal1 to
+Metal4 over 784 of its height, so a wire between the spine's west and east
+columns goes round their north or south end. The tree builder groups sinks by
+distance alone and does not see that wall: on one layout of release 1.0 a
+branch crossed the tables twice and the flat skew read 0.805 ns instead of
+0.645. The top's trunk is therefore laid out by script before the tree is
+built (``flow/top/clock_trunk.tcl``, from the tree step's first hook). The
+root's loads are split by where their pins stand into eight groups, each with
+a tap buffer of its own:
+
+- the four partitions' clock pins, each with an ``sg13g2_buf_8`` 10 inside
+  the spine beside the pin;
+- the registers, clock gates and table clock pins north of the tables, south
+  of them, in the column west of them and in the column east of them, each
+  group with an ``sg13g2_buf_16`` at the mean place of its loads. A table's
+  clock pin lies on its pin edge, so each table hangs on the column that it
+  faces.
+
+The script finds every object by query (the root is the ``clk_core`` mux, the
+tables are the top's SRAMs and the partitions its ``clu_part`` blocks) and
+stops with an error where a group is empty or there are not four partitions.
+The builder then builds the tree from the root to the eight taps and the
+leaves below each tap, so no leaf net spans the tables. The tree is built
+from ``sg13g2_buf_4``, ``_8`` and ``_16`` at most 500 apart. ``scan_clk``
+enters at the south end and runs through a buffer at its pin and repeaters
+every 400 or less to the root's mux, and from the pin buffer to the mux of
+``clk_reg``. ``clk_reg`` clocks only the SPI target and the register side of
+the crossing.
 
 In shift mode both trees run on ``scan_clk``, and the ``clk_reg`` tree alone
 would reach its registers about 3 ns before the ``clk_core`` tree reaches the
@@ -452,14 +474,53 @@ is asynchronous to ``clk_core`` in operation, so the delay costs nothing there.
 Clock gates (``clock_gate``) are used at unit level only. A gate near the root
 would add its delay to every register and eat into the insertion limit.
 
-The top's tree is balanced against the partitions' internal clock latency,
-which their timing views carry. The partition's leaves are farther from its
-pin than most of the top's leaves are from the root, so the top's leaves
-take the extra delay. The tree builder leaves the four copies' clock pins up
-to 0.07 ns apart, and each copy's SRAM clock pins then follow its pin. The
-ECO stage therefore sizes the leaf buffer in front of each copy's pin so that
-the pins arrive within 0.035 ns of each other at the slow corner (Top
-sign-off 3).
+SRAM clock pins
+~~~~~~~~~~~~~~~
+
+Every SRAM clock pin is meant to come early. After the tree is built, each
+SRAM clock pin moves up the tree onto the first net that has room for one
+more load under the fanout limit of 8 (``post_cts.tcl`` of each level): by up
+to two buffer stages in the partition and by one at the top. The reason is
+the read path: an SRAM's clock-to-output is the longest delay in the design,
+and its read data go through logic to registers in the same cycle, while its
+address, data and enable pins, which the early clock shortens, have
+nanoseconds to spare. Left to the tree builder, an SRAM was clocked as late
+as its latest registers and the read path lost 0.3 ns.
+
+- In the partition the queue and table clock pins come about 0.2 to 0.3 ns
+  before its earliest registers and 0.55 to 0.58 ns before its latest at the
+  slow corner; the partition's worst setup paths are SRAM read paths.
+- At the top the two accumulator tables come about 0.1 to 0.2 ns before the
+  top's earliest registers. One stage leaves their read paths 0.1 ns or more
+  of slack, and keeps the tables later than the partitions' SRAMs, so that
+  every sink of the top lies inside a copy's window of arrivals (below).
+
+The early pins are the only reason why the flat skew over registers and SRAM
+clock pins is larger than that over registers alone.
+
+Balance between the levels
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Inside a copy of the partition the SRAM clock pins come first and its latest
+registers last, about 0.58 ns apart at the slow corner, and the partition's
+timing view gives both as the minimum and maximum clock tree paths from its
+clock pin. The top's own registers and tables span less than that, so the
+flat skew is least, and equals the copy's own, when the top's sinks lie
+inside each copy's window: when each copy's latest registers come with the
+top's latest registers or up to about 0.1 ns after them. The tree builder
+balances the copies' pins against the views' latency with its estimate of
+the wires, and routing leaves the top's many leaves later than that estimate
+and the copies' single wires hardly so, by up to 0.3 ns. The ECO stage
+(``flow/top/eco.tcl``) therefore aligns the copies on the extracted wires at
+the slow corner. It reads each copy's latest register as the pin's arrival
+plus the view's maximum clock tree path at the pin's transition, times the
+SDC's late derate, and aims it at 0.065 ns after the top's latest register
+(``ECO_PART_CLOCK_AIM``), the middle of that range; this reading comes up to
+0.05 ns later than flat timing of the copy. Each copy gets ``sg13g2_buf_2``
+cells in front of its tap buffer while it is more than 0.15 ns early, and
+then the sizes of the tap buffer and the buffer next to it that come nearest
+the aim; each later routing round of the ECO sizes them again while a copy
+is more than 0.015 ns from its aim (Clock tree 1).
 
 Insertion delay and skew
 ~~~~~~~~~~~~~~~~~~~~~~~~

@@ -66,7 +66,9 @@ export POST_DETAIL_PLACE_TCL  = $(COMMON_DIR)/post_place.tcl
 
 # CLOCK TREE
 # The tree starts at the clock mux at the spine centre and is balanced against the
-# partitions' internal latency, which their timing views carry.
+# partitions' internal latency, which their timing views carry. Its trunk, from the root to a
+# tap beside each partition's clock pin and to a tap in each of the spine's four regions
+# round the accumulator tables, is laid out by pre_cts.tcl (clock_trunk.tcl).
 export CTS_CLUSTER_SIZE       = 8
 export CTS_BUF_DISTANCE       = 500
 export CTS_BUF_LIST           = sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
@@ -103,8 +105,13 @@ export ECO_CROSSING_MARGIN ?= 0.15
 # Shift-mode hold pads stay off functional paths with less setup slack than a delay cell
 # (0.71 ns at the slow corner) and the setup margin.
 export ECO_SHIFT_PAD_GUARD ?= 0.8
-# The copies' clock pins are balanced when the tree leaves them more than this apart at the
-# slow corner. It is about a fifth of a leaf buffer's delay.
+# Each copy's latest registers are aimed at ECO_PART_CLOCK_AIM after the top's latest registers
+# at the slow corner, and aligned again while any copy is more than half ECO_PART_CLOCK_SPREAD
+# from that aim (eco.tcl). The spread is about a fifth of a leaf buffer's delay. The aim lies in
+# the middle of the range in which the top's registers and tables stay inside each copy's
+# window of clock arrivals, and the copy's latest registers read up to 0.05 ns later here than
+# in flat timing (Clock tree 1).
+export ECO_PART_CLOCK_AIM    ?= 0.065
 export ECO_PART_CLOCK_SPREAD ?= 0.03
 # Edges slower than ECO_SLOW_EDGE on paths within ECO_SLOW_EDGE_WINDOW get a buffer. The window
 # covers the 0.105 ns by which this extraction read a slow-edged path better than sign-off on

@@ -24,11 +24,17 @@ proc eco_shift_hold {} {
 }
 
 # PARTITION CLOCK PINS
-# The four copies are one block, so their clock pins should see one clock. The tree builder
-# left them up to 0.07 ns apart at the slow corner (Top sign-off 3), and the earliest copy's
-# SRAM clock pins then set the flat skew, because each of them stands two buffer stages early
-# inside the copy. Each copy's leaf buffer takes the size whose arrival at the pin comes
-# nearest the latest copy's without passing it.
+# The four copies are one block, so their clock pins should see one clock, and that clock is
+# set against the top's own registers. Inside a copy the SRAM clock pins come first, up to two
+# buffer stages early for their read paths, and its latest registers last; the partition's
+# timing view gives both as the min and max clock tree paths from its pin. The flat skew is
+# least when each copy's latest registers come with the top's latest or a little after them:
+# the top's registers and tables then lie inside each copy's window, and the skew is the
+# partition's own. Routing leaves the top's leaves later than the tree builder's estimate, by
+# up to 0.3 ns, and the copies' single wires hardly so, so the copies are aligned here, on the
+# extracted wires, at ECO_PART_CLOCK_AIM after the top's latest register (Clock tree 1): each
+# copy's clock pin gets buffers in front of its driver while it is more than a buffer's delay
+# early, and then the sizes of the driver and the buffer next to it that come nearest the aim.
 proc eco_part_clock_pins {} {
   set pins {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -36,40 +42,193 @@ proc eco_part_clock_pins {} {
       lappend pins [get_pins [$inst getName]/clk_core]
     }
   }
+  if {[llength $pins] != 4} {
+    utl::error FLW 960 "[llength $pins] partition clock pins, not 4."
+  }
   return $pins
 }
 
-proc eco_part_clock_spread {} {
-  set arrivals [lmap pin [eco_part_clock_pins] {get_property $pin arrival_max}]
-  expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}
+# The partition's latest internal clock path (max_clock_tree_path of clk_core) at the slow
+# corner, as a table over the pin's transition, from the slow timing view.
+proc eco_part_tree_table {} {
+  set views [lsearch -all -inline $::env(SLOW_LIB_FILES) */clu_part_slow_*.lib]
+  if {[llength $views] != 1} {
+    utl::error FLW 961 "No single slow timing view of clu_part in SLOW_LIB_FILES."
+  }
+  set file [open [lindex $views 0]]
+  set text [read $file]
+  close $file
+  set pin [string first {pin("clk_core")} $text]
+  set arc [string first {timing_type : max_clock_tree_path;} $text $pin]
+  if {$pin < 0 || $arc < 0
+      || ![regexp -start $arc {cell_rise\((\w+)\)\s*\{\s*values\("([^"]+)"\)} $text -> template values]} {
+    utl::error FLW 962 "No max_clock_tree_path table for clk_core in [lindex $views 0]."
+  }
+  set start [string first "lu_table_template($template)" $text]
+  if {$start < 0 || ![regexp -start $start {index_1\("([^"]+)"\)} $text -> index]} {
+    utl::error FLW 962 "No index of $template in [lindex $views 0]."
+  }
+  list [split $index ,] [split $values ,]
 }
 
-proc eco_balance_part_clocks {} {
-  set pins [eco_part_clock_pins]
-  set latest [tcl::mathfunc::max {*}[lmap pin $pins {get_property $pin arrival_max}]]
-  foreach pin $pins {
-    set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"]]
-    set best [get_property $driver ref_name]
-    set best_gap [expr {$latest - [get_property $pin arrival_max]}]
-    foreach size {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} {
-      replace_cell $driver $size
-      set gap [expr {$latest - [get_property $pin arrival_max]}]
-      if {$gap >= 0 && $gap < $best_gap} {
-        set best $size
-        set best_gap $gap
+proc eco_table_value {table slew} {
+  lassign $table index values
+  for {set i 1} {$i < [llength $index] - 1 && $slew > [lindex $index $i]} {incr i} {}
+  set x0 [lindex $index [expr {$i - 1}]]
+  set x1 [lindex $index $i]
+  set y0 [lindex $values [expr {$i - 1}]]
+  set y1 [lindex $values $i]
+  expr {$y0 + ($y1 - $y0) * ($slew - $x0) / ($x1 - $x0)}
+}
+
+# The latest arrival at the top's own register clock pins, tables left out.
+proc eco_top_latest {} {
+  set latest ""
+  foreach pin [all_registers -rise_clock clk_core -edge_triggered -clock_pins] {
+    set cell [get_property [get_cells -of_objects $pin] ref_name]
+    if {$cell eq "clu_part" || [string match RM_IHPSG13* $cell]} {
+      continue
+    }
+    set arrival [get_property $pin arrival_max_rise]
+    if {[string is double -strict $arrival] && abs($arrival) < 1e3 && ($latest eq "" || $arrival > $latest)} {
+      set latest $arrival
+    }
+  }
+  if {$latest eq ""} {
+    utl::error FLW 963 "No top register clocked by clk_core."
+  }
+  return $latest
+}
+
+# The SDC's late derate, which flat timing puts on the copies' internal clock paths as well.
+proc eco_late_derate {} {
+  set file [open $::env(CLU_SDC_FILE)]
+  set text [read $file]
+  close $file
+  if {![regexp {set_timing_derate -late -cell_delay -net_delay ([0-9.]+)} $text -> derate]} {
+    utl::error FLW 966 "No late derate in $::env(CLU_SDC_FILE)."
+  }
+  return $derate
+}
+
+# How much later each copy's latest registers come than the top's latest (negative: earlier).
+proc eco_part_clock_offsets {{verbose 0}} {
+  set table [eco_part_tree_table]
+  set derate [eco_late_derate]
+  set latest [eco_top_latest]
+  set offsets {}
+  foreach pin [eco_part_clock_pins] {
+    set slew [get_property $pin slew_max_rise]
+    if {![string is double -strict $slew]} {
+      utl::error FLW 964 "No slew at [get_full_name $pin]."
+    }
+    set arrival [get_property $pin arrival_max_rise]
+    set inside [expr {$derate * [eco_table_value $table $slew]}]
+    if {$verbose} {
+      puts [format "ECO: %s at %.3f ns, slew %.3f ns, %.3f ns inside; top's latest register %.3f ns" \
+        [get_full_name $pin] $arrival $slew $inside $latest]
+    }
+    lappend offsets [get_full_name $pin] [expr {$arrival + $inside - $latest}]
+  }
+  return $offsets
+}
+
+proc eco_part_clock_miss {} {
+  set miss 0.0
+  foreach {name offset} [eco_part_clock_offsets] {
+    set miss [expr {max($miss, abs($offset - $::env(ECO_PART_CLOCK_AIM)))}]
+  }
+  return $miss
+}
+
+proc eco_part_clock_report {when} {
+  set parts {}
+  foreach {name offset} [eco_part_clock_offsets 1] {
+    lappend parts [format "%s %+.3f" [lindex [split $name /] 0] $offset]
+  }
+  puts "ECO $when: copies' latest registers against the top's latest (ns): [join $parts {, }]"
+}
+
+# The sizes, from the list, of the given cells whose arrival at the pin comes nearest the aim.
+proc eco_size_nearest {name aim cells sizes} {
+  set best ""
+  set best_gap ""
+  set choices [list {}]
+  foreach cell $cells {
+    set longer {}
+    foreach choice $choices {
+      foreach size $sizes {
+        lappend longer [concat $choice [list $size]]
       }
     }
-    replace_cell $driver $best
-    puts [format "ECO: %s from %s, %.3f ns before the latest copy" [get_full_name $pin] $best $best_gap]
+    set choices $longer
+  }
+  foreach choice $choices {
+    foreach cell $cells size $choice {
+      replace_cell $cell $size
+    }
+    set gap [expr {[dict get [eco_part_clock_offsets] $name] - $aim}]
+    if {$best_gap eq "" || abs($gap) < abs($best_gap)} {
+      set best $choice
+      set best_gap $gap
+    }
+  }
+  foreach cell $cells size $best {
+    replace_cell $cell $size
+  }
+  list $best $best_gap
+}
+
+proc eco_align_part_clocks {} {
+  set block [ord::get_db_block]
+  set aim $::env(ECO_PART_CLOCK_AIM)
+  set sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+  foreach pin [eco_part_clock_pins] {
+    set name [get_full_name $pin]
+    set copy [lindex [split $name /] 0]
+    set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"]]
+    set inst [$block findInst [get_full_name $driver]]
+    if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      utl::error FLW 965 "$name is driven by [[$inst getMaster] getName], not a buffer."
+    }
+    set location [lmap value [$inst getLocation] {expr {$value / double([$block getDefUnits])}}]
+    # A later round sizes again the buffer that an earlier one put in front of the driver (its
+    # name has a number appended).
+    set added {}
+    set ahead [get_cells -quiet -of_objects [get_pins -quiet -of_objects \
+      [get_nets -of_objects [get_pins [get_full_name $driver]/A]] -filter "direction==output"]]
+    if {$ahead ne "" && [string match eco_clock_${copy}_* [get_full_name $ahead]]} {
+      set added [list $ahead]
+    }
+    # Coarse: buffers in front of the driver while the copy is more than a buffer's delay early.
+    while {[llength $added] < 6 && [dict get [eco_part_clock_offsets] $name] < $aim - 0.15} {
+      set ahead [get_pins [get_full_name [expr {[llength $added] ? [lindex $added end] : $driver}]]/A]
+      lappend added [insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $ahead -location $location \
+        -buffer_name eco_clock_${copy}_[llength $added] -net_name eco_clock_${copy}_net_[llength $added]]
+    }
+    # Fine: the sizes of the driver and of the buffer next to it. Without a buffer ahead, the
+    # driver's size alone is tried first, and a buffer goes in only where the copy then stays
+    # early by more than 0.04 ns, less than half a buffer's delay.
+    if {![llength $added]} {
+      lassign [eco_size_nearest $name $aim [list $driver] $sizes] best gap
+      if {$gap < -0.04} {
+        lappend added [insert_buffer -buffer_cell sg13g2_buf_2 -load_pins [get_pins [get_full_name $driver]/A] \
+          -location $location -buffer_name eco_clock_${copy}_0 -net_name eco_clock_${copy}_net_0]
+      }
+    }
+    if {[llength $added]} {
+      lassign [eco_size_nearest $name $aim [list $driver [lindex $added 0]] $sizes] best gap
+    }
+    puts [format "ECO: %s from %s with %d buffers ahead, %+.3f ns from its aim" $name [join $best /] \
+      [llength $added] $gap]
   }
 }
 
 eco_extract
 eco_report "before"
 set misses [eco_misses]
-set part_clock_spread [eco_part_clock_spread]
-puts [format "ECO before: partition clock pins %.3f ns apart" $part_clock_spread]
-dict set misses part_clock [expr {$part_clock_spread > $::env(ECO_PART_CLOCK_SPREAD)}]
+eco_part_clock_report before
+dict set misses part_clock [expr {[eco_part_clock_miss] > $::env(ECO_PART_CLOCK_SPREAD) / 2.0}]
 dict set misses slow_edges [dict size [eco_slow_nets]]
 dict set misses sram_pins [llength [eco_slow_sram_pins]]
 # Shift-mode hold keeps the flow's hold margin, and paths between the two trees keep
@@ -99,8 +258,8 @@ remove_fillers
 global_route -start_incremental
 
 if {[dict get $misses part_clock]} {
-  eco_balance_part_clocks
-  puts [format "ECO after: partition clock pins %.3f ns apart" [eco_part_clock_spread]]
+  eco_align_part_clocks
+  eco_part_clock_report "after alignment"
 }
 
 # SHIFT-MODE HOLD
@@ -311,20 +470,27 @@ eco_report "after"
 # it, with a net over its capacitance limit, and a second round took setup to -0.174 ns. Up to
 # three more rounds repair the misses left on the new wires and route the nets that
 # they touch again.
+# The copies' clock pins are aligned again where the new wires moved them off their aim.
 for {set round 2} {$round <= 4} {incr round} {
   set misses [eco_misses]
+  dict set misses part_clock [expr {[eco_part_clock_miss] > $::env(ECO_PART_CLOCK_SPREAD) / 2.0}]
   if {![tcl::mathop::+ {*}[dict values $misses]]} {
     break
   }
   set before [eco_snapshot]
   remove_fillers
   global_route -start_incremental
+  if {[dict get $misses part_clock]} {
+    eco_part_clock_report "round $round"
+    eco_align_part_clocks
+  }
   eco_repair $misses
   detailed_placement
   check_placement
   eco_reroute $before {}
   eco_report "after round $round"
 }
+eco_part_clock_report "after"
 puts [format "ECO after: shift hold %.3f ns" [eco_shift_hold]]
 puts "ECO after: [llength [eco_port_hold_ends]] shift-mode input paths with less than ECO_PAD_MARGIN of hold"
 

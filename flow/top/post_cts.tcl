@@ -8,9 +8,12 @@ foreach name {u_clk_core_mux.u_cell u_clk_reg_mux.u_cell} {
 # SRAM CLOCK PINS
 # An SRAM's read path binds, while its address and data pins have nanoseconds to spare, and
 # the tree builder can clock an SRAM as late as its latest registers, which cost the read path
-# 0.3 ns. Each SRAM clock pin moves up the tree by up to two buffer stages, onto the first net
-# that has room for one more load under the fanout limit of 8.
-set sram_levels 2
+# 0.3 ns. Each SRAM clock pin moves up the tree by one buffer stage, onto the first net that
+# has room for one more load under the fanout limit of 8. The partition moves its SRAMs' pins
+# by up to two stages; at the top one stage leaves the tables' read paths 0.1 ns or more of
+# slack, and keeps the tables later than the copies' SRAMs, so that the top's sinks lie inside
+# each copy's window of clock arrivals and the flat skew is the partition's own (Clock tree 1).
+set sram_levels 1
 set srams {}
 foreach inst [[ord::get_db_block] getInsts] {
   if {[string match RM_IHPSG13_* [[$inst getMaster] getName]]} {

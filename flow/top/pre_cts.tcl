@@ -12,3 +12,7 @@ foreach name {u_clk_core_mux.u_cell u_clk_reg_mux.u_cell} {
   }
   $inst setDoNotTouch 1
 }
+
+# CLOCK TRUNK
+source [file join [file dirname [info script]] clock_trunk.tcl]
+clock_trunk
