@@ -61,21 +61,11 @@ reason = "the top's flops are swapped for scan flops and stitched behind the par
 [[allow]]
 what = "latch"
 names = ["scan_lockup_top_*"]
-reason = "lockup latches after each partition, at every change of clock branch and ahead of the clk_reg segment, clocked by the branch that the chain leaves"
+reason = "lockup latches after each partition and at every change of clock branch, the clk_reg branches included, clocked by the branch that the chain leaves"
 
 # CROSSINGS
-# The scan chain that closes with the clk_reg flops ends on one of them, which drives that chain's
-# scan_out port. Stitching by location decides which one: on this layout a bit of the SPI
-# target's read-back shift register (u_spi.miso_shift), on earlier ones its frame_shift or
-# frame_write, a bit of the crossing's held write data or the second stage of the crossing's
-# core-reset synchroniser. Each name listed here must match, so the entry names the register of
-# the current layout. The port is read only by the tester, while both clocks run on scan_clk.
-[[crossing]]
-scheme = "other"
-from = ["u_spi.miso_shift"]
-to = ["scan_out*"]
-reason = "the last clk_reg flop of a scan chain drives its scan_out port, which the tester reads only in shift mode, where clk_reg and clk_core are both scan_clk"
-
+# Every scan chain ends on a clk_core flop beside its scan_out port, and the clk_reg flops lie
+# inside chains between lockup latches, so no clk_reg register drives a port.
 # The SPI target on clk_reg reaches the core through a four-phase handshake in u_cross.
 [[crossing]]
 scheme = "synchroniser"
