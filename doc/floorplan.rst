@@ -331,8 +331,11 @@ large clock buffers (``sg13g2_buf_8`` and ``sg13g2_buf_16``, within 60 um)
 and within 60 um of the clock root take four cuts a level from Via1 to
 Via4. At 100 um round the root the wider pads stood on the strap pairs at the
 tables' north corners, where the routes from the tables' pins turn north
-(Top route 7). The west column beside the channel keeps two, because the west
-partitions' links run north and south there. The ring is
+(Top route 7). The west and east columns beside the channel keep two, within
+250 of the channel: the west partitions' links run north and south in the
+west column, and in the east column the wide stacks of the buffers round the
+clock root cut the gcells at the tables' north-east corner, where the routes
+round the tables' north end turn, from 27 tracks to 18 (Top route 8). The ring is
 2 + 13 + 2 + 13 = 30 with the edge gap at the west and east, where every tap
 lands, and 2 + 5.5 + 2 + 5.5 = 15 at the north and south, which only close it:
 the TopMetal2 straps carry the current across the die. The SRAMs' supply pins

@@ -5,7 +5,12 @@
 # clock root, get four cuts a level once the cells are placed, so that placement
 # does not change. The west column beside the channel keeps two cuts, because the
 # west partitions' links run north and south there and the wider pads take their
-# Metal2 and Metal4 tracks (IR hot spots 3). The clock root's reach is 60 um, as a
+# Metal2 and Metal4 tracks (IR hot spots 3). The east column beside the channel keeps
+# two cuts as well: the large clock buffers round the clock root, the trunk's among
+# them, widened the stacks up to 60 um away, which cut the column at the tables'
+# north-east corner, where the routes round the tables' north end turn, from 27 tracks
+# to 18 (Top route 8).
+# The clock root's reach is 60 um, as a
 # buffer's: at 100 um it took in the strap pairs at the tables' north corners, where the
 # routes from the tables' pins turn north, and global routing overflowed on the wider
 # pads there (Top route 7).
@@ -21,6 +26,8 @@ set clock_masters {sg13g2_buf_8 sg13g2_buf_16}
 set die [$block getDieArea]
 set west_edge [$die xMin]
 set table_west [$die xMax]
+set table_east [$die xMin]
+set east_edge [$die xMax]
 set channel_low [$die yMin]
 set channel_high [$die yMax]
 foreach inst [$block getInsts] {
@@ -29,6 +36,8 @@ foreach inst [$block getInsts] {
   if {[$master getName] eq "clu_part"} {
     if {[$inst getOrient] eq "R0"} {
       set west_edge [expr {max($west_edge, [$box xMax])}]
+    } else {
+      set east_edge [expr {min($east_edge, [$box xMin])}]
     }
     if {[$box yMin] > ([$die yMin] + [$die yMax]) / 2} {
       set channel_high [expr {min($channel_high, [$box yMin])}]
@@ -37,6 +46,7 @@ foreach inst [$block getInsts] {
     }
   } elseif {[$master isBlock]} {
     set table_west [expr {min($table_west, [$box xMin])}]
+    set table_east [expr {max($table_east, [$box xMax])}]
   }
 }
 set channel_centre [expr {($channel_low + $channel_high) / 2}]
@@ -82,7 +92,8 @@ foreach net_name {VDD VSS} {
       }
       set x [expr {([$box xMin] + [$box xMax]) / 2}]
       set y [expr {([$box yMin] + [$box yMax]) / 2}]
-      if {$x > $west_edge && $x < $table_west && abs($y - $channel_centre) < $channel_reach} {
+      if {(($x > $west_edge && $x < $table_west) || ($x > $table_east && $x < $east_edge))
+          && abs($y - $channel_centre) < $channel_reach} {
         continue
       }
       set selected [expr {$x >= $table_west && abs($x - $root_x) <= $root_reach
