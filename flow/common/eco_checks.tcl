@@ -18,11 +18,22 @@ proc eco_extract {} {
 }
 
 # MISSES
+# Setup is repaired to ECO_SETUP_MARGIN, which covers the gap between this extraction and
+# sign-off's, and to ECO_FLAT_SETUP_MARGIN more where a level sets it: flat timing of the whole
+# die can read a path inside a partition worse than the partition's own sign-off does.
+proc eco_setup_target {} {
+  set target $::env(ECO_SETUP_MARGIN)
+  if {[info exists ::env(ECO_FLAT_SETUP_MARGIN)] && $::env(ECO_FLAT_SETUP_MARGIN) ne ""} {
+    set target [expr {$target + $::env(ECO_FLAT_SETUP_MARGIN)}]
+  }
+  return $target
+}
+
 # Slew and capacitance count as missed within ECO_LIMIT_MARGIN percent of their limits.
 proc eco_misses {} {
   set margin [expr {$::env(ECO_LIMIT_MARGIN) / 100.0}]
   dict create \
-    setup [expr {[worst_slack -max] < $::env(ECO_SETUP_MARGIN)}] \
+    setup [expr {[worst_slack -max] < [eco_setup_target]}] \
     hold [expr {[worst_slack -min] < $::env(ECO_HOLD_MARGIN)}] \
     slew [expr {[sta::max_slew_check_slack_limit] < $margin}] \
     capacitance [expr {[sta::max_capacitance_check_slack_limit] < $margin}] \
@@ -35,7 +46,7 @@ proc eco_repair {misses} {
     repair_design -slew_margin $::env(ECO_LIMIT_MARGIN) -cap_margin $::env(ECO_LIMIT_MARGIN)
   }
   if {[dict get $misses setup]} {
-    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
+    repair_timing -setup -setup_margin [eco_setup_target]
   }
   if {[dict get $misses hold]} {
     repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)

@@ -87,6 +87,11 @@ export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 # capacitance come within ECO_LIMIT_MARGIN percent of their limits. The setup margin covers the
 # 22 ps by which this extraction read an endpoint better than sign-off's (Extraction gap 1).
 export ECO_SETUP_MARGIN ?= 0.05
+# Setup is repaired to 0.1 ns more than that, because flat timing of the whole die read a path
+# inside a copy (u_lane1.table_word to u_lane1.compare_key, mbist mode, slow corner) 0.08 ns
+# worse than the partition's own sign-off did (Flat timing 2). The extraction gap check keeps
+# ECO_SETUP_MARGIN.
+export ECO_FLAT_SETUP_MARGIN ?= 0.1
 export ECO_HOLD_MARGIN  ?= 0.02
 export ECO_LIMIT_MARGIN ?= 10
 # Edges slower than ECO_SLOW_EDGE on paths within ECO_SLOW_EDGE_WINDOW get a buffer. The window
