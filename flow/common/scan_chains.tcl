@@ -45,16 +45,16 @@ proc scan_pipe {inst} {
 }
 
 # The flop of FLOPS nearest to PLACE that may take that end of a chain (a chain's last flop must
-# not be a synchroniser stage), taken out of FLOPS. A chain's ends are chosen this way ahead of
+# not be a synchroniser stage, and with LATCH_SAFE neither may its first), taken out of FLOPS. A chain's ends are chosen this way ahead of
 # everything else, so that each starts and ends beside its pins whatever the placement.
-proc scan_take_end {flops_name place last} {
+proc scan_take_end {flops_name place last {latch_safe 0}} {
   upvar $flops_name flops
   set best -1
   set best_distance ""
   set index 0
   foreach flop $flops {
     lassign $flop inst x y pipe branch end
-    if {$end && !($last && $pipe)} {
+    if {$end && !(($last || $latch_safe) && $pipe)} {
       set distance [scan_distance $place [list $x $y]]
       if {$best_distance eq "" || $distance < $best_distance} {
         set best $index
@@ -118,18 +118,46 @@ proc scan_tour {flops here} {
   return $order
 }
 
+# FLOPS AHEAD OF A LATCH
+# A lockup latch's data pin is no scan pin, so the flop ahead of it feeds the latch in every mode,
+# and a synchroniser's first stage must feed its second stage alone. Where the flop before a change
+# of branch may be such a stage, it changes places with the last flop of its run on the same
+# branch that may not; the chain's first flop is never moved.
+proc scan_latch_safe {order} {
+  for {set index 1} {$index < [llength $order] - 1} {incr index} {
+    set flop [lindex $order $index]
+    if {![lindex $flop 3] || [lindex $flop 4] eq [lindex $order [expr {$index + 1}] 4]} {
+      continue
+    }
+    for {set other [expr {$index - 1}]} {$other >= 1} {incr other -1} {
+      set candidate [lindex $order $other]
+      if {[lindex $candidate 4] ne [lindex $flop 4]} {
+        break
+      }
+      if {![lindex $candidate 3]} {
+        set order [lreplace $order $other $other $flop]
+        set order [lreplace $order $index $index $candidate]
+        break
+      }
+    }
+  }
+  return $order
+}
+
 # ORDER OF EVERY CHAIN
 # HEADS and TAILS hold each chain's start and end places. Each chain takes the flop nearest its
 # start and the flop nearest its end first; the rest are toured from the first start, cut into
 # equal pieces, and each piece goes, in the direction that is shorter, to the chain whose ends
-# it joins most closely. Returns one list of flops for each chain, first to last.
-proc scan_chain_orders {flops heads tails} {
+# it joins most closely. With LATCH_SAFE no flop that may be a synchroniser's first stage starts
+# a chain or stands ahead of a lockup latch. Returns one list of flops for each chain, first to
+# last.
+proc scan_chain_orders {flops heads tails {latch_safe 0}} {
   set count [llength $heads]
   set firsts {}
   set lasts {}
   for {set chain 0} {$chain < $count} {incr chain} {
     lappend lasts [scan_take_end flops [lindex $tails $chain] 1]
-    lappend firsts [scan_take_end flops [lindex $heads $chain] 0]
+    lappend firsts [scan_take_end flops [lindex $heads $chain] 0 $latch_safe]
   }
   set order [scan_tour $flops [lindex $heads 0]]
   set total [llength $order]
@@ -173,7 +201,11 @@ proc scan_chain_orders {flops heads tails} {
   }
   set orders {}
   for {set chain 0} {$chain < $count} {incr chain} {
-    lappend orders [concat [list [lindex $firsts $chain]] [dict get $assigned $chain] [list [lindex $lasts $chain]]]
+    set order [concat [list [lindex $firsts $chain]] [dict get $assigned $chain] [list [lindex $lasts $chain]]]
+    if {$latch_safe} {
+      set order [scan_latch_safe $order]
+    }
+    lappend orders $order
   }
   return $orders
 }

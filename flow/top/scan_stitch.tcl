@@ -100,12 +100,15 @@ set flop_count [llength $flops]
 # clk_core flop nearest its scan_out port. The rest, clk_reg flops among them, are toured by clock
 # branch and cut into equal pieces between those ends (scan_chain_orders), so the clk_reg flops
 # lie inside chains, behind a lockup latch and ahead of one, and no layout moves a chain's end
-# onto them.
+# onto them. No flop that may be a synchroniser's first stage starts a chain or stands ahead of a
+# lockup latch, since the latch's data pin would be a second load on it: one layout put the
+# first stages of the crossing's request synchroniser and of the clk_reg reset synchroniser
+# ahead of latches, and sign-off's crossings check failed (Scan chains 1).
 set head_places {}
 foreach head $heads {
   lappend head_places [lindex $head 1]
 }
-set orders [scan_chain_orders $flops $head_places $tail_places]
+set orders [scan_chain_orders $flops $head_places $tail_places 1]
 
 # STITCH
 # A latch goes after each partition whatever the branch, because the partition's leaves sit
