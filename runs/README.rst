@@ -59,8 +59,20 @@ top_route_7       clu_top    GDS, views     0.000     0        +0.126    0      
 part_signoff_8    clu_part   sign-off       +0.208    0        +0.067    0         0      1,241,644      66%
 top_signoff_8     clu_top    sign-off       0.000     0        +0.090    0         0      8,393,494      92%
 release_6         both       release        0.000     0        +0.067    0         0      --             --
+part_route_5      clu_part   GDS, views     +0.059    0        +0.058    0         0      --             --
+scan_chains_1     both       placement      --        --       --        --        --     --             --
+crossing_entry_1  clu_top    GDS            --        --       --        --        0      --             --
+clock_tree_1      clu_top    GDS            +0.054    0        +0.129    10        0      --             --
+top_route_8       clu_top    global route   --        --       --        7         0      --             --
+drop_figure_1     clu_top    static drop    --        --       --        --        --     --             --
+test_inputs_1     both       checks         --        --       --        --        --     --             --
+flat_timing_2     both       sign-off       -0.0127   -0.0127  +0.049    10        0      --             --
+part_signoff_9    clu_part   sign-off       +0.164    0        +0.057    0         0      1,253,844      66%
+top_signoff_9     clu_top    sign-off       +0.035    0        +0.100    7         0      8,392,273      92%
 ================  =========  =============  ========  =======  ========  ========  =====  =============  ====
 
 The WNS of 0.000 ns in top_route_7, top_signoff_8 and release_6 is a lockup latch at a
 partition's scan_out that borrows 0.23 ns of its open half period; the worst path into a flop or
-an SRAM pin there has +0.26 ns (Top route 7).
+an SRAM pin there has +0.26 ns (Top route 7). From Scan chains 1 on, every chain ends beside its
+pin and no latch borrows. Rows of trials over several placement draws (part_route_5,
+clock_tree_1, top_route_8) give the default draw; the records give the others.
