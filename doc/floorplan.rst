@@ -549,11 +549,11 @@ Sign-off measures the top's own registers only, so insertion delay and skew
 across both levels are measured flat by the project's insertion-delay script.
 
 Measured flat on sign-off's parasitics of the final layouts (run record Top
-sign-off 4), the insertion delay is 4.12 ns at the slow corner and 1.72 ns at
-the fast one. The skew is 0.62 and 0.27 ns over registers and SRAM clock
-pins, and 0.38 and 0.15 ns over registers alone. Both levels move their
-SRAMs' clock pins up the tree for their read paths, so they are reached
-first, and the latest sinks are the top's sorter registers.
+sign-off 9), the insertion delay is 4.11 ns at the slow corner and 1.74 ns at
+the fast one. The skew is 0.597 and 0.298 ns over registers and SRAM clock
+pins, and 0.328 and 0.191 ns over registers alone. The earliest sinks are the
+copies' SRAM clock pins and the latest the copies' lane registers, and the
+top's registers and tables lie between them (Balance between the levels).
 
 Halo path
 ~~~~~~~~~

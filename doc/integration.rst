@@ -11,7 +11,7 @@ Ports, registers and protocols are in Killinite-CLU interface, and the
 floorplan, grid and clock tree in Killinite-CLU floorplan, clocking and
 power.
 
-Both levels are signed off (Partition sign-off 8 and Top sign-off 8), and
+Both levels are signed off (Partition sign-off 9 and Top sign-off 9), and
 the views below are written from those layouts.
 
 Hand-off views
@@ -97,7 +97,7 @@ Clock latency
 The partition's abstract is written from its routed tree with propagated
 clocks and no source latency at ``clk_core``, so its timing views count from
 the pin and carry the tree's delay inside. In the partition's views built
-from the final layout of Partition sign-off 8, with the extracted wires
+from the final layout of Partition sign-off 9, with the extracted wires
 scaled for each corner, the tree takes, at the smallest input slew of the
 tables (the earlier of the rising and falling edge for the minimum, the
 later for the maximum):
@@ -105,29 +105,26 @@ later for the maximum):
 ==========  =======================  =======================
 corner      ``min_clock_tree_path``  ``max_clock_tree_path``
 ==========  =======================  =======================
-slow        1.51 ns                  2.18 ns
-typical     0.95 ns                  1.37 ns
-fast        0.63 ns                  0.90 ns
+slow        1.53 ns                  2.22 ns
+typical     0.97 ns                  1.38 ns
+fast        0.64 ns                  0.93 ns
 ==========  =======================  =======================
 
 The view's tables rise by about 0.5 ns at the slowest input edge. Sign-off
-put the partition's mean register latency at 2.18 ns at the slow corner
-(Partition sign-off 8). The partition's port budgets count from that mean
+put the partition's register latency at 2.21 ns at the slow corner
+(Partition sign-off 9). The partition's port budgets count from that mean
 arrival, and the top's tree is balanced against this internal delay, so the
 top's leaves take the extra delay and arrive close to the partitions'
 registers.
 
 Across both levels, the flat insertion delay from the ``clk_core`` pin is
-3.89 ns at the slow corner and 1.63 ns at the fast one, with 0.65 ns of skew
-over registers and SRAM clock pins at the slow corner and 0.34 ns over
-registers alone, against limits of 6.0 and 0.7 ns (Top sign-off 8, with
-sign-off's parasitics). On its own extraction, sign-off's worst clock
-figures come from the shift mode, in which both trees run on ``scan_clk``: a
-latency of 4.19 ns to the top's registers and 0.40 ns of skew among them.
-The skew over SRAM clock pins depends on where the tree builder puts the
-top's leaf buffers: the tables block the wires between the spine's columns,
-and a branch that crossed them twice took one layout to 0.805 ns (Top route
-6).
+4.11 ns at the slow corner and 1.74 ns at the fast one, with 0.597 ns of skew
+over registers and SRAM clock pins at the slow corner and 0.328 ns over
+registers alone, against limits of 6.0 and 0.7 ns (Top sign-off 9, with
+sign-off's parasitics). The top's trunk keeps every leaf net on one side of
+the accumulator tables, and its ECO aligns the four copies' clock pins with
+the top's latest registers (Clock tree 1); a top built again should keep both
+steps, or the skew moves with the tree builder's leaf placement.
 
 Port budgets
 ------------
@@ -270,42 +267,45 @@ virus power, so each level's sign-off limit is its share divided by 1.25:
 ================  =================  ===============  ==========  ======================================
 level             at 1.25 x virus    at virus power   at 1.20 V   measured at virus power
 ================  =================  ===============  ==========  ======================================
-top               1.4%               1.12%            13.4 mV     0.287%, 3.44 mV (Top sign-off 8)
-partition         0.6%               0.48%            5.8 mV      0.136%, 1.63 mV (Partition sign-off 8)
+top               1.4%               1.12%            13.4 mV     0.290%, 3.48 mV (Top sign-off 9)
+partition         0.6%               0.48%            5.8 mV      0.120%, 1.45 mV (Partition sign-off 9)
 sum               2.0%               1.6%             19.2 mV
 ================  =================  ===============  ==========  ======================================
 
 The drop in the chip's pads, package and supply network before the taps is
 outside this budget.
 
-The closing run's drop maps (``make ir-maps``, Top sign-off 8) solve the top
-with the ten taps as ideal sources at the virus run's power of 142.7 mW, each
+The closing run's drop maps (``make ir-maps``, Top sign-off 9) solve the top
+with the ten taps as ideal sources at the virus run's power of 145.8 mW, each
 copy at its own activity. The worst drop among the pins nearest to each tap
 was:
 
 =======  ==========  ==========
 region   VDD (mV)    VSS (mV)
 =======  ==========  ==========
-W1       2.85        2.71
-W2       3.43        3.25
-W3       3.05        2.94
-E1       2.94        3.15
-E2       2.89        2.74
+W1       2.92        2.75
+W2       3.56        3.89
+W3       3.09        2.98
+E1       3.21        3.15
+E2       3.18        2.94
 =======  ==========  ==========
 
-The partitions' supply pins stood at 1.91 to 2.15 mV, and inside each copy
-the worst drop was 1.61 to 1.70 mV. The worst copy, ``u_part_ne``, reaches
-3.85 mV (0.321%) from the taps to its cells, or 0.40% at 1.25 times virus
+The partitions' supply pins stood at 1.97 to 2.21 mV, and inside each copy
+the worst drop was 1.54 to 1.93 mV. The worst copy, ``u_part_ne``, reaches
+4.14 mV (0.345%) from the taps to its cells, or 0.43% at 1.25 times virus
 power against the 2%. These maps come from the project's
 own solver, with each copy at its own activity. On the layouts of Top
-sign-off 8 they read the top's worst drop 0.01 mV below sign-off's (3.43
-against 3.44 mV on VDD), on those of Top sign-off 7 0.32 mV above it (3.67
+sign-off 9 they read the top's worst drop 0.08 mV above sign-off's (3.56
+against 3.48 mV on VDD), on those of Top sign-off 8 0.01 mV below it (3.43
+against 3.44 mV), on those of Top sign-off 7 0.32 mV above it (3.67
 against 3.35 mV), on those of Top sign-off 6 0.10 mV above it (3.31
 against 3.21 mV), on those of Top sign-off 5 0.12 mV below it (3.71 against
 3.83 mV), and on those of Top sign-off 4 the same as sign-off (4.20 mV).
 Taps of 20 um in place of 80 read every spot about 0.4 mV higher (IR hot
-spots 4). The before and after of each spot is in IR hot spots 5 and Top
-sign-off 8.
+spots 4). The before and after of each spot is in IR hot spots 5, Top
+sign-off 8 and Top sign-off 9. The W2 region's VSS spot, 3.89 mV, is a large
+leaf buffer of the west column beside the channel, where the stacks keep two
+cuts for routing.
 
 The current at each tap at virus power was not reported. At 171.5 mW the
 block draws about 143 mA on each rail, and with each tap's share in Top
@@ -356,23 +356,26 @@ Every flip-flop of both levels is swapped for its scan twin after the
 floorplan, and the chains are stitched by location after the first global
 placement.
 
-- Each partition has four chains, ``scan_in[i]`` to ``scan_out[i]``. A
-  chain takes all registers of one clock gate's branch before it moves to the
-  nearest next branch, and a lockup latch (``sg13g2_dllrq_1``, clocked by the
-  branch that the chain leaves) stands at each change of branch, 155 in all
-  (Partition route 2). The chains hold 1,722 or 1,723 registers each
-  (Partition sign-off 1). The port buffers of the chains are kept from
-  repair.
+- Each partition has four chains, ``scan_in[i]`` to ``scan_out[i]``. Each
+  chain starts on the register nearest its ``scan_in`` pin and ends on the
+  register nearest its ``scan_out`` pin, whatever the placement (Scan chains
+  1), and the floorplan check holds those registers within 100 um of their
+  pins (36 um at most on the closing layout). Between its ends a chain takes
+  all registers of one clock gate's branch before it moves to the nearest
+  next branch, and a lockup latch (``sg13g2_dllrq_1``, clocked by the branch
+  that the chain leaves) stands at each change of branch, 163 in all on the
+  closing layout. The chains hold 1,722 or 1,723 registers each. The port
+  buffers of the chains are kept from repair.
 - The top has eight chains. Top chain ``2p + h`` enters at ``scan_in[2p+h]``,
   runs through partition ``p``'s chains ``2h`` and ``2h+1``, which the RTL
   joins, and then through a share of the top's own registers to
-  ``scan_out[2p+h]``. The top's 5,426 registers (206 on ``clk_reg``) are
-  ordered branch by branch from the north end of the die and cut into eight
-  pieces of 679 (one of 673), each given to the partition pin nearest to its
-  first register. The ``clk_reg`` registers close one chain, which chain
-  depending on the layout. A lockup latch stands after each partition, ahead
-  of the ``clk_reg`` segment and at every other change of branch, 107 in all
-  (Top route 5).
+  ``scan_out[2p+h]``. Each share starts on the ``clk_core`` register nearest
+  the partition pin that it leaves and ends on the ``clk_core`` register
+  nearest its port (54 um at most on the closing layout); the other
+  registers are ordered branch by branch and cut into eight pieces of 678 or
+  679. The 206 ``clk_reg`` registers lie inside chains, so no ``clk_reg``
+  register drives a ``scan_out`` port. A lockup latch stands after each
+  partition and at every change of branch, 119 in all on the closing layout.
 - A top chain is 4,124 registers (one of 4,118), so one load takes 4,124
   ``scan_clk`` cycles, 165 us at 25 MHz (Top route 5). The scan shift check
   shifted 160 bits through each of the eight chains of the final netlists
@@ -430,7 +433,7 @@ and ``tb/cell_models.sv``, and pass ``+test=virus`` (``+period_ns`` and
 ``+seed`` are optional). It takes about 2 ms of simulated time, 15 s on the
 RTL (Top sign-off 1).
 
-In Top sign-off 8 the virus ran at an interval of 604.2 cycles, in a window
+In Top sign-off 9 the virus ran at an interval of 604.2 cycles, in a window
 of 24.2 us, and the block drew 162.6 mW, each partition 31.26 mW of it.
 
 Sizing parameter
@@ -458,9 +461,9 @@ because a lane's 96 cells do not fit a 64-word table.
 =========  =====  =====================  ==========================================  ======================
 level      LANES  cells at synthesis     cell area of the final layout               record
 =========  =====  =====================  ==========================================  ======================
-clu_part   2      47,662                 948,133 um2, with macros 1,241,644 um2      Partition sign-off 8
+clu_part   2      47,662                 960,333 um2, with macros 1,253,844 um2      Partition sign-off 9
 clu_part   3      not synthesised        --                                          --
-clu_top    2      29,331                 674,474 um2, without partitions and macros  Top sign-off 8
+clu_top    2      29,331                 673,255 um2, without partitions and macros  Top sign-off 9
 =========  =====  =====================  ==========================================  ======================
 
 Known limits
@@ -468,15 +471,18 @@ Known limits
 
 - Neighbor tables are written only with no event in flight, because of the
   start race in Killinite-CLU interface, section Where requests meet.
-- Global routing ends with no track over its adjusted capacity at both
-  levels on the closing layouts, but other placements of the same netlists
-  end up to 4 tracks over at the partition and 5 at the top (Partition route
-  4, Top route 7). Detailed routing is clean, and DRC and LVS pass.
-- Four lockup latches at the top take the partitions' ``scan_out`` in
-  functional mode after they open, and one borrows 0.23 ns, so sign-off's
-  setup slack at the top reads 0.000 ns; the worst path into a flop or an
-  SRAM pin has +0.26 ns (Top route 7). A partition placed again can move
-  its chain ends, and with them these arrivals.
+- Global routing of the top's closing layout ends 7 tracks over its
+  adjusted capacity after its repairs (5 after the first pass), and other
+  placements of the same netlist up to 204, all at the accumulator tables'
+  north corners, where the links between the spine's columns turn (Top
+  route 8). Detailed routing is clean, and DRC and LVS pass. The partition
+  ends with none over after its repairs on the closing layout and three
+  other placements, and one over after the first pass on two of them
+  (Partition route 5).
+- Flat timing read a path inside a partition copy 0.08 ns worse than the
+  partition's own sign-off, in the mbist mode at the slow corner, and why was
+  not found; the partition's ECO keeps 0.1 ns of setup beyond its extraction
+  margin for it (Flat timing 2).
 - The SDC needs sign-off's procedure ``at_mean_arrival`` (see Hand-off
   views).
 - LANES = 3 is supported in the RTL and checked by lint and elaboration

@@ -11,19 +11,20 @@ project cover what sign-off does not measure.
 
 Status at this commit: the twelve runs pass on the RTL, and from random
 starts 1 to 9 and from all ones. At the partition's sign-off in the closing
-run they took 16.8 s of simulation together (sign-off's
-``rtl_simulation_s``), and sign-off's bench check 85.9 s with the bench's
-build, while a CI run used six of the other cores. The closing
-run (run records Partition sign-off 8 and Top sign-off 8) gave SIGNOFF PASS
+run they took 27.5 s of simulation together (sign-off's
+``rtl_simulation_s``), and sign-off's bench check 61 s with the bench's
+build, with the rest of the closing run on the other cores. The closing
+run (run records Partition sign-off 9 and Top sign-off 9) gave SIGNOFF PASS
 at both levels, with gate simulation of both netlists, 93% of mutants at
 both levels (85% in control logic at the partition, 90% at the top), and
 coverage of 99.66% of lines and 99.60% of branches at the partition and
 99.79% and 99.54% at the top. The four-state, scan shift, BIST, power,
 clock, flat timing (func, shift and mbist), virus and IR map scripts pass on
 the final netlists in that run. Earlier records set the bench check's 48 to
-51 s on a loaded machine (Partition sign-off 3 and 6), and 85.9 s here,
-against the 40 s aim below; the runs' own simulation time, which the aim is
-about, was 22.4 s in Partition sign-off 6 and 16.8 s here.
+51 s on a loaded machine (Partition sign-off 3 and 6), 85.9 s in Partition
+sign-off 8 and 61 s here, against the 40 s aim below; the runs' own
+simulation time, which the aim is about, was 22.4 s in Partition sign-off 6,
+16.8 s in Partition sign-off 8 and 27.5 s here.
 
 Reference model
 ---------------

@@ -8,7 +8,7 @@ clusters, largest first, on a second stream. It is built on IHP SG13G2 at 150 MH
 
 ![The routed top: four partitions, two per side of the spine, the east pair mirrored](doc/images/clu_top.png)
 
-The picture is written by `scripts/layout_picture` from the top's final DEF, layout of commit 915cd29.
+The picture is written by `scripts/layout_picture` from the top's final DEF, layout of commit 393c80c.
 
 The Killinite-CLU specification, the interface, the floorplan, clocking and power plan, the design
 review and the integration notes are in `doc/`. The installed `signoff` command is the project's
@@ -17,67 +17,72 @@ and the step each runs are listed in the Tools notes in `tools/`.
 
 ## Status
 
-Figures in this README come from the closing run at commit 915cd29 (run records Partition sign-off
-8 and Top sign-off 8): `make signoff THREADS=8 SIGNOFF_RECORD=--record` on a clean clone, which built
-both levels from the committed files to GDS and views, ran the partition's whole sign-off, the top's,
-the extraction gap of each level and every project check, and passed every step in that one
-invocation. Rows that name another run say so.
+This is **release 1.1**. Figures in this README come from the closing run at commit 393c80c (run
+records Partition sign-off 9 and Top sign-off 9): `make signoff THREADS=8 SIGNOFF_RECORD=--record`
+on a clean clone, which built both levels from the committed files to GDS and views, ran the
+partition's whole sign-off, the top's, the extraction gap of each level and every project check,
+and passed every step in that one invocation, in 45 minutes. Rows that name another run say so.
 
-- The partition is **signed off**: SIGNOFF PASS, 29 checks (Partition sign-off 8).
-- The top is **signed off**: SIGNOFF PASS, 30 checks (Top sign-off 8).
-- **Release 1.0**: `make release` on the same clone and layouts gave SIGNOFF PASS with the release
-  bars at both levels, the record check included (run record Release 6).
+- The partition is **signed off**: SIGNOFF PASS, 29 checks (Partition sign-off 9).
+- The top is **signed off**: SIGNOFF PASS, 30 checks (Top sign-off 9).
+- **Release 1.1**: `make release` on the same clone and layouts gave SIGNOFF PASS with the release
+  bars at both levels, the record check included (run record Release 7).
 - Every project check passes on the final netlists: four-state, scan shift through every chain, the
   BIST with stuck bits, flat timing in the func, shift and mbist modes at slow and fast, the clock
   report, power of the three workloads, the virus report and the IR maps. The extraction gap of
-  each level is within its ECO's margin.
-- CI (`make ci`) passed on a clean clone with an empty HOME at 915cd29: 19 steps in 11 minutes, with
-  two steps side by side on three threads while the closing run used eight more cores. It passed
-  again at f9ba8af (19 steps, 10 minutes); the commits after 915cd29 change only notes, run records,
-  recorded figures, the layout picture and `signoff/pending`, and the last one only the README.
+  each level is within its ECO's margin, and the floorplan check passes 83 of 83 items.
+- CI (`make ci`): see Release 7 for the run at this release's last commit.
 
-Closed in this round:
+Closed in this release:
 
-- Global routing ends with no track over its adjusted capacity at both levels: the partition after
-  its first pass and after its repairs, the top after its repairs (1 after the first pass), against
-  2 and 20. The partition keeps 30% of Metal2 in reserve instead of 40% (Partition route 4). At the
-  top, the tables' pin edges and north ends lie on the router's 7.2 um gcells, so no gcell in front
-  of their pins keeps a sliver of two tracks; each spine strap is centred between two Metal2/Metal4
-  tracks, so its stacks block two tracks a layer instead of three; the clock root widens stacks
-  within 60 um instead of 100, which kept wide pads off the strap pairs at the tables' north
-  corners; and Metal2 keeps 20% in reserve instead of 30% (Top route 7). Both rows left
-  `signoff/pending`, which is now empty.
-- The top's own drop fell at its spots: worst 3.43 mV on VDD (3.67) and 3.25 on VSS (3.54), the
-  accumulator tables 3.18 and 3.08 mV (3.52 and 3.49), in the project's drop maps (Top sign-off 8).
-- The top's worst path into a flop or an SRAM pin has +0.26 ns at the slow corner, against a
-  sign-off setup margin of +0.041 ns before (Top route 7; but see the first open item).
+- Scan chains start and end beside their pins at both levels, whatever the placement: each chain
+  takes the flop nearest its `scan_in` pin and the flop nearest its `scan_out` pin first. The
+  floorplan check holds every chain's first and last flop within 100 um of its pin (36 um at most
+  in the partition, 54 um at the top; 2,363 and 2,594 um in release 1.0) and is seen to fail on a
+  bad input. No lockup latch borrows: the top's setup figure, +0.035 ns, runs from `u_part_ne`'s
+  `scan_out` to the lockup latch after it, which it reaches before the latch opens (Scan chains 1).
+- No `clk_reg` register ends a scan chain: the `clk_reg` flops lie inside chains between lockup
+  latches, and no flop that may be a synchroniser's first stage stands ahead of a latch. The
+  `[[crossing]]` entry that named the chain's last register is gone, and crossings passes on the
+  closing layout and on a second placement draw (Crossing entry 1, Scan chains 1).
+- The top's clock distribution is designed: a trunk laid out by script from the root to a tap
+  beside each partition's clock pin and a tap in each of the spine's four regions round the
+  accumulator tables, the tables' clock pins one stage early, and the four copies aligned in the ECO
+  with the top's latest registers on extracted wires. Flat skew with SRAM clock pins is 0.597 ns at
+  slow on the closing layout (0.645 in release 1.0), and 0.589 to 0.596 ns on three trial draws
+  against 0.699 to 0.960 with the builder's tree alone (Clock tree 1). The floorplan notes say how
+  early each SRAM clock pin is meant to be, and why.
+- The partition's global route ends with no track over its adjusted capacity after its repairs on
+  the default draw and three others (one track after the first pass on two of them): SRAM pin edges
+  on the router's gcell grid, straps centred between tracks, placement aimed at 90% of the routing
+  capacity, and reserves of 20% on Metal2 and 5% on Metal3 (Partition route 5).
+- One drop figure: the flow's own drop script is removed, and every record uses `make ir-maps` or
+  sign-off's IR check (Drop figure 1).
+- The project's own test inputs moved from `tests/fixtures` to `tests/cases` (Test inputs 1).
+- Flat timing found a path inside a copy 0.08 ns worse than the partition's own sign-off (mbist,
+  slow); the partition's ECO now keeps 0.1 ns of setup beyond its extraction margin for it, and the
+  partition signs off at +0.164 ns (Flat timing 2).
 
 Open:
 
-- The global route's figure moves between placements of the same netlist. Over eight draws of the
-  placer's seed the adopted top settings ended 0 to 5 tracks over, and over four the partition's
-  0 to 4; the closing layouts are the flow's default draw, at 0 (Partition route 4, Top route 7).
-- Sign-off's setup slack at the top reads 0.000 ns (func and mbist, slow; flat timing the same): the
-  lockup latch `scan_lockup_top_105` at `u_part_se/scan_out[3]` borrows 0.23 ns of its open half
-  period, since the partition's chain 3 ends in its north band and its route to the pin takes 2.5 ns.
-  Three more lockup latches at partitions' `scan_out` meet with 0.03 to 0.15 ns. A budget of 60% of
-  the period on the partition's `scan_out` was tried and not adopted, because every change of the
-  partition's constraints places it anew, and the draws that followed missed global routing or a
-  reset recovery path (Partition route 4, Top route 7).
-- Each copy's own drop rose from 1.53 to 1.70 mV inside with the partition's new placement, and the
-  worst path from the taps to a copy's cells from 3.68 to 3.85 mV (20.0% of the budget at 1.25 times
-  virus power); sign-off reads the partition at 0.136% and the top at 0.287% (0.131% and 0.279%
-  before). Every spot is within its share of the budget.
-- The flat clock skew with SRAM clock pins depends on where the tree builder puts the top's leaf
-  buffers, since it does not see that the tables block the wires between the spine's columns: it is
-  0.645 ns on this layout, and one layout with a branch that crossed the tables twice read 0.805 ns
-  against the 0.7 ns limit (Top route 6).
-- The scan chain that closes with the `clk_reg` flops ends on whichever of them stitching places
-  last, and that flop drives a `scan_out` port. The top's `[[crossing]]` entry names the flop of the
-  current layout (`u_spi.miso_shift`), so a layout that ends the chain elsewhere fails crossings
-  until the entry follows it, as the first invocation of this round's closing run did (Top sign-off
-  8). Sign-off asks each name listed there to match, so the entry cannot name every register that
-  could end the chain.
+- The top's global route figure still moves between placements: the closing layout ends 7 tracks
+  over its adjusted capacity after the repairs (3 after the first pass), and two other draws of the
+  closing settings 117 and 204; release 1.0's layout ended at 0. Every overflow stands at the
+  accumulator tables' north corners, where the links between the spine's columns turn round the
+  tables, and no signal layer passes over them under the specification's Metal4 limit. Three
+  attempts (tables further south, placement aimed at 90%, two cuts in the east column) and the clock
+  trunk moved single draws but not the spread. Detailed routing is clean on every draw (Top route
+  8).
+- Drop rose at the top's own spots, from 3.43 to 3.56 mV on VDD and 3.25 to 3.89 mV on VSS, at a
+  large leaf buffer in the west column beside the channel and at the trunk's north tap, and from
+  the taps to a copy's cells from 3.85 to 4.14 mV (21.6% of the budget at 1.25 times virus power);
+  sign-off reads the top at 0.290% and the partition at 0.120%. Every spot is within its share.
+- The top's setup slack at sign-off is +0.035 ns, from a partition's `scan_out` to the lockup latch
+  after it in the func and mbist modes: the copies' clocks now come 0.07 ns after the top's latest
+  registers (Clock tree 1), and the ECO ended its four rounds at +0.034 ns, short of its 0.05 ns
+  target. The extraction gap was within its margin, and no latch borrows.
+- Flat timing reads a path inside a copy up to 0.08 ns worse than the partition's own sign-off,
+  at two gates, and why was not found (Flat timing 2).
 - The accumulator's table data input is computed after a register, through the cache's sum, not
   registered at the SRAM's pins as the plan has it. The path passes with margin, and the RTL is
   frozen.
@@ -97,27 +102,28 @@ table word was written during events). The top now synthesizes to 29,331 cells.
 
 | figure | target | measured | run |
 | --- | --- | --- | --- |
-| clock `clk_core`, setup at slow | 150 MHz, no negative slack | partition +0.208 ns, top 0.000 ns (a lockup latch borrows 0.23 ns; +0.26 ns into flops and SRAM pins) | part_signoff_8, top_signoff_8 |
-| hold at fast, every mode | no negative slack | partition +0.067 ns, top +0.090 ns (shift) | part_signoff_8, top_signoff_8 |
-| flat timing across both levels | no negative slack, every mode | setup 0.000 ns (func and mbist, slow, the same latch), hold +0.055 ns (shift, fast) | closing run, `make flat-timing` |
-| event interval, virus run | 640 cycles at most | 604.2 cycles | part_signoff_8, `+test=virus` |
-| cells per partition | 29,000 planned, 87,000 at most | 47,662 at synthesis | part_signoff_8 |
-| cells at the top | 20,000 planned, 60,000 at most | 29,331 at synthesis | top_signoff_8 |
+| clock `clk_core`, setup at slow | 150 MHz, no negative slack | partition +0.164 ns, top +0.035 ns (a partition's `scan_out` to its lockup latch, no time borrowed) | part_signoff_9, top_signoff_9 |
+| hold at fast, every mode | no negative slack | partition +0.057 ns, top +0.100 ns | part_signoff_9, top_signoff_9 |
+| flat timing across both levels | no negative slack, every mode | setup +0.045 ns (mbist, slow), hold +0.043 ns (mbist, fast) | closing run, `make flat-timing` |
+| event interval, virus run | 640 cycles at most | 604.2 cycles | part_signoff_9, `+test=virus` |
+| cells per partition | 29,000 planned, 87,000 at most | 47,662 at synthesis | part_signoff_9 |
+| cells at the top | 20,000 planned, 60,000 at most | 29,331 at synthesis | top_signoff_9 |
 | LANES | 2 planned, 1 to 3 accepted | 2 | specification, Sizing |
-| die area, partition | 1,905,000 um2 at most | 1,904,510 um2 (1,499.52 x 1,270.08 um) | part_signoff_8 |
-| die area, top | 9,360,000 um2 at most | 9,359,943 um2 (3,625.44 x 2,581.74 um) | top_signoff_8 |
-| insertion delay | 6.0 ns at most | 3.893 ns flat at slow, 1.634 ns at fast | closing run, `make clock-report` |
-| clock skew | 0.7 ns at most | 0.645 ns at slow with SRAM clock pins (0.317 fast); 0.343 ns over registers (0.194 fast) | closing run, `make clock-report` |
-| idle standard-cell power | 15% of sustained at most | 9.2% (7.18 of 78.45 mW) | closing run, `make power` on the final netlists with wires, typical |
-| virus standard-cell power | 1.3 times sustained at least | 1.341 times (105.24 mW) | the same |
+| die area, partition | 1,905,000 um2 at most | 1,904,510 um2 (1,499.52 x 1,270.08 um) | part_signoff_9 |
+| die area, top | 9,360,000 um2 at most | 9,359,943 um2 (3,625.44 x 2,581.74 um) | top_signoff_9 |
+| insertion delay | 6.0 ns at most | 4.109 ns flat at slow, 1.742 ns at fast | closing run, `make clock-report` |
+| clock skew | 0.7 ns at most | 0.597 ns at slow with SRAM clock pins (0.298 fast); 0.328 ns over registers (0.191 fast) | closing run, `make clock-report` |
+| idle standard-cell power | 15% of sustained at most | 9.2% (7.49 of 81.14 mW) | closing run, `make power` on the final netlists with wires, typical |
+| virus standard-cell power | 1.3 times sustained at least | 1.339 times (108.68 mW) | the same |
 | virus activity | every lane changes state each iteration, every SRAM cycles | 8 of 8 lanes in 51 of 51 iterations, 18 SRAMs enabled on every port | closing run, `make virus-report` |
-| static IR drop, partition | 0.48% at virus power | 0.136% (1.63 mV) | part_signoff_8 |
-| static IR drop, top | 1.12% at virus power | 0.287% (3.44 mV) | top_signoff_8 |
-| drop from the taps to a copy's cells | 2% at 1.25 times virus power | 3.85 mV at most (20.0% of the budget, u_part_ne VDD) | closing run, `make ir-maps` |
-| mutants | 26 of 30, 14 of 20 in control | partition 93% and 85% in control, top 93% and 90% | part_signoff_8, top_signoff_8 |
-| coverage | 90% lines and branches | partition 99.66% and 99.60%, top 99.79% and 99.54% | part_signoff_8, top_signoff_8 |
-| scan shift through every chain | all chains shift | 8 chains of 4,124 flops (one of 4,118), no bit wrong | closing run, `make scan-shift` |
+| static IR drop, partition | 0.48% at virus power | 0.120% (1.45 mV) | part_signoff_9 |
+| static IR drop, top | 1.12% at virus power | 0.290% (3.48 mV) | top_signoff_9 |
+| drop from the taps to a copy's cells | 2% at 1.25 times virus power | 4.14 mV at most (21.6% of the budget, u_part_ne VDD) | closing run, `make ir-maps` |
+| mutants | 26 of 30, 14 of 20 in control | partition 93% and 85% in control, top 93% and 90% | part_signoff_9, top_signoff_9 |
+| coverage | 90% lines and branches | partition 99.66% and 99.60%, top 99.79% and 99.54% | part_signoff_9, top_signoff_9 |
+| scan shift through every chain | all chains shift | 8 chains of 4,123 or 4,124 flops, no bit wrong | closing run, `make scan-shift` |
 | BIST on the final netlists | passes clean, fails on a stuck bit | clean pass, 3 of 3 stuck bits caught | closing run, `make bist-netlist` |
+| global route, tracks over the adjusted capacity | none | partition 0 after the repairs (1 after the first pass), top 7 (3) | part_signoff_9, top_signoff_9 |
 
 The die is larger than the plan's estimate because each lane selects six neighbor states a cycle from
 128 candidates, and the partition's flops (arrays, snapshot, halo caches and pipelines) alone take
