@@ -16,9 +16,9 @@ module acc_cache
   input  logic [1:0][10:0]        head_y_share,
   output logic [1:0]              head_pops,      // entries that leave the queue
 
-  output logic                    table_men,
-  output logic                    table_wen,
-  output logic                    table_ren,
+  output logic                    table_men_next,
+  output logic                    table_wen_next,
+  output logic                    table_ren_next,
   output logic [5:0]              table_addr,
   output logic [63:0]             table_din,
   input  logic [54:0]             table_q,        // sums of the word registered at the SRAM pins
@@ -102,6 +102,9 @@ module acc_cache
   logic                        clk_spill;
   spill_t [SPILL_DEPTH-1:0]    spill;
   logic [2:0]                  spill_count;
+  spill_t [SPILL_DEPTH-1:0]    spill_next;
+  logic [2:0]                  spill_count_next;
+  logic [1:0]                  phase_next;
   logic [2:0]                  spill_free;  // first entry after those that stay
   logic [1:0]                  spill_room;  // free entries, counted up to two
   logic [1:0]                  spill_push;
@@ -382,21 +385,27 @@ module acc_cache
 
   assign spill_free = spill_count - 3'(spill_pop);
 
+  always_comb begin
+    spill_next = spill;
+    for (int i = 0; i < SPILL_DEPTH; i++) begin
+      if (spill_push[0] && 3'(i) == spill_free) begin
+        spill_next[i] = spill_in[0];
+      end else if (spill_push[1] && 3'(i) == spill_free + 3'(spill_push[0])) begin
+        spill_next[i] = spill_in[1];
+      end else if (spill_pop && i < SPILL_DEPTH - 1) begin
+        spill_next[i] = spill[i + 1];
+      end
+    end
+    spill_count_next = spill_free + 3'(spill_push[0]) + 3'(spill_push[1]);
+  end
+
   always_ff @(posedge clk_spill or negedge rst_n) begin
     if (!rst_n) begin
       spill <= '0;
       spill_count <= '0;
     end else begin
-      for (int i = 0; i < SPILL_DEPTH; i++) begin
-        if (spill_push[0] && 3'(i) == spill_free) begin
-          spill[i] <= spill_in[0];
-        end else if (spill_push[1] && 3'(i) == spill_free + 3'(spill_push[0])) begin
-          spill[i] <= spill_in[1];
-        end else if (spill_pop && i < SPILL_DEPTH - 1) begin
-          spill[i] <= spill[i + 1];
-        end
-      end
-      spill_count <= spill_free + 3'(spill_push[0]) + 3'(spill_push[1]);
+      spill <= spill_next;
+      spill_count <= spill_count_next;
     end
   end
 
@@ -422,16 +431,20 @@ module acc_cache
   assign merge_write = (phase == 2'd2);
   assign spill_pop = plain_write || merge_write;
 
+  always_comb begin
+    case (phase)
+      2'd0: phase_next = head_read ? 2'd1 : 2'd0;
+      2'd1: phase_next = 2'd2;
+      default: phase_next = read_ahead ? 2'd2 : 2'd0;
+    endcase
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       phase <= 2'd0;
       read_ahead <= 1'b0;
     end else begin
-      case (phase)
-        2'd0: phase <= head_read ? 2'd1 : 2'd0;
-        2'd1: phase <= 2'd2;
-        default: phase <= read_ahead ? 2'd2 : 2'd0;
-      endcase
+      phase <= phase_next;
       if (phase == 2'd1) begin
         read_ahead <= next_read;
       end else if (phase == 2'd2) begin
@@ -440,10 +453,18 @@ module acc_cache
     end
   end
 
-  assign table_ren = head_read || next_read;
-  assign table_wen = plain_write || merge_write;
-  assign table_men = table_ren || table_wen;
   assign table_addr = next_read ? spill[1].slot : spill[0].slot;
   assign table_din = merge_write ? merged : spill[0].sums;
+
+  // The accumulator registers the port strobes, so it takes them from the next state.
+  always_comb begin
+    logic occupied;
+    occupied = (spill_count_next != 3'd0);
+    table_ren_next = ((phase_next == 2'd0) && occupied && spill_next[0].merge) ||
+                     ((phase_next == 2'd1) && (spill_count_next >= 3'd2) && spill_next[1].merge &&
+                      (spill_next[1].slot != spill_next[0].slot));
+    table_wen_next = ((phase_next == 2'd0) && occupied && !spill_next[0].merge) || (phase_next == 2'd2);
+    table_men_next = table_ren_next || table_wen_next;
+  end
 
 endmodule

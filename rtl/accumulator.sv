@@ -21,6 +21,7 @@ module accumulator
   output logic                   handoff_unsettled,
 
   input  logic                   sort_read,
+  input  logic                   sort_read_next,
   input  logic [5:0]             sort_addr,
   output logic [63:0]            sort_data,
 
@@ -34,7 +35,8 @@ module accumulator
 );
 
   localparam int QUEUE_DEPTH = 4;
-  localparam int FLAG_DEPTH = 4;
+  localparam int FLAG_DEPTH = EVENTS_HELD;
+  localparam int FLAG_COUNT_W = $clog2(FLAG_DEPTH + 1);
 
   // An end entry has no sums, so it carries the event's slot counts in its share fields.
   typedef struct packed {
@@ -102,9 +104,10 @@ module accumulator
 
   // TABLES
   logic                 acc_table;          // table that accumulates, the other is the sorter's
-  logic                 cache_men;
-  logic                 cache_wen;
-  logic                 cache_ren;
+  logic                 acc_table_next;
+  logic                 cache_men_next;
+  logic                 cache_wen_next;
+  logic                 cache_ren_next;
   logic [5:0]           cache_addr;
   logic [63:0]          cache_din;
   logic [1:0]           men;
@@ -123,7 +126,7 @@ module accumulator
   logic                     flag_push;
   logic                     flag_value;
   logic [FLAG_DEPTH-1:0]    flags;
-  logic [2:0]               flag_count;
+  logic [FLAG_COUNT_W-1:0]  flag_count;
 
   // INPUT BUFFERS
   // Each stream enters a two-word buffer, so egr_ready comes straight from a register and the
@@ -345,9 +348,9 @@ module accumulator
     .head_x_share  ({queue[1].x_share, queue[0].x_share}),
     .head_y_share  ({queue[1].y_share, queue[0].y_share}),
     .head_pops     (queue_pops),
-    .table_men     (cache_men),
-    .table_wen     (cache_wen),
-    .table_ren     (cache_ren),
+    .table_men_next (cache_men_next),
+    .table_wen_next (cache_wen_next),
+    .table_ren_next (cache_ren_next),
     .table_addr    (cache_addr),
     .table_din     (cache_din),
     .table_q       (dout_pins[acc_table][54:0]),
@@ -377,44 +380,60 @@ module accumulator
         changed_seen <= flag_value;
       end
       for (int i = 0; i < FLAG_DEPTH; i++) begin
-        if (flag_push && 3'(i) == flag_count - 3'(handoff)) begin
+        if (flag_push && FLAG_COUNT_W'(i) == flag_count - FLAG_COUNT_W'(handoff)) begin
           flags[i] <= flag_value;
         end else if (handoff && i < FLAG_DEPTH - 1) begin
           flags[i] <= flags[i + 1];
         end
       end
-      flag_count <= flag_count + 3'(flag_push) - 3'(handoff);
+      flag_count <= flag_count + FLAG_COUNT_W'(flag_push) - FLAG_COUNT_W'(handoff);
     end
   end
 
   // HAND-OFF
-  assign handoff_ready = sorter_idle && (flag_count != 3'd0);
+  assign handoff_ready = sorter_idle && (flag_count != '0);
   assign handoff_kept = queue[0].x_share[6:0];
   assign handoff_dropped = queue[0].share[9:0];
   assign handoff_unsettled = flags[0];
 
+  assign acc_table_next = handoff ? !acc_table : acc_table;
+
   always_ff @(posedge clk_unit or negedge rst_n) begin
     if (!rst_n) begin
       acc_table <= 1'b0;
-    end else if (handoff) begin
-      acc_table <= !acc_table;
+    end else begin
+      acc_table <= acc_table_next;
     end
   end
 
   // TABLE PORTS
+  // Each table takes its strobes from flops that a reset only clears, set from the next state
+  // of the cache, the sorter and the table select. Selected by acc_table, they could rise while
+  // the reset reaches the three units at different times. They run on the free clock because
+  // the sorter starts its reads while the unit clock may be stopped.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      men <= '0;
+      wen <= '0;
+      ren <= '0;
+    end else begin
+      for (int t = 0; t < 2; t++) begin
+        if (acc_table_next == 1'(t)) begin
+          men[t] <= cache_men_next;
+          wen[t] <= cache_wen_next;
+          ren[t] <= cache_ren_next;
+        end else begin
+          men[t] <= sort_read_next;
+          wen[t] <= 1'b0;
+          ren[t] <= sort_read_next;
+        end
+      end
+    end
+  end
+
   always_comb begin
     for (int t = 0; t < 2; t++) begin
-      if (acc_table == 1'(t)) begin
-        men[t] = cache_men;
-        wen[t] = cache_wen;
-        ren[t] = cache_ren;
-        addr[t] = cache_addr;
-      end else begin
-        men[t] = sort_read;
-        wen[t] = 1'b0;
-        ren[t] = sort_read;
-        addr[t] = sort_addr;
-      end
+      addr[t] = (acc_table == 1'(t)) ? cache_addr : sort_addr;
     end
   end
 

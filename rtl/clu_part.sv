@@ -64,8 +64,10 @@ module clu_part
   logic                  mode_iterate;
   logic                  mode_split;
   logic                  swap;
-  logic                  queues_blocked;
+  logic                  queues_blocked_next;
+  logic                  busy_next;
   logic [LANES-1:0]      issue_valid;
+  logic [LANES-1:0]      issue_valid_next;
   logic [LANES-1:0][5:0] issue_cell;
   logic                  load_read_a;
   logic [7:0]            load_addr_a;
@@ -98,8 +100,10 @@ module clu_part
     .mode_iterate   (mode_iterate),
     .mode_split     (mode_split),
     .swap           (swap),
-    .queues_blocked (queues_blocked),
-    .issue_valid    (issue_valid),
+    .queues_blocked_next (queues_blocked_next),
+    .busy_next           (busy_next),
+    .issue_valid         (issue_valid),
+    .issue_valid_next    (issue_valid_next),
     .issue_cell     (issue_cell),
     .run_base       (run_base),
     .load_read_a    (load_read_a),
@@ -155,7 +159,7 @@ module clu_part
     .egr_last       (egr_last),
     .run_start      (run_start),
     .split_done     (seq_done),
-    .queues_blocked (queues_blocked),
+    .queues_blocked_next (queues_blocked_next),
     .records_room   (records_room),
     .split_base     (split_base),
     .slot_free      (slot_free),
@@ -188,6 +192,8 @@ module clu_part
     .cfg_rvalid    (cfg_rvalid),
     .cfg_rdata     (cfg_rdata),
     .busy          (busy),
+    .busy_next     (busy_next),
+    .issue_next    (issue_valid_next),
     .run_start     (run_start),
     .bist_done     (bist_done),
     .bist_fail     (bist_fail),

@@ -22,4 +22,7 @@ package clu_pkg;
   localparam int ITERATIONS = 8;
   localparam int EVENT_CYCLES = (ITERATIONS + 2) * PASS_CYCLES;
 
+  // EVENT FLOW
+  localparam int EVENTS_HELD = 8;                   // taken and not yet sent, at most
+
 endpackage

@@ -259,6 +259,7 @@ module clu_top
 
   // EVENT INPUT
   logic enable;
+  logic events_full;
   logic input_busy;
   logic event_in;
   logic event_abort;
@@ -280,6 +281,7 @@ module clu_top
     .ing_abort   (ing_abort),
     .seq_room    (seq_room),
     .cfg_busy    (|cfg_valid),
+    .events_full (events_full),
     .seq_start   (seq_start),
     .busy        (input_busy),
     .event_in    (event_in),
@@ -304,6 +306,7 @@ module clu_top
   logic [9:0]       handoff_dropped;
   logic             handoff_unsettled;
   logic             sort_read;
+  logic             sort_read_next;
   logic [5:0]       sort_addr;
   logic [63:0]      sort_data;
   logic             table_bist_en;
@@ -333,6 +336,7 @@ module clu_top
     .handoff_dropped   (handoff_dropped),
     .handoff_unsettled (handoff_unsettled),
     .sort_read         (sort_read),
+    .sort_read_next    (sort_read_next),
     .sort_addr         (sort_addr),
     .sort_data         (sort_data),
     .bist_en           (table_bist_en),
@@ -354,6 +358,7 @@ module clu_top
     .handoff_unsettled (handoff_unsettled),
     .idle              (sorter_idle),
     .read              (sort_read),
+    .read_next         (sort_read_next),
     .read_addr         (sort_addr),
     .read_data         (sort_data),
     .clu_tdata         (clu_tdata),
@@ -443,7 +448,8 @@ module clu_top
     .sent_overflow  (sent_overflow),
     .bist_done      (bist_done),
     .bist_fail      (bist_fail),
-    .enable         (enable)
+    .enable         (enable),
+    .events_full    (events_full)
   );
 
   // MEMORY BIST

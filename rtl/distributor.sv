@@ -21,6 +21,7 @@ module distributor
 
   input  logic [PARTS-1:0]       seq_room,
   input  logic                   cfg_busy,
+  input  logic                   events_full,
   output logic                   seq_start,
 
   output logic                   busy,
@@ -184,7 +185,7 @@ module distributor
       end
     end
     if (!discard_next) begin
-      if (part_next == 2'd0 && beat_next == 5'd0 && !enable) begin
+      if (part_next == 2'd0 && beat_next == 5'd0 && (!enable || events_full)) begin
         ready_next = 1'b0;
       end
       if (count_next[part_next] > 2'd1 || !ing_ready[part_next]) begin

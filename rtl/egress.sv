@@ -13,7 +13,7 @@ module egress
 
   input  logic        run_start,
   input  logic        split_done,
-  input  logic        queues_blocked,
+  input  logic        queues_blocked_next,
   output logic        records_room,
   output logic [7:0]  split_base,
   output logic        slot_free,
@@ -47,8 +47,11 @@ module egress
   logic [6:0]  current;
   logic        terminator;
   logic        issue;
-  logic [1:0]  in_flight;
-  logic        credit;
+  logic [1:0]  events_ready_next;
+  logic [6:0]  current_next;
+  logic [3:0]  fill_next;
+  logic [1:0]  in_flight_next;
+  logic        issue_next;
 
   logic        stage1_valid;
   logic        stage1_term;
@@ -113,17 +116,35 @@ module egress
       end
       records_used <= records_next;
       records_room <= (records_next <= ROOM_LIMIT);
-      events_ready <= events_ready + 2'(split_done) - 2'(issue && terminator);
+      events_ready <= events_ready_next;
     end
   end
 
   // ISSUE
-  // Every item in flight may still push two words, so the FIFO keeps room for them.
+  // Every item in flight may still push two words, so the FIFO keeps room for them. The issue
+  // and the queue read are flops, set from the next state, because the read enables both
+  // queues and a reset must never raise it.
   assign terminator = (current == 7'(CELLS));
-  assign in_flight = {1'b0, stage1_valid} + {1'b0, stage2_valid} + {1'b0, stage3_valid};
-  assign credit = ({1'b0, fill} + {2'd0, in_flight, 1'b0}) <= 5'(DEPTH - 2);
-  assign issue = (events_ready != 2'd0) && !queues_blocked && credit;
   assign slot_free = issue && terminator;
+
+  always_comb begin
+    events_ready_next = events_ready + 2'(split_done) - 2'(issue && terminator);
+    current_next = issue ? (terminator ? 7'd0 : current + 7'd1) : current;
+    fill_next = fill + 4'(push_first) + 4'(push_second) - 4'(pop);
+    in_flight_next = {1'b0, issue} + {1'b0, stage1_valid} + {1'b0, stage2_valid};
+    issue_next = (events_ready_next != 2'd0) && !queues_blocked_next &&
+                 (({1'b0, fill_next} + {2'd0, in_flight_next, 1'b0}) <= 5'(DEPTH - 2));
+  end
+
+  always_ff @(posedge control_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      issue <= 1'b0;
+      read_en <= 1'b0;
+    end else begin
+      issue <= issue_next;
+      read_en <= issue_next && (current_next != 7'(CELLS));
+    end
+  end
   assign slot_base = {slot, 5'd0} + {1'b0, slot, 4'd0};
 
   always_ff @(posedge control_clk or negedge rst_n) begin
@@ -132,17 +153,15 @@ module egress
       slot <= 3'd0;
       record_pointer <= 8'd0;
     end else if (issue) begin
+      current <= current_next;
       if (terminator) begin
-        current <= 7'd0;
         slot <= (slot == SLOTS - 3'd1) ? 3'd0 : slot + 3'd1;
       end else begin
-        current <= current + 7'd1;
         record_pointer <= record_pointer + 8'd1;
       end
     end
   end
 
-  assign read_en = issue && !terminator;
   assign inq_addr = slot_base + {2'd0, current[6:1]};
   assign outq_addr = record_pointer;
 
@@ -221,7 +240,7 @@ module egress
     end else begin
       write_pointer <= write_pointer + 3'(push_first) + 3'(push_second);
       read_pointer <= read_pointer + 3'(pop);
-      fill <= fill + 4'(push_first) + 4'(push_second) - 4'(pop);
+      fill <= fill_next;
       if (!egr_valid || egr_ready) begin
         egr_valid <= (fill != 4'd0);
       end

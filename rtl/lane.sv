@@ -98,7 +98,7 @@ module lane
   assign table_free = !issue_valid;
   assign table_men = issue_valid || table_read || table_write;
   assign table_ren = issue_valid || table_read;
-  assign table_wen = !issue_valid && table_write;
+  assign table_wen = table_write;
   assign table_port_addr = issue_valid ? issue_cell : table_addr;
 
   sram_1p_64x64 u_table (

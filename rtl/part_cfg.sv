@@ -16,6 +16,8 @@ module part_cfg
   output logic [31:0]            cfg_rdata,
 
   input  logic                   busy,
+  input  logic                   busy_next,
+  input  logic [LANES-1:0]       issue_next,
   input  logic                   run_start,
   input  logic                   bist_done,
   input  logic                   bist_fail,
@@ -61,6 +63,20 @@ module part_cfg
   logic             lane_free;
   logic [63:0]      read_word;
 
+  state_t           state_next;
+  logic             table_pending_next;
+  logic             request_load;
+  logic             request_write_next;
+  logic [11:0]      request_addr_next;
+  logic [1:0]       request_lane_next;
+  logic [5:0]       request_word_next;
+  logic             is_table_next;
+  logic [1:0]       pending_lane_next;
+  logic [5:0]       pending_word_next;
+  logic             pending_write_next;
+  logic             lane_free_next;
+  logic             read_issue_next;
+
   // DECODE
   always_comb begin
     request_lane = request_addr[8:7];
@@ -78,13 +94,10 @@ module part_cfg
   always_comb begin
     lane_free = 1'b0;
     for (int lane = 0; lane < LANES; lane++) begin
-      table_write[lane] = pending_write && (pending_lane == 2'(lane));
-      table_read[lane] = read_issue && (request_lane == 2'(lane));
       if (request_lane == 2'(lane)) begin
         lane_free = table_free[lane];
       end
     end
-    table_addr = pending_write ? pending_word : request_word;
     table_wdata = pending_data;
     read_word = table_word[0];
     for (int lane = 1; lane < LANES; lane++) begin
@@ -124,6 +137,36 @@ module part_cfg
                    && !(is_table && request_write && request_high && table_pending);
   end
 
+  always_comb begin
+    table_pending_next = table_pending;
+    if (write_pending) begin
+      table_pending_next = 1'b1;
+    end else if (pending_write) begin
+      table_pending_next = 1'b0;
+    end
+    state_next = state;
+    case (state)
+      IDLE: begin
+        if (cfg_valid) begin
+          state_next = EXECUTE;
+        end
+      end
+      EXECUTE: begin
+        if (read_issue) begin
+          state_next = READ_WAIT;
+        end else if (request_done) begin
+          state_next = IDLE;
+        end
+      end
+      READ_WAIT: begin
+        state_next = READ_DATA;
+      end
+      READ_DATA: begin
+        state_next = IDLE;
+      end
+    endcase
+  end
+
   always_ff @(posedge cfg_clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= IDLE;
@@ -131,32 +174,49 @@ module part_cfg
       cfg_rvalid <= 1'b0;
     end else begin
       cfg_rvalid <= register_read || (state == READ_DATA);
-      if (write_pending) begin
-        table_pending <= 1'b1;
-      end else if (pending_write) begin
-        table_pending <= 1'b0;
-      end
-      case (state)
-        IDLE: begin
-          if (cfg_valid) begin
-            state <= EXECUTE;
-          end
-        end
-        EXECUTE: begin
-          if (read_issue) begin
-            state <= READ_WAIT;
-          end else if (request_done) begin
-            state <= IDLE;
-          end
-        end
-        READ_WAIT: begin
-          state <= READ_DATA;
-        end
-        READ_DATA: begin
-          state <= IDLE;
-        end
-      endcase
+      table_pending <= table_pending_next;
+      state <= state_next;
     end
+  end
+
+  // TABLE STROBES
+  // The table port takes its write and read strobes from flops that a reset only clears, set
+  // from the next state. Decoded from pending and busy, which sit in different units, they
+  // could rise while the reset reaches one before the other. The address has no reset.
+  always_comb begin
+    request_load = (state == IDLE) && cfg_valid;
+    request_write_next = request_load ? cfg_write : request_write;
+    request_addr_next = request_load ? cfg_addr : request_addr;
+    request_lane_next = request_addr_next[8:7];
+    request_word_next = request_addr_next[6:1];
+    is_table_next = (request_addr_next[11:9] == 3'b010) && (request_lane_next < 2'(LANES));
+    pending_lane_next = write_pending ? request_lane : pending_lane;
+    pending_word_next = write_pending ? request_word : pending_word;
+    pending_write_next = table_pending_next && !busy_next;
+    lane_free_next = 1'b0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (request_lane_next == 2'(lane)) begin
+        lane_free_next = !issue_next[lane];
+      end
+    end
+    read_issue_next = (state_next == EXECUTE) && is_table_next && !request_write_next &&
+                      lane_free_next && !pending_write_next;
+  end
+
+  always_ff @(posedge cfg_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      table_write <= '0;
+      table_read <= '0;
+    end else begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        table_write[lane] <= pending_write_next && (pending_lane_next == 2'(lane));
+        table_read[lane] <= read_issue_next && (request_lane_next == 2'(lane));
+      end
+    end
+  end
+
+  always_ff @(posedge cfg_clk) begin
+    table_addr <= pending_write_next ? pending_word_next : request_word_next;
   end
 
   // REGISTERS

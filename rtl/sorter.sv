@@ -13,6 +13,7 @@ module sorter
   output logic        idle,
 
   output logic        read,
+  output logic        read_next,
   output logic [5:0]  read_addr,
   input  logic [63:0] read_data,            // registered at the SRAM pins
 
@@ -34,12 +35,15 @@ module sorter
   localparam logic [1:0] EMIT = 2'd3;
 
   logic [1:0]              state;
+  logic [1:0]              state_next;
   logic [6:0]              kept;
+  logic [6:0]              kept_next;
   logic [9:0]              dropped;
   logic                    unsettled;
   logic [15:0]             event_number;
   logic [6:0]              remaining;           // clusters not yet sent
   logic [6:0]              index;               // next table word of the scan
+  logic [6:0]              index_next;
   logic                    read_valid_1;
   logic                    read_valid_2;
   logic                    scanned;
@@ -95,6 +99,40 @@ module sorter
     end
   end
 
+  always_comb begin
+    state_next = state;
+    kept_next = kept;
+    index_next = read ? index + 7'd1 : index;
+    case (state)
+      IDLE: begin
+        if (handoff) begin
+          kept_next = handoff_kept;
+          state_next = HEADER;
+        end
+      end
+      HEADER: begin
+        if (transfer) begin
+          index_next = '0;
+          state_next = (kept == 7'd0) ? IDLE : SCAN;
+        end
+      end
+      SCAN: begin
+        if (scanned) begin
+          state_next = EMIT;
+        end
+      end
+      default: begin
+        if (pop && !batch_valid[1]) begin
+          index_next = '0;
+          state_next = (remaining == 7'd1) ? IDLE : SCAN;
+        end
+      end
+    endcase
+  end
+
+  // The accumulator registers the table strobes, so it takes the read from the next state.
+  assign read_next = (state_next == SCAN) && (index_next != kept_next);
+
   always_ff @(posedge clk_sort or negedge rst_n) begin
     if (!rst_n) begin
       state <= IDLE;
@@ -107,43 +145,22 @@ module sorter
       read_valid_1 <= 1'b0;
       read_valid_2 <= 1'b0;
     end else begin
+      state <= state_next;
+      kept <= kept_next;
+      index <= index_next;
       read_valid_1 <= read;
       read_valid_2 <= read_valid_1;
-      if (read) begin
-        index <= index + 7'd1;
+      if (state == IDLE && handoff) begin
+        remaining <= handoff_kept;
+        dropped <= handoff_dropped;
+        unsettled <= handoff_unsettled;
       end
-      case (state)
-        IDLE: begin
-          if (handoff) begin
-            kept <= handoff_kept;
-            remaining <= handoff_kept;
-            dropped <= handoff_dropped;
-            unsettled <= handoff_unsettled;
-            state <= HEADER;
-          end
-        end
-        HEADER: begin
-          if (transfer) begin
-            event_number <= event_number + 16'd1;
-            index <= '0;
-            state <= (kept == 7'd0) ? IDLE : SCAN;
-          end
-        end
-        SCAN: begin
-          if (scanned) begin
-            state <= EMIT;
-          end
-        end
-        default: begin
-          if (pop) begin
-            remaining <= remaining - 7'd1;
-            if (!batch_valid[1]) begin
-              index <= '0;
-              state <= (remaining == 7'd1) ? IDLE : SCAN;
-            end
-          end
-        end
-      endcase
+      if (state == HEADER && transfer) begin
+        event_number <= event_number + 16'd1;
+      end
+      if (state == EMIT && pop) begin
+        remaining <= remaining - 7'd1;
+      end
     end
   end
 

@@ -29,7 +29,8 @@ module top_cfg
   input  logic                   sent_overflow,
   input  logic                   bist_done,
   input  logic                   bist_fail,
-  output logic                   enable
+  output logic                   enable,
+  output logic                   events_full     // EVENTS_HELD events taken and not yet sent
 );
 
   localparam logic [31:0] ID_WORD = 32'h434C_5500 + LANES;
@@ -71,7 +72,9 @@ module top_cfg
   assign top_block = (block == 4'd0);
   assign part_block = (block >= 4'd1) && (block <= 4'd4);
 
-  assign busy = input_busy || (in_flight != 4'd0);
+  // event_in covers the cycle between the last beat and the count.
+  assign busy = input_busy || event_in || (in_flight != 4'd0);
+  assign events_full = ({1'b0, in_flight} + 5'(event_in)) >= 5'(EVENTS_HELD);
 
   always_comb begin
     case (req_addr[11:0])
