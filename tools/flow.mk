@@ -37,3 +37,8 @@ CHECK_SIMULATE = poppy sim --threads $(THREADS) -nospecify +define+FUNCTIONAL -f
 CHECK_ACTIVITY = --activity {saif} --activity-scope {scope} --activity-from {begin_ps}
 CHECK_STOP = -timeout {end_ps}
 CHECK_TIMER = $(ROUTER_EXE) -no_init -no_splash -threads $(THREADS) -exit {script}
+
+# The reset skew check builds the bench in the simulator's verilate mode, where a force on an
+# instance's port acts on that instance alone. Three build jobs at most.
+SKEW_BUILD = poppy verilate --binary --timing --timescale 1ns/1ps -DFUNCTIONAL -Wno-fatal -Wno-lint -Wno-style \
+    -Wno-UNOPTFLAT -j 3
