@@ -329,7 +329,7 @@ CHECKS_clu_top := lock,design,bench,mutants
 CHECKS_clu_part := lock,design,bench
 
 CI_STEPS := signoff-lock synth-clu_part function-clu_top synth-clu_top function-clu_part coverage-clu_top \
-    check-cases floorplan-rejects \
+    check-cases floorplan-rejects reset-skew \
     $(call layout_stage,clu_part)-clu_part views-clu_part layout-check-clu_part early-clu_part \
     $(call layout_stage,clu_top)-clu_top layout-check-clu_top early-clu_top \
     floorplan-check equivalence-clu_part equivalence-clu_top equivalence-rejects-inverted-port

@@ -173,6 +173,30 @@ virus-rejects-steady-run:
 # In CI the cases wait for the top's layout, which writes the final netlist that the BIST case reads.
 $(call ci_after,check-cases,$(call layout_stage,clu_top)-clu_top)
 
+# RESET SKEW
+# The reset_skew run under its wrapper, which forces one unit's reset early or late around each
+# core reset and watches every SRAM port. It passes on BENCH PASS and RESET SKEW PASS with no
+# failure line.
+SKEW := $(CHECKS)/reset_skew
+SKEW_SRAMS := RM_IHPSG13_1P_core_behavioral_bm_bist RM_IHPSG13_2P_core_behavioral_bm_bist_ideal \
+    RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
+SKEW_MODELS = tb/cell_models.sv $(foreach name,$(SKEW_SRAMS),$(PDK_ROOT)/$(KIT)/libs.ref/sg13g2_sram/verilog/$(name).v)
+bench_files = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(1)"))["bench"]["files"]))')
+
+.PHONY: reset-skew
+reset-skew:
+	@rm -rf $(SKEW)
+	@mkdir -p $(SKEW)
+	ls $(SKEW_MODELS) > /dev/null
+	$(SKEW_BUILD) --top-module reset_skew_tb --Mdir $(SKEW)/obj -Itb $(SKEW_MODELS) $(call json_files,design.json) \
+	    $(call bench_files,design.json) tb/reset_skew_tb.sv > $(SKEW)/build.log 2>&1 || { tail -n 30 $(SKEW)/build.log; exit 1; }
+	@timeout 600 $(SKEW)/obj/Vreset_skew_tb +test=reset_skew > $(SKEW)/run.log 2>&1; status=$$?; \
+	grep -E '^(RESET SKEW|BENCH)|FAIL' $(SKEW)/run.log; \
+	if [ $$status -ne 0 ] || ! grep -q '^BENCH PASS' $(SKEW)/run.log || ! grep -q '^RESET SKEW PASS' $(SKEW)/run.log \
+	    || grep -q 'FAIL' $(SKEW)/run.log; then \
+	    echo "reset-skew: failed (exit $$status, log $(SKEW)/run.log)"; exit 1; \
+	fi
+
 # IR MAPS
 # Drop maps of the top and of each partition copy at its own virus activity, which the power check
 # writes for the final netlists (make power POWER_STAGE=6_final).
