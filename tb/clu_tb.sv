@@ -1504,6 +1504,7 @@ module clu_tb;
   endtask
 
   `include "table_rewrite.sv"
+  `include "reset_skew.sv"
 
   // MAIN
   initial begin
@@ -1552,6 +1553,7 @@ module clu_tb;
       "mbist":      run_mbist();
       "malformed":  run_malformed();
       "table_rewrite": run_table_rewrite();
+      "reset_skew": run_reset_skew();
       default:      fail($sformatf("unknown test %s", test_name));
     endcase
 
