@@ -284,6 +284,30 @@ module clu_tb;
     sent_overflow += sink_beats[0][25];
   endfunction
 
+  // EVENTS HELD
+  localparam int EVENTS_HELD = 8;                 // taken and not yet sent, at most
+
+  int first_beats_taken = 0;
+  realtime first_beat_ns = 0;
+  realtime last_beat_ns = 0;
+  bit held_limit_on = 0;
+  bit held_limit_failed = 0;
+  int held_first_beats;
+  int held_sent_events;
+
+  function automatic void note_first_beat();
+    int held;
+    first_beats_taken++;
+    first_beat_ns = $realtime;
+    if (!held_limit_on)
+      return;
+    held = first_beats_taken - held_first_beats - (sent_events - held_sent_events) - 1;
+    if (held >= EVENTS_HELD && !held_limit_failed) begin
+      fail($sformatf("first beat of an event taken while %0d events were held", held));
+      held_limit_failed = 1;
+    end
+  endfunction
+
   // EVENT SOURCE
   typedef enum int {NORMAL, EARLY_LAST, MISSING_LAST} shape_t;
 
@@ -327,6 +351,7 @@ module clu_tb;
 
   function automatic void item_done(item_t item);
     tlast_cycles.push_back(core_cycle);
+    last_beat_ns = $realtime;
     if (verbose)
       $display("last beat %0d taken at core cycle %0d", tlast_cycles.size() - 1, core_cycle);
     if (item.shape != NORMAL || item_cut_by_reset)
@@ -366,6 +391,8 @@ module clu_tb;
         if (source_flush)
           break;
         source_beats_sent++;
+        if (b == 0)
+          note_first_beat();
       end
       if (source_flush) begin
         source_flush = 0;
@@ -767,6 +794,102 @@ module clu_tb;
                      cell_index, {high_half, low_half}, word));
   endtask
 
+  // The sink holds clu_tready low for stall_cycles from the cycle the events are offered. Nothing
+  // can be sent meanwhile, so every STATUS read after the first beat must find the block busy. The
+  // reads use the fast register clock so that they come every 70 cycles.
+  task automatic stall_sink(int stall_cycles, event_t events [$]);
+    longint release_cycle;
+    int taken = tlast_cycles.size();
+    int started = first_beats_taken;
+    int reads = 0;
+    int idle_reads = 0;
+    bit previous = reg_follows_core;
+    held_first_beats = first_beats_taken;
+    held_sent_events = sent_events;
+    held_limit_failed = 0;
+    held_limit_on = 1;
+
+    @(negedge clk_core);
+    sink_ready_percent = 0;
+    foreach (events[k])
+      send_event(events[k]);
+    release_cycle = core_cycle + stall_cycles;
+
+    reg_follows_core = 1;
+    wait (first_beats_taken > started);
+    while (core_cycle + 80 < release_cycle) begin
+      bit ready;
+      bit [31:0] status;
+      spi_read_once(STATUS, ready, status);
+      if (ready) begin
+        reads++;
+        if (status !== 32'h1) begin
+          if (idle_reads == 0)
+            fail($sformatf("STATUS %08h with %0d events held", status, first_beats_taken - started));
+          idle_reads++;
+        end
+      end
+    end
+    reg_follows_core = previous;
+    while (core_cycle < release_cycle)
+      @(posedge clk_core);
+    $display("%0d events taken while the cluster stream was held, %0d STATUS reads, %0d of them not busy",
+             tlast_cycles.size() - taken, reads, idle_reads);
+    if (reads == 0)
+      fail("no STATUS read answered while the cluster stream was held");
+
+    sink_ready_percent = 100;
+    wait_drained(20000);
+    held_limit_on = 0;
+  endtask
+
+  // An idle block takes a beat every second cycle, so the last beat comes 190 cycles after the
+  // first, and a read whose frame starts 17 cycles ahead has its edge 16 at the chosen offset.
+  // The request reaches the core between edges 16 and 32.
+  task automatic sweep_status_read(int first_offset, int last_offset);
+    event_t empty;
+    bit previous = reg_follows_core;
+    empty.energy = '{default: 0};
+    reg_follows_core = 1;
+    for (int offset = first_offset; offset <= last_offset; offset++) begin
+      int started = first_beats_taken;
+      int sent = sent_events;
+      realtime request_ns;
+      realtime answer_ns;
+      realtime header_ns;
+      int placed;
+      bit ready;
+      bit [31:0] status;
+      send_event(empty);
+      wait (first_beats_taken > started);
+      repeat (2 * 95 + offset - 17)
+        @(posedge clk_core);
+      fork
+        spi_read_once(STATUS, ready, status);
+        begin
+          wait (spi_edge == 16);
+          request_ns = $realtime;
+          wait (spi_edge == 32);
+          answer_ns = $realtime;
+        end
+      join
+      wait (sent_events > sent);
+      header_ns = $realtime;
+
+      placed = int'((request_ns - last_beat_ns) / core_period_ns);
+      if (placed != offset)
+        fail($sformatf("STATUS read placed %0d cycles from the last beat, planned %0d", placed, offset));
+      if (!ready)
+        fail($sformatf("STATUS read %0d cycles from the last beat not ready", placed));
+      else if (request_ns > first_beat_ns && answer_ns < header_ns && status !== 32'h1)
+        fail($sformatf("STATUS %08h from a read %0d cycles from the last beat, event not yet sent",
+                       status, placed));
+      repeat (10)
+        @(posedge clk_core);
+    end
+    reg_follows_core = previous;
+  endtask
+
   // TESTS
   task automatic run_sustained();
     config_t cfg;
@@ -1003,6 +1126,9 @@ module clu_tb;
     source_gap_percent = 0;
     spi_write(CONTROL, 32'h1);
     wait_drained(5000);
+
+    // busy from the first beat of a lone event until it is sent
+    sweep_status_read(-12, 12);
 
     // table rewrite while events run
     // Events arrive about as fast as they are processed, so few wait in the queues and each
@@ -1313,6 +1439,9 @@ module clu_tb;
   task automatic run_unsettled();
     config_t cfg;
     event_t evt;
+    event_t empty;
+    event_t held [$];
+    int unsettled;
     power_up();
     cfg = hex_table();
     configure(cfg);
@@ -1333,9 +1462,24 @@ module clu_tb;
     evt = stim.chain_event('{24, 24, 24, 24, 24, 24, 24, 24});
     send_event(evt);
     wait_drained(20000);
+
+    // an unsettled event behind five empty ones, taken while the sink is held
+    empty.energy = '{default: 0};
+    repeat (5)
+      held.push_back(empty);
+    held.push_back(stim.chain_event('{24}));
+    unsettled = model_unsettled;
+    stall_sink(9000, held);
+    if (model_unsettled != unsettled + 1)
+      fail("the chain of 24 cells is expected to be unsettled");
+
     if (model_unsettled < 3 || model_unsettled == model_events)
       fail("unsettled run needs both settled and unsettled events in the model");
     check_counters();
+    reg_follows_core = 1;
+    expect_register(UNSETTLED_COUNT, 32'(model_unsettled));
+    expect_register(EVENT_COUNT, 32'(model_events));
+    reg_follows_core = 0;
   endtask
 
   task automatic run_forwarding();
@@ -1387,6 +1531,8 @@ module clu_tb;
   task automatic run_accworst();
     config_t cfg;
     event_t evt;
+    event_t empty;
+    event_t held [$];
     power_up();
     cfg = hex_table();
     configure(cfg);
@@ -1406,6 +1552,24 @@ module clu_tb;
     for (int k = 0; k < 6; k++)
       send_event(stim.lattice_event(k % 3));
     wait_drained(60000);
+
+    // Events without energy give no contribution, so only the count of events held can stop the
+    // input. Nine are offered to a sink held for 9,000 cycles, then sixteen to one held for
+    // 20,000, long after the block has taken all it may.
+    empty.energy = '{default: 0};
+    repeat (9)
+      held.push_back(empty);
+    stall_sink(9000, held);
+    repeat (3)
+      send_event(stim.sparse_event(3, 10));
+    wait_drained(10000);
+    held.delete();
+    repeat (16)
+      held.push_back(empty);
+    stall_sink(20000, held);
+    repeat (3)
+      send_event(stim.sparse_event(3, 10));
+    wait_drained(10000);
     check_counters();
   endtask
 
@@ -1533,6 +1697,7 @@ module clu_tb;
       "reset_core": watchdog_ns = 1.0e6;
       "reset_reg":  watchdog_ns = 1.0e6;
       "idle":       watchdog_ns = 0.4e6;
+      "accworst":   watchdog_ns = 1.0e6;
       "mbist":      watchdog_ns = 0.4e6;
       "virus":      watchdog_ns = 4.0e6;
       "malformed":  watchdog_ns = 0.4e6;
