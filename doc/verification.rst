@@ -88,8 +88,10 @@ run               checks
                   activity is the idle load for power.
 ``spi``           Every register: reset values, reads and writes, read-only and
                   unmapped addresses, table read-back, and table reads while events
-                  run. A table rewritten during traffic must switch from the old to
-                  the new table at one event boundary, with every event matching one
+                  run. A ``STATUS`` read placed at each cycle from 12 before to 12
+                  after the last beat of a lone event must find the block busy. A
+                  table rewritten during traffic must switch from the old to the new
+                  table at one event boundary, with every event matching one
                   of the two. ``clk_reg`` runs at 40 ns. The run ends with table
                   words rewritten with their own values while events run back to
                   back, high halves repeated so that one waits behind a pending word,
@@ -112,14 +114,19 @@ run               checks
                   rotation, and the dropped count and overflow flag are right. Sums
                   saturate.
 ``unsettled``     Events that do not settle in eight iterations. The flag and
-                  ``UNSETTLED_COUNT`` are right.
+                  ``UNSETTLED_COUNT`` are right, also for one taken behind five
+                  empty events while ``clu_tready`` is held low for 9,000 cycles.
 ``forwarding``    Tables with neighbors at distances 1, 2, 3 and 4 in a lane, whose
                   labels must pass through in-place updates. Two back-to-back events,
                   the first leaving a high-rank label on boundary cells and the second
                   with none there, which must not see it.
 ``accworst``      The accumulator's worst pattern (one-cell-wide clusters interleaved
                   across partitions and lanes) with backpressure on ``clu_tready``.
-                  Nothing is lost, and the interval is printed without a bound.
+                  Nothing is lost, and the interval is printed without a bound. Nine
+                  and then sixteen empty events are offered while ``clu_tready`` is
+                  held low for 9,000 and 20,000 cycles. At most eight may be taken
+                  and not yet sent, ``STATUS`` must read busy throughout, and all
+                  must then be sent in order.
 ``mbist``         ``bist_mode`` at 1 before the core reset's release. ``bist_done``
                   rises, ``bist_fail`` stays 0, the status bits agree, and no event is
                   accepted.
@@ -308,6 +315,17 @@ missing tool or input, a crash or a timeout counts as a failure.
        scan targets (utilisation, keep-outs, pin sides, macro orientation,
        routing layers, channels, chains).
      - every item within its target
+   * - reset skew
+     - Runs ``+test=reset_skew``, which is not one of sign-off's runs, on the
+       RTL built with Verilator's semantics, where a force on a port acts on
+       that instance alone. A wrapper forces the reset of one unit early or
+       late around one ``clk_core`` edge of a core reset, for every unit
+       whose flops reach an SRAM pin in ``u_part_nw`` and at the top, while a
+       table word is pending, a table read waits and the queues and cluster
+       tables are full. CI runs it at every landing.
+     - no SRAM enable or write pin rises from the window's start to the
+       release, every pin is low once every unit is in reset, the neighbor
+       tables keep their contents, and the bench passes
 
 The partition's IR drop is judged by its sign-off at the activity of
 ``u_part_nw`` alone. The power of the other copies, and their drop, have not
