@@ -32,7 +32,8 @@ A later change to the architecture gets the same review and adds rows here.
      - The load reads both input-queue ports and the split writes both
        output-queue ports, the halo bus has 64 bits per lane, and a cell
        number is ``{part_id, local[6:0]}``. An event is 10 passes of
-       96 / LANES + 10 cycles (see S5). LANES = 1 is not supported.
+       96 / LANES + 10 cycles, with a longer split at three lanes (see S5).
+       LANES = 1 is not supported.
      - ``+test=sustained`` (cycle count and interval), and lint and
        elaboration of the RTL at LANES = 3
    * - R2
@@ -180,7 +181,7 @@ A later change to the architecture gets the same review and adds rows here.
      - high
      - The load is a full pass of 48 + 10 cycles like an iteration. An event
        is 10 passes, 580 cycles at two lanes, within 640. At three lanes it
-       is 420 cycles plus the start handshake against 427, which is not
-       signed off (Killinite-CLU specification, Schedule).
+       misses 427, and that build is not signed off (Killinite-CLU
+       specification, Schedule).
      - ``+test=sustained`` (interval and cycle count) and
        ``+test=forwarding``

@@ -443,20 +443,20 @@ Sizing parameter
 levels read it from the package, so no hardened instance has a parameter
 override. It is 2.
 
-===================  ===============  ===============
-item                 LANES = 2        LANES = 3
-===================  ===============  ===============
-cells a lane         48               32
-event (cycles)       580              420 + start
-required interval    640              427
-halo bus             128 bits         192 bits
-SRAMs                18               22
-sign-off             required         not planned
-===================  ===============  ===============
+==============================  ===============  ===============
+item                            LANES = 2        LANES = 3
+==============================  ===============  ===============
+cells a lane                    48               32
+event, start to start (cycles)  583              455
+required interval               640              427
+halo bus                        128 bits         192 bits
+SRAMs                           18               22
+sign-off                        required         not planned
+==============================  ===============  ===============
 
-Two lanes leave 60 cycles of margin on the event interval, where three lanes
-would leave 7 cycles for the start handshake. LANES = 1 is not supported,
-because a lane's 96 cells do not fit a 64-word table.
+Two lanes leave 57 cycles of margin on the event interval, and three lanes
+miss it by 28. LANES = 1 is not supported, because a lane's 96 cells do not
+fit a 64-word table.
 
 =========  =====  =====================  ==========================================  ======================
 level      LANES  cells at synthesis     cell area of the final layout               record
@@ -469,8 +469,6 @@ clu_top    2      29,331                 673,255 um2, without partitions and mac
 Known limits
 ------------
 
-- Neighbor tables are written only with no event in flight, because of the
-  start race in Killinite-CLU interface, section Where requests meet.
 - Global routing of the top's closing layout ends 7 tracks over its
   adjusted capacity after its repairs (5 after the first pass), and other
   placements of the same netlist up to 204, all at the accumulator tables'
@@ -487,13 +485,16 @@ Known limits
   views).
 - LANES = 3 is supported in the RTL and checked by lint and elaboration
   only. The split pass then shares the second output-queue port between two
-  lanes, so an event takes about 452 cycles against the 427 that the rate
-  needs, and it is not signed off.
+  lanes, so an event misses the 427 cycles that the rate needs (see Sizing
+  parameter), and it is not signed off.
 - The accumulator merges two contributions a cycle and absorbs cache misses
   in the background, but its single-port tables still bound events of many
-  narrow clusters interleaved across partitions. The output queues then fill
-  and ``evt_tready`` holds the next event, so no event is lost, but the rate
-  drops for that stretch. The ``accworst`` run prints that interval.
+  narrow clusters interleaved across partitions. A contribution that misses
+  the cache costs the table port at most two cycles, so the worst legal
+  event, 768 contributions that all miss, is taken about every 1,550 cycles
+  at two and at three lanes. The output queues then fill and ``evt_tready``
+  holds the next event, so no event is lost, but the rate drops for that
+  stretch. The ``accworst`` run prints the interval of its own pattern.
 - At most 64 clusters are kept in an event. Further labels are dropped,
   counted in the header and flagged as overflow.
 - Exactly eight iterations run. An event that has not settled by then is sent

@@ -49,7 +49,11 @@ Clocks and resets
 -----------------
 
 The three clocks are asynchronous to each other. ``clk_reg`` must run
-continuously, between frames too. When ``test_mode`` is 1, a clock mux at
+continuously, between frames too. The block works at any ratio of
+``clk_core`` to ``clk_reg``. A ``clk_reg`` faster than nominal against
+``clk_core`` shortens the wait clocks of a read (see SPI frame), and above
+about six times the frequency of ``clk_core`` it may also drop a frame while
+no partition holds its configuration port. When ``test_mode`` is 1, a clock mux at
 each tree's root puts ``scan_clk`` on both the ``clk_core`` and the
 ``clk_reg`` registers, and each reset pin drives its registers directly.
 
@@ -101,9 +105,11 @@ first event.
 
 A core reset alone stops the core. ``evt_tready`` and ``clu_tvalid`` are low
 throughout it, and the registers and the event number start again from their
-reset values. A source that was not reset and goes on with an event after the
-release produces a malformed event, which is discarded and counted in
-``ABORT_COUNT``. A register-domain reset alone aborts a frame and leaves events
+reset values. No SRAM operation starts during a core reset, so the neighbor
+tables keep their contents, except a word whose write is under way in the
+cycle in which the reset arrives, which may be left undefined. A source that
+was not reset and goes on with an event after the release produces a
+malformed event, which is discarded and counted in ``ABORT_COUNT``. A register-domain reset alone aborts a frame and leaves events
 and the core registers as they are.
 
 ``test_mode`` and ``bist_mode`` are static. They are set while ``rst_core_n``
@@ -133,22 +139,26 @@ then, as AXI4-Stream requires, although the block only looks at a beat in the
 cycle it takes it. ``evt_tready`` is a register and does not depend on
 ``evt_tvalid`` in the same cycle. It is low:
 
-- during a core reset and in the cycle after every beat taken, so an event
-  takes at least 192 cycles
+- during a core reset, and in the cycle after every beat taken
 - in mbist mode
-- at the first beat of an event while ``CONTROL.enable`` is 0. An event that
-  has started is taken to its end
+- at the first beat of an event while ``CONTROL.enable`` is 0, or while the
+  block holds 8 events that were taken and not yet sent. An event that has
+  started is taken to its end
 - while the partition that owns the next beat has no room, and at beat 95
   until every partition has room. A partition has no room during its load
   pass or while it holds five complete events
+
+It is high otherwise, so an idle block takes the 96 beats of an event in
+191 cycles.
 
 An event is good only if ``evt_tlast`` comes with beat 95 and with no
 earlier beat. Otherwise it is discarded up to and including the next beat
 with ``evt_tlast`` (the early beat itself, when ``evt_tlast`` came early),
 each partition's input queue is rewound to its last complete event, and
-``ABORT_COUNT`` counts one. Beats of a discarded event are taken at the
-normal rate whatever ``CONTROL.enable`` holds. The next event is processed
-normally.
+``ABORT_COUNT`` counts one. The beats that follow beat 95 of an event
+without ``evt_tlast`` are taken one every two cycles, whatever
+``CONTROL.enable`` holds and whether the partitions have room. The next
+event is processed normally.
 
 Cluster output stream
 ---------------------
@@ -178,11 +188,12 @@ specification, section Accumulation.
 A beat is sent in a cycle with ``clu_tvalid`` and ``clu_tready`` both high.
 Once ``clu_tvalid`` is high, ``clu_tdata`` and ``clu_tlast`` hold until the
 beat is taken, and ``clu_tvalid`` does not depend on ``clu_tready`` in the
-same cycle. ``clu_tready`` may be low for any time. Nothing is lost: the
-cluster tables, then the partitions' output queues fill, and ``evt_tready``
-then holds the next event. ``clu_tvalid`` can fall between beats of an event,
-after the header and between batches of 16 clusters, while the sorter scans
-its table.
+same cycle. ``clu_tready`` may be low for any time, and nothing is lost.
+The block holds at most 8 events that were taken and not yet sent, and
+``evt_tready`` holds the first beat of the next event while it holds 8, or
+earlier where the partitions' queues fill first. ``clu_tvalid`` can fall
+between beats of an event only after the header and between batches of 16
+clusters, while the sorter scans its table.
 
 SPI frame
 ---------
@@ -225,6 +236,9 @@ The rules:
   read. A write whose ``spi_cs_n`` rises before edge 48 is ignored. Bits
   after edge 48 are ignored, and so is a read frame that ends before edge
   16.
+- At the nominal clocks a write reaches its register, or for a table high
+  half the pending register, within 6 ``clk_core`` cycles after edge 48,
+  unless a partition holds its configuration port.
 - The ready bit is 1 when the read's answer came back by edge 32. Then the
   32 data bits follow. Otherwise the ready bit and the data are 0 and the
   host repeats the read. A late answer is discarded. A read has no side
@@ -237,8 +251,9 @@ The rules:
   ``clk_reg`` a table read may answer not ready.
 - The target keeps one request waiting while the crossing is busy. A further
   request that arrives while one waits is dropped, and a read that still
-  waits when its frame ends is withdrawn. This happens only while a
-  partition holds its configuration port (see Where requests meet).
+  waits when its frame ends is withdrawn. At the nominal clocks this
+  happens only while a partition holds its configuration port (see Where
+  requests meet).
 
 Register map
 ------------
@@ -254,8 +269,12 @@ address        name             type  reset       content and effect
 =============  ===============  ====  ==========  ====================================================
 0x0000         ID               ro    0x434C5502  0x434C5500 plus ``clu_pkg::LANES``
 0x0001         STATUS           ro    0x00000000  0 busy: an event is being taken or discarded, or was
-                                                  taken and not yet sent. 1 ``bist_done``. 2 ``bist_fail``.
-                                                  31 core in reset, seen only in the core-reset word
+                                                  taken and not yet sent. It rises in the cycle after an
+                                                  event's first beat is taken and falls two cycles after
+                                                  its ``clu_tlast`` beat is taken, or one cycle after the
+                                                  last beat of a discarded event. 1 ``bist_done``. 2
+                                                  ``bist_fail``. 31 core in reset, seen only in the
+                                                  core-reset word
 0x0002         CONTROL          rw    0x00000001  0 enable. At 0, ``evt_tready`` stays low at the next
                                                   event's first beat. Events already taken are
                                                   processed and sent
@@ -268,8 +287,11 @@ address        name             type  reset       content and effect
 0x5000-0xFFFF  --               --    --          read 0
 =============  ===============  ====  ==========  ====================================================
 
-The counters change two cycles after the cycle in which an event's last
-beat is taken.
+``EVENT_COUNT``, ``UNSETTLED_COUNT`` and ``OVERFLOW_COUNT`` change two cycles
+after the cycle in which an event's ``clu_tlast`` beat is taken.
+``ABORT_COUNT`` changes two cycles after the cycle in which the beat that
+makes an event malformed is taken (beat 95 without ``evt_tlast``, or an early
+``evt_tlast``), not after the beat that closes it.
 
 Partition registers, at ``0x1000 * (p + 1) + cfg_addr`` for partition ``p``:
 
@@ -280,16 +302,21 @@ cfg_addr                           name       type  reset       content and effe
                                                                 ``E >= THRESHOLD`` and its rank is not 0. Taken
                                                                 at each event start, so a write applies from the
                                                                 next event that starts after it
-0x001                              PSTATUS    ro    ``p << 4``  0 busy: an event runs in the partition. 1 a
-                                                                table word is pending. 2 ``bist_done``. 3
-                                                                ``bist_fail``. 5:4 ``part_id``
-0x400 + 128 lane + 2 word + half   TABLE      rw    none        neighbor table half: lane 0 or 1, word 0 to 63,
-                                                                half 0 (low, bits 31:0) or 1 (high, 63:32)
-0x002-0x3FF, 0x500-0xFFF           --         --    --          read 0
+0x001                              PSTATUS    ro    ``p << 4``  0 busy: an event runs in the partition. It
+                                                                rises in the cycle after ``seq_start`` and
+                                                                falls in the cycle in which ``seq_done``
+                                                                pulses. 1 a table word is pending. 2
+                                                                ``bist_done``. 3 ``bist_fail``. 5:4 ``part_id``
+0x400 + 128 lane + 2 word + half   TABLE      rw    none        neighbor table half: lane 0 to ``LANES`` - 1,
+                                                                word 0 to 63, half 0 (low, bits 31:0) or 1
+                                                                (high, 63:32)
+0x002-0x3FF                        --         --    --          read 0
+0x400 + 128 LANES to 0xFFF         --         --    --          read 0
 =================================  =========  ====  ==========  ================================================
 
-Word ``k`` of lane ``l`` holds the neighbors of ``local = 48 l + k``. Words
-48 to 63 of each lane can be written and read back but no event uses them.
+Word ``k`` of lane ``l`` holds the neighbors of ``local = (96 / LANES) l + k``.
+Words 96 / LANES to 63 of each lane can be written and read back but no
+event uses them.
 
 ======  ============================================================
 bits    field of a table word
@@ -299,7 +326,7 @@ bits    field of a table word
 59:50   neighbor 5
 60      export north: send this cell's state to partition ``p - 1``
 61      export south: send this cell's state to partition ``p + 1``
-63:62   0
+63:62   unused, read back as written
 ======  ============================================================
 
 Which neighbors and export flags a table may hold is given in the
@@ -388,8 +415,9 @@ The partition does not read ``test_mode`` or ``scan_in``, and ``scan_out`` is
      - ``seq_room`` is high while the partition is idle, holds a complete
        event, has room for 96 records, has no table word pending and is not
        in mbist mode. ``seq_start`` is ignored while ``seq_room`` is low.
-       ``seq_done`` pulses once, 581 cycles after the ``seq_start`` cycle,
-       and ``seq_changed`` is valid with it and holds until the next one.
+       ``seq_done`` pulses once, 581 cycles after the ``seq_start`` cycle at
+       two lanes (453 at three), and ``seq_changed`` is valid with it and
+       holds until the next one.
    * - halo
      - No handshake. ``LANES`` 32-bit slots toward the north neighbor, then
        ``LANES`` toward the south, each with its valid bit 31 (format in the

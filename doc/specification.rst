@@ -22,7 +22,7 @@ levels                     ``clu_part`` (partition), ``clu_top`` (top)
 partition instances        ``u_part_nw`` (0), ``u_part_ne`` (1), ``u_part_sw`` (2), ``u_part_se`` (3)
 lanes per partition        ``clu_pkg::LANES`` = 2 (3 builds, see Sizing)
 cells per partition        96, numbered ``local`` 0 to 95
-cells per lane             96 / LANES, lane ``l`` owns ``local`` l*48 to l*48+47
+cells per lane             96 / LANES, lane ``l`` owns ``local`` (96 / LANES) l to (96 / LANES)(l + 1) - 1
 cell number                9 bits, ``{part_id[1:0], local[6:0]}``
 cell state                 label (9 bits, a cell number) and rank (8 bits)
 clocks                     ``clk_core`` 150 MHz, ``clk_reg`` 25 MHz, ``scan_clk`` 25 MHz
@@ -196,7 +196,7 @@ bits       field
 59:50      neighbor 5
 60         export north: send this cell's state to partition ``p - 1``
 61         export south: send this cell's state to partition ``p + 1``
-63:62      0
+63:62      unused, read back as written
 =========  ===========================================================
 
 A neighbor in another partition must lie in the facing boundary row of
@@ -204,8 +204,10 @@ one of the two row neighbors: row 5 (``k`` 40 to 47) of partition
 ``p - 1`` or row 0 (``k`` 0 to 7) of partition ``p + 1``. That cell's own
 entry must carry the export flag toward the reading partition, and only
 such boundary cells may carry export flags. Otherwise the value read is
-undefined. Neighbors in the same partition, in any lane, need no flag. The
-order of the six neighbors does not matter.
+undefined. An export flag toward a partition that does not exist (north in
+partition 0, south in partition 3) has no effect. Neighbors in the same
+partition, in any lane, need no flag. The order of the six neighbors does
+not matter.
 
 The restriction keeps each halo cache to the 16 cells of one boundary row,
 indexed by ``{m, k mod 8}``, so a lane selects among 128 states rather
@@ -245,16 +247,25 @@ cycles of margin, after which the snapshot and halo caches swap.
   export flag is sent on the halo bus in the same cycle.
 - Split: each lane reads its table and the final states, finds ``first``
   and ``second`` and writes one record word per cell, lane 0 on port A
-  and lane 1 on port B of the output queue.
+  and the other lanes on port B of the output queue.
 
 ``seq_done`` pulses at the end of the split, with ``seq_changed`` set when
 the event is unsettled. ``seq_room`` is high while the partition is idle,
 holds a complete event in its input queue, has room for 96 records in its
 output queue and has no table word pending.
 
-At three lanes a pass is 42 cycles and an event 420 cycles plus the start
-handshake, against a required interval of 427. That build is supported in
-the RTL but not signed off.
+The schedule's latency is fixed, but the latency at the ports grows with
+the event's contributions, which egress and the accumulator handle after
+the split. From an event's last beat to its header, into an idle block with
+``clu_tready`` high, it is 695 cycles at two lanes and 567 at three for an
+event without contributions, and at most about 2,140 and 2,010 cycles for
+the worst legal event (768 contributions that all miss the accumulator's
+cache).
+
+At three lanes a pass is 42 cycles, and lanes 1 and 2 take turns on port B
+in the split, which takes 74 cycles. The schedule is then 452 cycles and an
+event 455 from one start to the next, which misses the required interval of
+427. That build is supported in the RTL but not signed off.
 
 Lane pipeline
 ~~~~~~~~~~~~~
@@ -339,9 +350,12 @@ to partition 0, and so on). The last word of each partition's portion is
 held back and sent, with ``ing_last``, only after beat 95 came with
 ``evt_tlast``. A malformed event is ended by ``ing_abort`` to all four
 partitions instead, which rewinds each input queue to its last complete
-event. ``evt_tready`` is low during a core reset, in ``mbist`` mode, while
-``CONTROL.enable`` is 0 at an event boundary, and while a target partition
-has no room.
+event. ``evt_tready`` is low during a core reset, in ``mbist`` mode, and
+while a target partition has no room. At an event boundary it is also low
+while ``CONTROL.enable`` is 0 and while the block holds 8 events that were
+taken and not yet sent. A sink that holds ``clu_tready`` low therefore
+stops the input at 8 events, or earlier where the partitions' queues fill
+first, and no event is lost.
 
 Once all four partitions show ``seq_room``, the top pulses ``seq_start``
 to all four in the same cycle.
@@ -465,6 +479,16 @@ stays low for two ``clk_core`` cycles and rises on exactly the third rising
 edge, because the synchroniser takes two edges and ``evt_tready`` is a
 register loaded on the next. This holds outside ``mbist`` mode, for a
 release that meets the synchroniser's setup time.
+
+The assertion of a reset is not timed, and it reaches the flops of different
+units at different times while the SRAM clocks run. Every SRAM enable, write
+and read strobe is therefore a flop that a reset only clears, or an OR of
+such flops, loaded from the next state of the units that decide it, so a
+reset never starts an SRAM operation. A strobe that a clock edge loads while
+the reset spreads is cleared when the reset reaches it, before the next
+edge, because the reset's timed release reaches every flop within a clock
+period. A table word whose write is under way in the cycle in which the reset
+arrives may be left undefined.
 
 A register-domain reset alone aborts any SPI frame and leaves event
 processing and configuration as they are. The SPI target leaves reset two
