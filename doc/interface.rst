@@ -146,7 +146,7 @@ cycle it takes it. ``evt_tready`` is a register and does not depend on
   started is taken to its end
 - while the partition that owns the next beat has no room, and at beat 95
   until every partition has room. A partition has no room during its load
-  pass or while it holds five complete events
+  pass and up to one cycle after it, or while it holds five complete events
 
 It is high otherwise, so an idle block takes the 96 beats of an event in
 191 cycles.
@@ -248,7 +248,9 @@ The rules:
 - The 16 wait clocks are 96 ``clk_core`` cycles at the nominal clocks. A
   register read needs about 4 ``clk_reg`` cycles of them, and a table read
   at most 58 ``clk_core`` cycles more while its lane is busy. With a faster
-  ``clk_reg`` a table read may answer not ready.
+  ``clk_reg`` a table read may answer not ready. Above about 1.5 times the
+  frequency of ``clk_core`` no table read answers ready, above about 1.8
+  times no read of a partition, and above about 2.8 times no read at all.
 - The target keeps one request waiting while the crossing is busy. A further
   request that arrives while one waits is dropped, and a read that still
   waits when its frame ends is withdrawn. At the nominal clocks this
@@ -442,13 +444,14 @@ Where requests meet
      - outcome
    * - two-port queue, both ports on one word
      - Never happens, so the macro's behaviour for it is not relied on. Input
-       queue: port A is ingress writes and lane 0's load reads, port B lane
-       1's load reads and egress reads. Ingress is held off during the load,
-       its one registered write falls in cycle 0 of the load, where lane 0
-       reads nothing, and it writes only a free slot. Egress waits during the
-       load and the split. Output queue: port A is lane 0's records, port B
-       lane 1's records or egress reads, which never overlap in time, and
-       records go only into the 96 words that the start reserved.
+       queue: port A is ingress writes and lane 0's load reads, port B the
+       other lanes' load reads and egress reads. Ingress is held off during
+       the load, its one registered write falls in cycle 0 of the load, where
+       lane 0 reads nothing, and it writes only a free slot. Egress waits
+       during the load and the split. Output queue: port A is lane 0's
+       records, port B the other lanes' records in turn or egress reads, which
+       never overlap in time, and records go only into the 96 words that the
+       start reserved.
    * - lane table port (single port)
      - In order of priority: the lane's cell issue, the pending table word
        (only between events), a configuration read (in a cycle where the
