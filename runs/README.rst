@@ -70,6 +70,10 @@ flat_timing_2     both       sign-off       -0.0127   -0.0127  +0.049    10     
 part_signoff_9    clu_part   sign-off       +0.164    0        +0.057    0         0      1,253,844      66%
 top_signoff_9     clu_top    sign-off       +0.035    0        +0.100    7         0      8,392,273      92%
 release_7         both       release        +0.035    0        +0.057    7         0      --             --
+rtl_repairs_1     both       GDS, views     +0.113    0        +0.085    354       0      --             --
+part_signoff_10   clu_part   sign-off       +0.161    0        +0.063    1         0      1,251,031      66%
+top_signoff_10    clu_top    sign-off       +0.112    0        +0.059    354       0      8,376,814      92%
+release_8         both       release        +0.112    0        +0.059    354       0      --             --
 ================  =========  =============  ========  =======  ========  ========  =====  =============  ====
 
 The WNS of 0.000 ns in top_route_7, top_signoff_8 and release_6 is a lockup latch at a
