@@ -549,9 +549,9 @@ Sign-off measures the top's own registers only, so insertion delay and skew
 across both levels are measured flat by the project's insertion-delay script.
 
 Measured flat on sign-off's parasitics of the final layouts (run record Top
-sign-off 9), the insertion delay is 4.11 ns at the slow corner and 1.74 ns at
-the fast one. The skew is 0.597 and 0.298 ns over registers and SRAM clock
-pins, and 0.328 and 0.191 ns over registers alone. The earliest sinks are the
+sign-off 10), the insertion delay is 4.14 ns at the slow corner and 1.75 ns at
+the fast one. The skew is 0.677 and 0.343 ns over registers and SRAM clock
+pins, and 0.431 and 0.246 ns over registers alone. The earliest sinks are the
 copies' SRAM clock pins and the latest the copies' lane registers, and the
 top's registers and tables lie between them (Balance between the levels).
 

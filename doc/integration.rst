@@ -11,7 +11,7 @@ Ports, registers and protocols are in Killinite-CLU interface, and the
 floorplan, grid and clock tree in Killinite-CLU floorplan, clocking and
 power.
 
-Both levels are signed off (Partition sign-off 9 and Top sign-off 9), and
+Both levels are signed off (Partition sign-off 10 and Top sign-off 10), and
 the views below are written from those layouts.
 
 Hand-off views
@@ -97,7 +97,7 @@ Clock latency
 The partition's abstract is written from its routed tree with propagated
 clocks and no source latency at ``clk_core``, so its timing views count from
 the pin and carry the tree's delay inside. In the partition's views built
-from the final layout of Partition sign-off 9, with the extracted wires
+from the final layout of Partition sign-off 10, with the extracted wires
 scaled for each corner, the tree takes, at the smallest input slew of the
 tables (the earlier of the rising and falling edge for the minimum, the
 later for the maximum):
@@ -105,22 +105,22 @@ later for the maximum):
 ==========  =======================  =======================
 corner      ``min_clock_tree_path``  ``max_clock_tree_path``
 ==========  =======================  =======================
-slow        1.53 ns                  2.22 ns
-typical     0.97 ns                  1.38 ns
-fast        0.64 ns                  0.93 ns
+slow        1.46 ns                  2.10 ns
+typical     0.94 ns                  1.35 ns
+fast        0.63 ns                  0.91 ns
 ==========  =======================  =======================
 
 The view's tables rise by about 0.5 ns at the slowest input edge. Sign-off
-put the partition's register latency at 2.21 ns at the slow corner
-(Partition sign-off 9). The partition's port budgets count from that mean
+put the partition's register latency at 2.13 ns at the slow corner
+(Partition sign-off 10). The partition's port budgets count from that mean
 arrival, and the top's tree is balanced against this internal delay, so the
 top's leaves take the extra delay and arrive close to the partitions'
 registers.
 
 Across both levels, the flat insertion delay from the ``clk_core`` pin is
-4.11 ns at the slow corner and 1.74 ns at the fast one, with 0.597 ns of skew
-over registers and SRAM clock pins at the slow corner and 0.328 ns over
-registers alone, against limits of 6.0 and 0.7 ns (Top sign-off 9, with
+4.14 ns at the slow corner and 1.75 ns at the fast one, with 0.677 ns of skew
+over registers and SRAM clock pins at the slow corner and 0.431 ns over
+registers alone, against limits of 6.0 and 0.7 ns (Top sign-off 10, with
 sign-off's parasitics). The top's trunk keeps every leaf net on one side of
 the accumulator tables, and its ECO aligns the four copies' clock pins with
 the top's latest registers (Clock tree 1); a top built again should keep both
@@ -267,45 +267,45 @@ virus power, so each level's sign-off limit is its share divided by 1.25:
 ================  =================  ===============  ==========  ======================================
 level             at 1.25 x virus    at virus power   at 1.20 V   measured at virus power
 ================  =================  ===============  ==========  ======================================
-top               1.4%               1.12%            13.4 mV     0.290%, 3.48 mV (Top sign-off 9)
-partition         0.6%               0.48%            5.8 mV      0.120%, 1.45 mV (Partition sign-off 9)
+top               1.4%               1.12%            13.4 mV     0.308%, 3.69 mV (Top sign-off 10)
+partition         0.6%               0.48%            5.8 mV      0.119%, 1.43 mV (Partition sign-off 10)
 sum               2.0%               1.6%             19.2 mV
 ================  =================  ===============  ==========  ======================================
 
 The drop in the chip's pads, package and supply network before the taps is
 outside this budget.
 
-The closing run's drop maps (``make ir-maps``, Top sign-off 9) solve the top
-with the ten taps as ideal sources at the virus run's power of 145.8 mW, each
+The closing run's drop maps (``make ir-maps``, Top sign-off 10) solve the top
+with the ten taps as ideal sources at the virus run's power of 144.9 mW, each
 copy at its own activity. The worst drop among the pins nearest to each tap
 was:
 
 =======  ==========  ==========
 region   VDD (mV)    VSS (mV)
 =======  ==========  ==========
-W1       2.92        2.75
-W2       3.56        3.89
-W3       3.09        2.98
-E1       3.21        3.15
-E2       3.18        2.94
+W1       2.95        2.84
+W2       3.80        3.59
+W3       3.03        2.95
+E1       3.82        3.51
+E2       3.30        3.19
 =======  ==========  ==========
 
-The partitions' supply pins stood at 1.97 to 2.21 mV, and inside each copy
-the worst drop was 1.54 to 1.93 mV. The worst copy, ``u_part_ne``, reaches
-4.14 mV (0.345%) from the taps to its cells, or 0.43% at 1.25 times virus
+The partitions' supply pins stood at 1.94 to 2.20 mV, and inside each copy
+the worst drop was 1.40 to 1.46 mV. The worst copy, ``u_part_ne``, reaches
+3.66 mV (0.305%) from the taps to its cells, or 0.38% at 1.25 times virus
 power against the 2%. These maps come from the project's
 own solver, with each copy at its own activity. On the layouts of Top
-sign-off 9 they read the top's worst drop 0.08 mV above sign-off's (3.56
-against 3.48 mV on VDD), on those of Top sign-off 8 0.01 mV below it (3.43
+sign-off 10 they read the top's worst drop 0.13 mV above sign-off's (3.82
+against 3.69 mV on VDD), on those of Top sign-off 9 0.08 mV above it (3.56
+against 3.48 mV), on those of Top sign-off 8 0.01 mV below it (3.43
 against 3.44 mV), on those of Top sign-off 7 0.32 mV above it (3.67
 against 3.35 mV), on those of Top sign-off 6 0.10 mV above it (3.31
 against 3.21 mV), on those of Top sign-off 5 0.12 mV below it (3.71 against
 3.83 mV), and on those of Top sign-off 4 the same as sign-off (4.20 mV).
 Taps of 20 um in place of 80 read every spot about 0.4 mV higher (IR hot
-spots 4). The before and after of each spot is in IR hot spots 5, Top
-sign-off 8 and Top sign-off 9. The W2 region's VSS spot, 3.89 mV, is a large
-leaf buffer of the west column beside the channel, where the stacks keep two
-cuts for routing.
+spots 4). The before and after of each spot is in IR hot spots 5 and Top
+sign-off 8 to 10. The worst spot, 3.82 mV on VDD in region E1, is a leaf
+clock buffer beside the accumulator tables.
 
 The current at each tap at virus power was not reported. At 171.5 mW the
 block draws about 143 mA on each rail, and with each tap's share in Top
@@ -433,8 +433,8 @@ and ``tb/cell_models.sv``, and pass ``+test=virus`` (``+period_ns`` and
 ``+seed`` are optional). It takes about 2 ms of simulated time, 15 s on the
 RTL (Top sign-off 1).
 
-In Top sign-off 9 the virus ran at an interval of 604.2 cycles, in a window
-of 24.2 us, and the block drew 162.6 mW, each partition 31.26 mW of it.
+In Top sign-off 10 the virus ran at an interval of 604.2 cycles, in a window
+of 24.2 us, and the block drew 164.8 mW, each partition 31.58 mW of it.
 
 Sizing parameter
 ----------------
@@ -461,19 +461,21 @@ fit a 64-word table.
 =========  =====  =====================  ==========================================  ======================
 level      LANES  cells at synthesis     cell area of the final layout               record
 =========  =====  =====================  ==========================================  ======================
-clu_part   2      47,662                 960,333 um2, with macros 1,253,844 um2      Partition sign-off 9
+clu_part   2      47,237                 957,519 um2, with macros 1,251,031 um2      Partition sign-off 10
 clu_part   3      not synthesised        --                                          --
-clu_top    2      29,331                 673,255 um2, without partitions and macros  Top sign-off 9
+clu_top    2      29,412                 680,467 um2, without partitions and macros  Top sign-off 10
 =========  =====  =====================  ==========================================  ======================
 
 Known limits
 ------------
 
-- Global routing of the top's closing layout ends 7 tracks over its
-  adjusted capacity after its repairs (5 after the first pass), and other
-  placements of the same netlist up to 204, all at the accumulator tables'
-  north corners, where the links between the spine's columns turn (Top
-  route 8). Detailed routing is clean, and DRC and LVS pass. The partition
+- Global routing of the top's closing layout ends 354 tracks over its
+  adjusted capacity after its repairs (225 after the first pass), at its
+  south edge beside the spine, where the cluster stream, SPI and scan pins
+  meet (RTL repairs 1). Other placements of earlier netlists ended 7 to 204
+  over, at the accumulator tables' north corners, where the links between
+  the spine's columns turn (Top route 8). Detailed routing is clean, and DRC
+  and LVS pass. The partition
   ends with none over after its repairs on the closing layout and three
   other placements, and one over after the first pass on two of them
   (Partition route 5).

@@ -9,22 +9,25 @@ partition's sign-off level takes its activity from ``u_part_nw``. Sign-off
 runs the bench on the RTL and on the netlists, and a few scripts of the
 project cover what sign-off does not measure.
 
-Status at this commit: the twelve runs pass on the RTL, and from random
-starts 1 to 9 and from all ones. At the partition's sign-off in the closing
-run they took 27.5 s of simulation together (sign-off's
-``rtl_simulation_s``), and sign-off's bench check 61 s with the bench's
-build, with the rest of the closing run on the other cores. The closing
-run (run records Partition sign-off 9 and Top sign-off 9) gave SIGNOFF PASS
-at both levels, with gate simulation of both netlists, 93% of mutants at
-both levels (85% in control logic at the partition, 90% at the top), and
-coverage of 99.66% of lines and 99.60% of branches at the partition and
-99.79% and 99.54% at the top. The four-state, scan shift, BIST, power,
-clock, flat timing (func, shift and mbist), virus and IR map scripts pass on
-the final netlists in that run. Earlier records set the bench check's 48 to
-51 s on a loaded machine (Partition sign-off 3 and 6), 85.9 s in Partition
-sign-off 8 and 61 s here, against the 40 s aim below; the runs' own
-simulation time, which the aim is about, was 22.4 s in Partition sign-off 6,
-16.8 s in Partition sign-off 8 and 27.5 s here.
+Status at this commit: the twelve runs pass on the RTL, and in sign-off's
+gate simulation of both netlists from random starts and from all ones. At
+the partition's sign-off in the closing run they took 37.9 s of simulation
+together (sign-off's ``rtl_simulation_s``; 28.3 s at the top's), and
+sign-off's bench check 103 s with the bench's build, with the rest of the
+closing run on the other cores. The closing run (run records Partition
+sign-off 10 and Top sign-off 10) gave SIGNOFF PASS at both levels, with
+93% of mutants at the partition (80% in control logic) and 90% at the top
+(90% in control logic), and coverage of 99.69% of lines and 99.64% of
+branches at the partition and 99.80% and 99.42% at the top. The four-state,
+scan shift, BIST, power, clock, flat timing (func, shift and mbist), virus
+and IR map scripts pass on the final netlists in that run. The reset skew
+check, which the closing run does not include, passes on the RTL in CI.
+Earlier records set the bench check's 48 to 51 s on
+a loaded machine (Partition sign-off 3 and 6), 85.9 s in Partition sign-off
+8 and 61 s in Partition sign-off 9, against the 40 s aim below; the runs'
+own simulation time, which the aim is about, was 22.4 s in Partition
+sign-off 6, 16.8 s in Partition sign-off 8, 27.5 s in Partition sign-off 9
+and 37.9 s here, after the runs' new backlog and busy cases.
 
 Reference model
 ---------------

@@ -8,7 +8,7 @@ clusters, largest first, on a second stream. It is built on IHP SG13G2 at 150 MH
 
 ![The routed top: four partitions, two per side of the spine, the east pair mirrored](doc/images/clu_top.png)
 
-The picture is written by `scripts/layout_picture` from the top's final DEF, layout of commit 393c80c.
+The picture is written by `scripts/layout_picture` from the top's final DEF, layout of commit c38dbaf.
 
 The Killinite-CLU specification, the interface, the floorplan, clocking and power plan, the design
 review and the integration notes are in `doc/`. The installed `signoff` command is the project's
@@ -17,114 +17,109 @@ and the step each runs are listed in the Tools notes in `tools/`.
 
 ## Status
 
-This is **release 1.1**. Figures in this README come from the closing run at commit 393c80c (run
-records Partition sign-off 9 and Top sign-off 9): `make signoff THREADS=8 SIGNOFF_RECORD=--record`
+This is **release 1.2**. Figures in this README come from the closing run at commit c38dbaf (run
+records Partition sign-off 10 and Top sign-off 10): `make signoff THREADS=8 SIGNOFF_RECORD=--record`
 on a clean clone, which built both levels from the committed files to GDS and views, ran the
 partition's whole sign-off, the top's, the extraction gap of each level and every project check,
-and passed every step in that one invocation, in 45 minutes. Rows that name another run say so.
+and passed every step in that one invocation, in 41 minutes. Rows that name another run say so.
 
-- The partition is **signed off**: SIGNOFF PASS, 29 checks (Partition sign-off 9).
-- The top is **signed off**: SIGNOFF PASS, 30 checks (Top sign-off 9).
-- **Release 1.1**: `make release` on the same clone and layouts gave SIGNOFF PASS with the release
-  bars at both levels, the record check included (run record Release 7).
+- The partition is **signed off**: SIGNOFF PASS, 28 checks (Partition sign-off 10).
+- The top is **signed off**: SIGNOFF PASS, 29 checks (Top sign-off 10).
+- The locked limits were not compared in that run, whose clone had no copy of them beside it; the
+  lock check passes on its own (`make signoff-lock`) and in the release run (Release 8).
+- **Release 1.2**: `make release` on the same clone and layouts gave SIGNOFF PASS with the release
+  bars at both levels (30 and 31 checks), the lock and the record check included (run record Release 8).
 - Every project check passes on the final netlists: four-state, scan shift through every chain, the
   BIST with stuck bits, flat timing in the func, shift and mbist modes at slow and fast, the clock
   report, power of the three workloads, the virus report and the IR maps. The extraction gap of
-  each level is within its ECO's margin, and the floorplan check passes 83 of 83 items.
-- CI (`make ci`) passed on a clean clone with an empty HOME at 2dffc45: 19 of 19 steps in 15 minutes,
-  with two steps side by side on three threads while the release ran on eight more cores (Release 7).
-  The commits after 393c80c change only run records, notes, the README, the layout pictures, the drop
-  maps and the recorded figures; the last one adds the release record and this line.
+  each level is within its ECO's margin. The reset skew check passes on the RTL.
+- CI (`make ci`, 20 steps with the new reset skew check) is recorded in Release 8.
+- The commits after c38dbaf change only documents, run records, the README, the layout pictures,
+  the drop maps and the recorded figures.
 
 Closed in this release:
 
-- Scan chains start and end beside their pins at both levels, whatever the placement: each chain
-  takes the flop nearest its `scan_in` pin and the flop nearest its `scan_out` pin first. The
-  floorplan check holds every chain's first and last flop within 100 um of its pin (36 um at most
-  in the partition, 54 um at the top; 2,363 and 2,594 um in release 1.0) and is seen to fail on a
-  bad input. No lockup latch borrows: the top's setup figure, +0.035 ns, runs from `u_part_ne`'s
-  `scan_out` to the lockup latch after it, which it reaches before the latch opens (Scan chains 1).
-- No `clk_reg` register ends a scan chain: the `clk_reg` flops lie inside chains between lockup
-  latches, and no flop that may be a synchroniser's first stage stands ahead of a latch. The
-  `[[crossing]]` entry that named the chain's last register is gone, and crossings passes on the
-  closing layout and on a second placement draw (Crossing entry 1, Scan chains 1).
-- The top's clock distribution is designed: a trunk laid out by script from the root to a tap
-  beside each partition's clock pin and a tap in each of the spine's four regions round the
-  accumulator tables, the tables' clock pins one stage early, and the four copies aligned in the ECO
-  with the top's latest registers on extracted wires. Flat skew with SRAM clock pins is 0.597 ns at
-  slow on the closing layout (0.645 in release 1.0), and 0.589 to 0.596 ns on three trial draws
-  against 0.699 to 0.960 with the builder's tree alone (Clock tree 1). The floorplan notes say how
-  early each SRAM clock pin is meant to be, and why.
-- The partition's global route ends with no track over its adjusted capacity after its repairs on
-  the default draw and three others (one track after the first pass on two of them): SRAM pin edges
-  on the router's gcell grid, straps centred between tracks, placement aimed at 90% of the routing
-  capacity, and reserves of 20% on Metal2 and 5% on Metal3 (Partition route 5).
-- One drop figure: the flow's own drop script is removed, and every record uses `make ir-maps` or
-  sign-off's IR check (Drop figure 1).
-- The project's own test inputs moved from `tests/fixtures` to `tests/cases` (Test inputs 1).
-- Flat timing found a path inside a copy 0.08 ns worse than the partition's own sign-off (mbist,
-  slow); the partition's ECO now keeps 0.1 ns of setup beyond its extraction margin for it, and the
-  partition signs off at +0.164 ns (Flat timing 2).
+- A backlog of events with few contributions no longer hangs the block or loses an unsettled
+  flag. The block holds at most eight events that were taken and not yet sent, and `evt_tready`
+  holds the next event's first beat while it holds eight. The accumulator's unsettled-flag FIFO
+  has eight entries, which covers every event between its split and its hand-off to the sorter
+  (RTL repairs 1).
+- `STATUS.busy` no longer reads 0 in the cycle after an event's last beat (RTL repairs 1).
+- A core reset can no longer start an SRAM operation. Every SRAM enable, write and read strobe is
+  a flop that a reset only clears, loaded from the next state of the units that decide it, so the
+  reset's spread over the units cannot write a pending table word or start a queue or cluster
+  table access. `make reset-skew` forces one unit's reset early or late around a clock edge, for
+  every unit whose flops reach an SRAM pin, and watches every SRAM port (RTL repairs 1).
+- Each of the three faults has a test that fails on the RTL of release 1.1 and passes now: the
+  accworst, unsettled and spi runs of the bench, and the reset skew check, which is a CI step.
+- The layout was built anew from the repaired RTL by the flow. No metal or functional ECO of the
+  release 1.1 layout was made, so no ECO script or patch stands for it.
+- The documents were corrected against the RTL: the three-lane address map, lane ownership, split
+  and event length (455 cycles from start to start, which misses 427), the fixed schedule latency
+  and the ports' latency with its bounds, the accumulator's worst-case interval, the cycles of the
+  busy bits and counters, when a write takes effect, the rate of discarded beats, the supported
+  clock ratios, table bits 63:62 and export flags toward a missing partition.
 
 Open:
 
-- The top's global route figure still moves between placements: the closing layout ends 7 tracks
-  over its adjusted capacity after the repairs (3 after the first pass), and two other draws of the
-  closing settings 117 and 204; release 1.0's layout ended at 0. Every overflow stands at the
-  accumulator tables' north corners, where the links between the spine's columns turn round the
-  tables, and no signal layer passes over them under the specification's Metal4 limit. Three
-  attempts (tables further south, placement aimed at 90%, two cuts in the east column) and the clock
-  trunk moved single draws but not the spread. Detailed routing is clean on every draw (Top route
-  8).
-- Drop rose at the top's own spots, from 3.43 to 3.56 mV on VDD and 3.25 to 3.89 mV on VSS, at a
-  large leaf buffer in the west column beside the channel and at the trunk's north tap, and from
-  the taps to a copy's cells from 3.85 to 4.14 mV (21.6% of the budget at 1.25 times virus power);
-  sign-off reads the top at 0.290% and the partition at 0.120%. Every spot is within its share.
-- The top's setup slack at sign-off is +0.035 ns, from a partition's `scan_out` to the lockup latch
-  after it in the func and mbist modes: the copies' clocks now come 0.07 ns after the top's latest
-  registers (Clock tree 1), and the ECO ended its four rounds at +0.034 ns, short of its 0.05 ns
-  target. The extraction gap was within its margin, and no latch borrows.
-- Flat timing reads a path inside a copy up to 0.08 ns worse than the partition's own sign-off,
+- The top's global route ends 354 tracks over its adjusted capacity after the repairs (225 after
+  the first pass) on the closing layout, against 7 in release 1.1. The overflow now stands at the
+  die's south edge beside the spine, where the cluster stream, SPI and scan pins meet, not at the
+  accumulator tables' north corners. Other placement draws of release 1.1's netlist ended 117 and
+  204 over. Detailed routing is clean, and DRC and LVS pass (RTL repairs 1).
+- Flat clock skew with SRAM clock pins is 0.677 ns at slow against the limit of 0.7 ns (0.597 ns in
+  release 1.1); over registers alone it is 0.431 ns.
+- Flat timing can read a path inside a copy up to 0.08 ns worse than the partition's own sign-off,
   at two gates, and why was not found (Flat timing 2).
 - The accumulator's table data input is computed after a register, through the cache's sum, not
-  registered at the SRAM's pins as the plan has it. The path passes with margin, and the RTL is
-  frozen.
+  registered at the SRAM's pins as the plan has it. It is the top's worst setup path, +0.112 ns.
+- The reset skew check skews one unit at a time, over a window that holds one clock edge. That a
+  strobe loaded at an edge inside the reset's spread is cleared before the next edge rests on the
+  reset reaching every flop within a clock period, which its timed release implies; the spread of
+  the reset's assertion over the layout was not measured.
+- A table word whose write is under way in the cycle in which a core reset arrives may be left
+  undefined, as the specification states.
+- The bench's table check refuses export flags toward a missing partition and bits 63:62 set,
+  which the specification allows; no run loads such a table.
+- The bench's twelve runs took 37.9 s of simulation at the partition's sign-off (28.3 s at the
+  top's), close to the 40 s aim, after the new backlog and busy cases.
 
 RTL freeze: the RTL is frozen at commit 0c5fd7a. At that commit the partition synthesizes to
 47,666 cells, 0.72 mm2 of standard cells (1.02 mm2 with its four SRAMs), and the top's own logic to
 29,087 cells, 0.49 mm2 (0.59 mm2 with its two SRAMs). At 63% partition utilisation and 40 um channels
-the partition is 1,500 x 1,270 um and the die 3,560 x 2,627 um (3,625 x 2,582 um since Top route 6, with a
+the partition is 1,500 x 1,270 um and the die 3,560 x 2,627 um (3,636 x 2,574 um at this release, with a
 10 um channel, narrower north and south margins and a wider spine). A later RTL change needs a reason from
-a report, a review or a failing test, written in its commit. Two changes came after the freeze: six
+a report, a review or a failing test, written in its commit. Three changes came after the freeze: six
 of the top's clock gates also run during reset (commit 54dc412, for gate simulation that failed from
-a random start), and the distributor starts an event only after two cycles in which every partition
+a random start), the distributor starts an event only after two cycles in which every partition
 has room and no configuration request is open (commit efac30f, for partitions that lost step when a
-table word was written during events). The top now synthesizes to 29,331 cells.
+table word was written during events), and the repairs of release 1.2 (commit 7561d33, for the
+failing tests above). The partition now synthesizes to 47,237 cells and the top to 29,412.
 
 ## Targets and results
 
 | figure | target | measured | run |
 | --- | --- | --- | --- |
-| clock `clk_core`, setup at slow | 150 MHz, no negative slack | partition +0.164 ns, top +0.035 ns (a partition's `scan_out` to its lockup latch, no time borrowed) | part_signoff_9, top_signoff_9 |
-| hold at fast, every mode | no negative slack | partition +0.057 ns, top +0.100 ns | part_signoff_9, top_signoff_9 |
-| flat timing across both levels | no negative slack, every mode | setup +0.045 ns (mbist, slow), hold +0.043 ns (mbist, fast) | closing run, `make flat-timing` |
-| event interval, virus run | 640 cycles at most | 604.2 cycles | part_signoff_9, `+test=virus` |
-| cells per partition | 29,000 planned, 87,000 at most | 47,662 at synthesis | part_signoff_9 |
-| cells at the top | 20,000 planned, 60,000 at most | 29,331 at synthesis | top_signoff_9 |
+| clock `clk_core`, setup at slow | 150 MHz, no negative slack | partition +0.161 ns, top +0.112 ns (the accumulator's table data input) | part_signoff_10, top_signoff_10 |
+| hold at fast, every mode | no negative slack | partition +0.063 ns, top +0.059 ns | part_signoff_10, top_signoff_10 |
+| flat timing across both levels | no negative slack, every mode | setup +0.111 ns (func and mbist, slow), hold +0.062 ns (every mode, fast) | closing run, `make flat-timing` |
+| event interval, virus run | 640 cycles at most | 604.2 cycles | part_signoff_10, `+test=virus` |
+| cells per partition | 29,000 planned, 87,000 at most | 47,237 at synthesis | part_signoff_10 |
+| cells at the top | 20,000 planned, 60,000 at most | 29,412 at synthesis | top_signoff_10 |
 | LANES | 2 planned, 1 to 3 accepted | 2 | specification, Sizing |
-| die area, partition | 1,905,000 um2 at most | 1,904,510 um2 (1,499.52 x 1,270.08 um) | part_signoff_9 |
-| die area, top | 9,360,000 um2 at most | 9,359,943 um2 (3,625.44 x 2,581.74 um) | top_signoff_9 |
-| insertion delay | 6.0 ns at most | 4.109 ns flat at slow, 1.742 ns at fast | closing run, `make clock-report` |
-| clock skew | 0.7 ns at most | 0.597 ns at slow with SRAM clock pins (0.298 fast); 0.328 ns over registers (0.191 fast) | closing run, `make clock-report` |
-| idle standard-cell power | 15% of sustained at most | 9.2% (7.49 of 81.14 mW) | closing run, `make power` on the final netlists with wires, typical |
-| virus standard-cell power | 1.3 times sustained at least | 1.339 times (108.68 mW) | the same |
+| die area, partition | 1,905,000 um2 at most | 1,898,842 um2 (1,499.52 x 1,266.30 um) | part_signoff_10 |
+| die area, top | 9,360,000 um2 at most | 9,359,718 um2 (3,636.00 x 2,574.18 um) | top_signoff_10 |
+| insertion delay | 6.0 ns at most | 4.141 ns flat at slow, 1.747 ns at fast | closing run, `make clock-report` |
+| clock skew | 0.7 ns at most | 0.677 ns at slow with SRAM clock pins (0.343 fast); 0.431 ns over registers (0.246 fast) | closing run, `make clock-report` |
+| idle standard-cell power | 15% of sustained at most | 8.5% (6.77 of 79.59 mW) | closing run, `make power` on the final netlists with wires, typical |
+| virus standard-cell power | 1.3 times sustained at least | 1.350 times (107.47 mW) | the same |
 | virus activity | every lane changes state each iteration, every SRAM cycles | 8 of 8 lanes in 51 of 51 iterations, 18 SRAMs enabled on every port | closing run, `make virus-report` |
-| static IR drop, partition | 0.48% at virus power | 0.120% (1.45 mV) | part_signoff_9 |
-| static IR drop, top | 1.12% at virus power | 0.290% (3.48 mV) | top_signoff_9 |
-| drop from the taps to a copy's cells | 2% at 1.25 times virus power | 4.14 mV at most (21.6% of the budget, u_part_ne VDD) | closing run, `make ir-maps` |
-| mutants | 26 of 30, 14 of 20 in control | partition 93% and 85% in control, top 93% and 90% | part_signoff_9, top_signoff_9 |
-| coverage | 90% lines and branches | partition 99.66% and 99.60%, top 99.79% and 99.54% | part_signoff_9, top_signoff_9 |
-| scan shift through every chain | all chains shift | 8 chains of 4,123 or 4,124 flops, no bit wrong | closing run, `make scan-shift` |
+| static IR drop, partition | 0.48% at virus power | 0.119% (1.43 mV) | part_signoff_10 |
+| static IR drop, top | 1.12% at virus power | 0.308% (3.69 mV) | top_signoff_10 |
+| drop from the taps to a copy's cells | 2% at 1.25 times virus power | 3.66 mV at most (19.1% of the budget, u_part_ne VDD) | closing run, `make ir-maps` |
+| mutants | 26 of 30, 14 of 20 in control | partition 93% and 80% in control, top 90% and 90% | part_signoff_10, top_signoff_10 |
+| coverage | 90% lines and branches | partition 99.69% and 99.64%, top 99.80% and 99.42% | part_signoff_10, top_signoff_10 |
+| scan shift through every chain | all chains shift | 8 chains of 4,132 or 4,133 flops, no bit wrong | closing run, `make scan-shift` |
 | BIST on the final netlists | passes clean, fails on a stuck bit | clean pass, 3 of 3 stuck bits caught | closing run, `make bist-netlist` |
 
 The die is larger than the plan's estimate because each lane selects six neighbor states a cycle from
@@ -153,6 +148,7 @@ its inputs changes.
 | `make checks` | the project's own checks: four-state, scan shift, clock latency, flat timing in every mode, power, BIST and the virus report |
 | `make ir-maps` | static drop maps of the top and each partition copy at its own virus activity, into `doc/images/ir` |
 | `make check-cases` | shows each project check failing on a bad input |
+| `make reset-skew` | the bench's reset_skew run with one unit's reset forced early or late around each core reset, watching every SRAM port |
 | `make signoff-part`, `make signoff-top` | the whole sign-off of one level, into `build/signoff/<level>` |
 | `make ci` | the continuous-integration run, which ends with `N passed, M failed` |
 
