@@ -19,8 +19,12 @@ Layout
 Global routing ended one track over its adjusted capacity after the first
 pass and one after the repairs; detailed routing left no violation. The
 floorplan check (CI at e9059fd) passed its partition items: each chain's
-first and last flop within 33.5 um of its pin, 162 lockup latches. The ECO
-found nothing to repair::
+first and last flop within 33.5 um of its pin, 162 lockup latches. Run
+afterwards on this run's own placed layout, it gave the same figures, with
+chains of 1,726 and 1,727 flops. The floorplan script computed the core from
+the netlist's cell area (the first line of the excerpt in Top sign-off 10),
+and the pin positions of Killinite-CLU integration notes, section Pins, are
+read from this run's ``clu_part.lef``. The ECO found nothing to repair::
 
    ECO before: setup 0.162 ns, hold 0.063 ns, slew and capacitance 43% and 32% below their limits, 0 fanout
 

@@ -34,13 +34,31 @@ and scan pins meet; detailed routing left no violation. The stack step found
 1,030 rails of large clock buffers and widened 4,156 vias. The floorplan
 check (CI at e9059fd) passed all 83 items of both levels: every chain's
 first and last flop within 55.5 um of its pin, 120 lockup latches at the
-top. The ECO aligned the copies' clocks, repaired shift-mode hold and met
-its setup target::
+top. Run afterwards on this run's own placed layouts
+(``scripts/check_floorplan.py`` in the clone), it passed the same 83 items
+with the same figures: a spine of 576.5 um filled to 46.7%, and every scan
+flop on a chain, 6,906 in the partition and 5,437 in the top (33,061 with
+the four copies). The ECO aligned the copies' clocks, repaired shift-mode
+hold and met its setup target::
 
    ECO before: setup -0.129 ns, hold 0.092 ns, slew and capacitance -99% and -16% below their limits, 0 fanout
    ECO before: copies' latest registers against the top's latest (ns): u_part_ne -0.333, u_part_nw -0.334, u_part_se -0.293, u_part_sw -0.192
    ECO after alignment: copies' latest registers against the top's latest (ns): u_part_ne +0.065, u_part_nw +0.066, u_part_se +0.066, u_part_sw +0.044
    ECO after the shift-mode port hold buffers: setup 0.121 ns, hold 0.093 ns, slew and capacitance 55% and 36% below their limits, 0 fanout
+
+The floorplan scripts printed the sizes that they computed from the
+netlists (the partition's, then the top's)::
+
+   Floorplan: cells 887822 um2, macros 293512 um2, core 1489.92 x 1258.74 um, die 1499.52 x 1266.30 um
+   Floorplan: cells 584690 um2, tables 100978 um2, spine 576.48 um, die 3636.00 x 2574.18 um
+   Tables: pin edges at 1749.60 and 1886.40 um, 8.08 um apart
+
+The outline, the supply taps and the pin positions in Killinite-CLU
+integration notes (Pins, Power) and the die, copy and table positions in
+Killinite-CLU floorplan, clocking and power (Die, Spine, Taps) are read
+from this run's views (``clu_top.lef``, ``clu_part.lef``) and placed DEF.
+The clk_reg tree took ten delay cells (``clk_reg tree: -0.082 ns short after
+10 delay cells``, 2.615 ns short before them).
 
 Sign-off's worst setup, +0.112 ns at the slow corner in the func and mbist
 modes, runs from ``u_acc.dout_pins[0]`` into ``A_DIN`` of the ping cluster
