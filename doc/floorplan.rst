@@ -38,8 +38,10 @@ total                                                     293,511
 ===============================  =====  ================  ============
 
 ``A_cells`` is the cell area at the floorplan: the synthesized cells with
-every flop grown to its scan twin and the tie cells that the flow adds. For
-the current partition netlist (47,666 cells) it is 888,007 um2, so
+every flop grown to its scan twin and the tie cells that the flow adds. The
+floorplan script (``flow/part/floorplan.tcl``) computes it from the netlist
+and prints it with the core and die that follow. For the netlist of
+Partition sign-off 10 (47,237 cells at synthesis) it is 887,822 um2, so
 ``A_part`` = 1.875 mm2.
 
 The width is set by the two macro rows. Each holds a lane table and a queue
@@ -52,9 +54,9 @@ nets:
    W_part = 784.48 (table) + 2.4 + 702.83 (queue) = 1,489.71, rounded to 1,489.92
 
 The height then follows from the area, ``H_part = A_part / W_part`` =
-1,262.52 (334 rows). The width is rounded up to whole sites (0.48) and the
-height to whole rows (3.78). With the margins of 10 sites and one row, the
-die is 1,499.52 x 1,270.08.
+1,258.55. The width is rounded up to whole sites (0.48) and the height to
+whole rows (3.78), 333 rows or 1,258.74. With the margins of 10 sites and
+one row, the die is 1,499.52 x 1,266.30 (Partition sign-off 10).
 
 Macros and logic
 ~~~~~~~~~~~~~~~~
@@ -95,9 +97,9 @@ Pins
 
 Every signal pin is on the spine-side edge (east in the drawn view), on
 Metal3, the horizontal signal layer, between the two macro rows and their
-pin keep-outs, with the 7.2 that a macro may stand back. That leaves
-1,262.52 - 2 x (136.97 + 7.2 + 15) = 944 of the edge.
-The groups run from north to south:
+pin keep-outs, with the 7.2 that a macro may stand back. With the core of
+Partition sign-off 10 that leaves 1,258.74 - 2 x (136.97 + 7.2 + 15) = 940
+of the edge. The groups run from north to south:
 
 ==================  ===================================================  =====  ===========
 group               ports                                                pins   place
@@ -113,29 +115,32 @@ test and identity   ``test_mode``, ``scan_*``, ``bist_*``, ``part_id``   15     
 
 The north and south partitions of a side are the same block, placed the same
 way up, so the halo and clock pins go in the middle of the edge. Pins sit on
-every fourth Metal3 track (1.68), and the spare tracks are shared out between
-the groups. The 430 pins take 722 of the 959 free. The 558 pins of a
-LANES = 3 build would take 937, which leaves almost no room between the
-groups.
+every fourth Metal3 track (1.68), and the spare tracks are shared out
+between the groups. The 430 pins take 722 of the 940. The 558 pins of a
+LANES = 3 build would take 937 of them, but with the halo, clock and reset
+pins centred on the edge the groups above them would need 59 more than the
+upper part holds, so the pin script as written stops for such a build; this
+is computed from the script's slots and was not run. The pin centres of the
+current layout are listed in Killinite-CLU integration notes, section Pins.
 
 Scan chains
 ~~~~~~~~~~~
 
-The partition's 6,890 flops form four chains from ``scan_in[i]`` to
+The partition's 6,906 flops form four chains from ``scan_in[i]`` to
 ``scan_out[i]``, stitched by location after the first global placement. Each
 chain starts on the flop nearest its ``scan_in`` pin and ends on the flop
 nearest its ``scan_out`` pin, whatever the placement, so neither port's path
 crosses the partition. These eight end flops are taken first; the rest are
-ordered branch by branch and cut into four equal pieces, and each piece joins
-the two ends that it reaches most closely. Within a piece a chain takes all
-flops of one clock gate's branch before it moves to the nearest next branch,
-and a lockup latch (``sg13g2_dllrq_1``, clocked by the branch that the chain
-leaves) stands at each change of branch, because each gated branch is a tree
-of its own, which takes about 160 latches. No chain ends on a flop that feeds
-only other flops' data pins, which could be the first stage of a
-synchroniser. The floorplan check holds each chain's first and last flop
-within 100 of its pin, and the chain lengths are written to the layout's scan
-chain report.
+ordered branch by branch and cut into four equal pieces, and each piece
+joins the two ends that it reaches most closely. Within a piece a chain
+takes all flops of one clock gate's branch before it moves to the nearest
+next branch, and a lockup latch (``sg13g2_dllrq_1``, clocked by the branch
+that the chain leaves) stands at each change of branch, because each gated
+branch is a tree of its own, which took 162 latches on the layout of
+Partition sign-off 10. No chain ends on a flop that feeds only other flops'
+data pins, which could be the first stage of a synchroniser. The floorplan
+check holds each chain's first and last flop within 100 of its pin, and the
+chain lengths are written to the layout's scan chain report.
 
 Top
 ---
@@ -149,40 +154,45 @@ The spine holds the top's cells and the two accumulator tables at the same
 ::
 
    A_spine = (A_cells,top + 2 x 50,489) / 0.63
-   W_spine = A_spine / H_die
+   W_spine = A_spine / H_core
 
-The top's netlist (29,087 cells) comes to 580,027 um2 at the floorplan, which
-at 63% gives a spine of 420. The tables are turned by 90 degrees so that their
-784.48 length runs along the spine, and back to back, at least 2.4 apart for
-the kit's PWell width between their wells, they take 167 of its width with
-their keep-outs (8.08 apart, below). At 420 the columns beside them were 130 wide each, and
-global routing overflowed there by 11,366 tracks (run record Top global route
-1), because the south partitions' pins face those columns and all their
-links run north through them to the spine centre. At 500 it still overflowed
-by 1,149 tracks beside the tables' north end (Top route 4), and at 544.80
-(1,135 sites, once the channel between the north and south partitions was 10
-instead of 40) by 73 round the tables' corners (Top route 5, Top route 6).
-The spine is therefore as wide as the die's goal of 9,360,000 um2 allows in
-whole sites, with the north and south margins cut to what the ring's two
-rails need: 1,179 sites (565.92), which left 7 tracks over (Top route 6).
-The cells and tables fill 47% of it and the columns beside the tables' keep-outs
-are 198 (west) and 201 (east) wide.
+The top's floorplan script (``flow/top/floorplan.tcl``) computes the cell
+area from the netlist and prints it with the spine and die. The netlist of
+Top sign-off 10 (29,412 cells at synthesis) comes to 584,690 um2, which at
+63% would give a spine of 428. The tables are turned by 90 degrees so that
+their 784.48 length runs along the spine, and back to back, at least 2.4
+apart for the kit's PWell width between their wells, they take 167 of its
+width with their keep-outs (8.08 apart, below). At 420 the columns beside
+them were 130 wide each, and global routing overflowed there by 11,366
+tracks (run record Top global route 1), because the south partitions' pins
+face those columns and all their links run north through them to the spine
+centre. At 500 it still overflowed by 1,149 tracks beside the tables' north
+end (Top route 4), and at 544.80 (1,135 sites, once the channel between the
+north and south partitions was 10 instead of 40) by 73 round the tables'
+corners (Top route 5, Top route 6). The spine is therefore as wide as the
+die's goal of 9,360,000 um2 allows in whole sites, with the north and south
+margins cut to what the ring's two rails need: for the partition of
+Partition sign-off 10, 1,201 sites (576.48) (Top sign-off 10). The cells and
+tables fill 46.7% of it, and the columns beside the tables' keep-outs are
+204.84 wide on each side. Global routing of that layout is in Killinite-CLU
+integration notes, section Known limits.
 
-The tables end 60 to 67 below the channel between the partitions, which
-leaves the whole width of the spine's south end to the sorter and the south
-pins. Their pin edges and north ends lie on the global router's grid of
-7.2 gcells from the die's origin (pin edges at x = 1,742.4 and 1,879.2, north
-ends at y = 1,224.0), which puts them 8.08 apart. Off that grid the column of
-gcells at each pin edge kept a sliver of 0.92 with two tracks, and the
-routes to the pins at the tables' corners overflowed it (Top route 7).
-``u_acc/u_table_pong`` is placed R90, which turns its pin edge to the east, and
-``u_acc/u_table_ping`` is its mirror image, with its pin edge to the west. The
-accumulator's cache reads and writes both tables, so its nets go round the
-tables' ends. Tables facing each other across a channel for the cache were
-tried, at a spine of 500 and again at 544.80 with channels of 100 and 140
-between them (1,819 and 985 tracks over at global route), and overflowed more,
-because the channel took the columns' width and the cache still spread into
-the west column.
+The tables' north ends lie 60 to 67.2 below the channel between the
+partitions, 64.62 on the current layout, which leaves the whole width of the
+spine's south end to the sorter and the south pins. Their pin edges and
+north ends lie on the global router's grid of 7.2 gcells from the die's
+origin (on the layout of Top sign-off 10, pin edges at x = 1,749.6 and
+1,886.4, north ends at y = 1,216.8, south ends at y = 432.32), which puts
+them 8.08 apart. Off that grid the column of gcells at each pin edge kept a
+sliver of 0.92 with two tracks, and the routes to the pins at the tables'
+corners overflowed it (Top route 7). ``u_acc/u_table_pong`` is placed R90,
+which turns its pin edge to the east, and ``u_acc/u_table_ping`` is its
+mirror image, with its pin edge to the west. The accumulator's cache reads
+and writes both tables, so its nets go round the tables' ends. Tables facing
+each other across a channel for the cache were tried, at a spine of 500 and
+again at 544.80 with channels of 100 and 140 between them (1,819 and 985
+tracks over at global route), and overflowed more, because the channel took
+the columns' width and the cache still spread into the west column.
 
 From north to south the spine contains:
 
@@ -203,51 +213,57 @@ the spine centre. The SPI pins' paths cross the die in the 16 ns that each
 way has on the 40 ns ``clk_reg`` period.
 
 The north end has 68 pins and the south end 95, on Metal2 and Metal4 across
-the 565.92 um of each end. At two tracks (0.96) the south end needs 91 um.
+the 576.48 um of each end. At two tracks (0.96) the south end needs 91 um.
 
 Die
 ~~~
 
-The die follows the laid-out partition (1,499.52 x 1,270.08). The ring and
-the north and south margins are rounded up to whole sites and rows:
+The die follows the laid-out partition, 1,499.52 x 1,266.30 in Partition
+sign-off 10. The ring and the north and south margins are rounded up to
+whole sites and rows. The floorplan script computes, for that partition
+(Top sign-off 10):
 
 ::
 
-   H_die = 15.12 + 2 x 1,270.08 + 10 (channel), rounded up to rows, + 15.12 = 2,581.74
-   W_die = 30.24 (ring) + 1,499.52 + 565.92 (spine) + 1,499.52 + 30.24 = 3,625.44
+   H_core = 2 x 1,266.30 + 10 (channel) = 2,542.60, rounded up to 673 rows = 2,543.94
+   H_die  = 15.12 + 2,543.94 + 15.12 = 2,574.18
+   W_die  = 30.24 (ring) + 1,499.52 + 576.48 (spine) + 1,499.52 + 30.24 = 3,636.00
 
-The die is 9.36 mm2 (9,359,944 um2): 7.62 in partitions, 1.44 in the spine and
-0.30 in the ring, the channel and the edge margins. Each north and south
-margin is four rows (15.12), which holds the ring's two TopMetal2 rails of 5.5
-with their 2 of spacing and offset; the spine takes the rest of the goal. The channel between the
-north and south partitions holds no cells, and no signal crosses it, since
-every partition's ports face the spine. Of the 40 that the floorplan rules
-allow, 10 are kept, and the 30 saved widened the spine.
+The die is 9.36 mm2 (9,359,718 um2): 7.595 in partitions, 1.467 in the spine
+and 0.298 in the ring, the channel and the edge margins. Each north and
+south margin is four rows (15.12), which holds the ring's two TopMetal2
+rails of 5.5 with their 2 of spacing and offset; the spine takes the rest of
+the goal. The channel between the north and south partitions holds no cells,
+and no signal crosses it, since every partition's ports face the spine. Of
+the 40 that the floorplan rules allow, 10 are kept, and the 30 saved widened
+the spine. The copies stand at these corners on the layout of Top sign-off
+10:
 
 ==============  =========  ===========  ====================
 instance        part_id    orientation  lower-left corner
 ==============  =========  ===========  ====================
 ``u_part_sw``   2          R0           (30.24, 15.12)
-``u_part_nw``   0          R0           (30.24, 1,295.20)
-``u_part_se``   3          MY           (2,095.68, 15.12)
-``u_part_ne``   1          MY           (2,095.68, 1,295.20)
+``u_part_nw``   0          R0           (30.24, 1,291.42)
+``u_part_se``   3          MY           (2,106.24, 15.12)
+``u_part_ne``   1          MY           (2,106.24, 1,291.42)
 ==============  =========  ===========  ====================
 
 Scan chains
 ~~~~~~~~~~~
 
 Each of the eight top chains leaves its partition at the second partition
-chain's ``scan_out`` and runs through about 680 of the top's 5,426 flops to its
-``scan_out`` port. As in the partition, each chain starts on the ``clk_core``
-flop nearest the partition pin that it leaves and ends on the ``clk_core``
-flop nearest its port, and the other flops are ordered branch by branch and
-cut into eight equal pieces between those ends. The 206 flops on ``clk_reg``
-(SPI target, the register side of the crossing and its reset synchroniser)
-lie inside chains and never end one, so no ``clk_reg`` register drives a
-``scan_out`` port on any layout. A lockup latch (``sg13g2_dllrq_1``, clocked
-by the branch that the chain leaves) stands after each partition and at every
-change of clock branch, about 120 in all. No chain ends on a flop that feeds
-only other flops' data pins.
+chain's ``scan_out`` and runs through 679 or 680 of the top's 5,437 flops to
+its ``scan_out`` port. As in the partition, each chain starts on the
+``clk_core`` flop nearest the partition pin that it leaves and ends on the
+``clk_core`` flop nearest its port, and the other flops are ordered branch
+by branch and cut into eight equal pieces between those ends. The 206 flops
+on ``clk_reg`` (SPI target, the register side of the crossing and its reset
+synchroniser) lie inside chains and never end one, so no ``clk_reg``
+register drives a ``scan_out`` port on any layout. A lockup latch
+(``sg13g2_dllrq_1``, clocked by the branch that the chain leaves) stands
+after each partition and at every change of clock branch, 120 in all on the
+layout of Top sign-off 10. No chain ends on a flop that feeds only other
+flops' data pins.
 
 Routing layers
 ~~~~~~~~~~~~~~
@@ -288,15 +304,15 @@ of the chip lands on the ring, and the kit's supply pads
 supply across that width. Taps of 20 left every hot spot about 0.4 mV
 higher (IR hot spots 4).
 
-=====  =====  =====================
-tap    edge   y (die height 2,581.74)
-=====  =====  =====================
-W1     west   430.29 (1/6)
-W2     west   1,290.87 (1/2)
-W3     west   2,151.45 (5/6)
-E1     east   645.44 (1/4)
-E2     east   1,936.31 (3/4)
-=====  =====  =====================
+===  ====  =====  ================================================
+tap  edge  share  y on the layout of Top sign-off 10 (of 2,574.18)
+===  ====  =====  ================================================
+W1   west  1/6    429.03
+W2   west  1/2    1,287.09
+W3   west  5/6    2,145.15
+E1   east  1/4    643.545
+E2   east  3/4    1,930.635
+===  ====  =====  ================================================
 
 W2 lines up with the channel and the spine centre, where the drop is
 expected to be worst.
@@ -431,9 +447,9 @@ Tree
 ~~~~
 
 ``clk_core`` enters at the north end of the spine and runs down a trunk of
-1,291 to the root at the spine centre, level with the channel and beside the
-halo switch. The test clock mux (``clock_mux``) is the root, fixed there by the
-macro placement, and selects ``scan_clk`` when ``test_mode`` is 1.
+1,287 to the root at the spine centre, level with the channel and beside the
+halo switch. The test clock mux (``clock_mux``) is the root, fixed there by
+the macro placement, and selects ``scan_clk`` when ``test_mode`` is 1.
 
 The accumulator tables stand in the middle of the spine and block Metal1 to
 Metal4 over 784 of its height, so a wire between the spine's west and east
@@ -465,14 +481,14 @@ every 400 or less to the root's mux, and from the pin buffer to the mux of
 the crossing.
 
 In shift mode both trees run on ``scan_clk``, and the ``clk_reg`` tree alone
-would reach its registers about 3 ns before the ``clk_core`` tree reaches the
-top's registers. The crossing would then miss hold in the capture cycle, and
-``spi_miso`` would leave far from the mean clock arrival. Delay cells
-(``sg13g2_dlygate4sd2_1``, nine in the current layout) at the root of the
-``clk_reg`` tree bring its mean shift-mode latency to that of the top's
-``clk_core`` registers, and hold is
-repaired in shift mode after the tree and again in the ECO stage. ``clk_reg``
-is asynchronous to ``clk_core`` in operation, so the delay costs nothing there.
+would reach its registers about 2.6 ns before the ``clk_core`` tree reaches
+the top's registers. The crossing would then miss hold in the capture cycle,
+and ``spi_miso`` would leave far from the mean clock arrival. Delay cells
+(``sg13g2_dlygate4sd2_1``, ten on the layout of Top sign-off 10) at the root
+of the ``clk_reg`` tree bring its mean shift-mode latency to that of the
+top's ``clk_core`` registers, and hold is repaired in shift mode after the
+tree and again in the ECO stage. ``clk_reg`` is asynchronous to ``clk_core``
+in operation, so the delay costs nothing there.
 
 Clock gates (``clock_gate``) are used at unit level only. A gate near the root
 would add its delay to every register and eat into the insertion limit.
@@ -592,11 +608,8 @@ register-domain synchroniser sits with the crossing.
 Figures still open
 ------------------
 
-=========================================  =========================================
-figure                                     from
-=========================================  =========================================
-virus power, drop at each tap and centre   sign-off IR of both levels
-=========================================  =========================================
-
-The routed top's drop at an estimate of the power, the insertion delay and
-skew across both levels and the scan chain lengths are given above.
+The current that each tap carries at virus power is not reported. The
+insertion delay and skew across both levels are given above (Insertion delay
+and skew), and the virus power and the drop in each tap's region and inside
+each copy in Killinite-CLU integration notes, sections Virus run and IR
+budget, all measured on the current layouts.

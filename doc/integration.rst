@@ -1,18 +1,19 @@
 Killinite-CLU integration notes
 ===============================
 
-Killinite-CLU is delivered as one hard block, ``clu_top``, of 3,625.44 x
-2,581.74 um (Top route 6) on IHP SG13G2, timed at 150 MHz. It contains four
-copies of the hardened partition ``clu_part`` (1,499.52 x 1,270.08 um), two
-on each side of a 565.92 um spine, and 18 SRAMs. The chip connects to it through
-an event stream in and a cluster stream out (64-bit AXI4-Stream), an SPI
-target for configuration, the test pins and five supply taps for each rail.
-Ports, registers and protocols are in Killinite-CLU interface, and the
-floorplan, grid and clock tree in Killinite-CLU floorplan, clocking and
-power.
+Killinite-CLU is delivered as one hard block, ``clu_top``, of 3,636.00 x
+2,574.18 um (Top sign-off 10) on IHP SG13G2, timed at 150 MHz. It contains
+four copies of the hardened partition ``clu_part`` (1,499.52 x 1,266.30 um,
+Partition sign-off 10), two on each side of a 576.48 um spine, and 18 SRAMs.
+The chip connects to it through an event stream in and a cluster stream out
+(64-bit AXI4-Stream), an SPI target for configuration, the test pins and
+five supply taps for each rail. Ports, registers and protocols are in
+Killinite-CLU interface, and the floorplan, grid and clock tree in
+Killinite-CLU floorplan, clocking and power.
 
 Both levels are signed off (Partition sign-off 10 and Top sign-off 10), and
-the views below are written from those layouts.
+the views below are written from those layouts. The outlines, pins and taps
+in this document are read from those views' LEF.
 
 Hand-off views
 --------------
@@ -86,10 +87,11 @@ clock         pin at      frequency      notes
 The three clocks are asynchronous to each other, and every crossing is inside
 the top. The tree of ``clk_core`` runs from its pin down the spine to a root
 at the spine centre, where the test clock mux sits, and on to the partitions'
-clock pins and the top's registers. The ``clk_reg`` tree has nine delay cells
-at its root, which match its shift-mode latency to that of the ``clk_core``
-tree (Top route 5), and the tree builder keeps both clock muxes single, so
-that the delay cells serve every ``clk_reg`` register (Top sign-off 7).
+clock pins and the top's registers. The ``clk_reg`` tree has delay cells at
+its root, ten on the layout of Top sign-off 10, which match its shift-mode
+latency to that of the ``clk_core`` tree, and the tree builder keeps both
+clock muxes single, so that the delay cells serve every ``clk_reg`` register
+(Top sign-off 7).
 
 Clock latency
 ~~~~~~~~~~~~~
@@ -170,20 +172,22 @@ Pins
 
 The top's signal pins stand in one row at the middle of the north edge and
 one at the middle of the south edge, 0.96 um apart, alternating between
-Metal2 and Metal4, each 0.2 x 1.0 um. The west and east edges carry only the
-supply taps. Positions are the pin centres in um, west to east.
+Metal2 and Metal4, each 0.2 x 1.0 um, with their centres 0.5 um inside the
+die edge. The west and east edges carry only the supply taps. Positions are
+the pin centres in um, west to east, in the LEF of Top sign-off 10 (die
+width 3,636.00 um).
 
 North edge (68 pins):
 
 =====================  =====  ======================
 pins                   count  x
 =====================  =====  ======================
-``evt_tdata[0:31]``    32     1,780.80 to 1,810.56
-``evt_tvalid``         1      1,811.52
-``clk_core``           1      1,812.48
-``evt_tready``         1      1,813.44
-``evt_tlast``          1      1,814.40
-``evt_tdata[32:63]``   32     1,815.36 to 1,845.12
+``evt_tdata[0:31]``    32     1,786.08 to 1,815.84
+``evt_tvalid``         1      1,816.80
+``clk_core``           1      1,817.76
+``evt_tready``         1      1,818.72
+``evt_tlast``          1      1,819.68
+``evt_tdata[32:63]``   32     1,820.64 to 1,850.40
 =====================  =====  ======================
 
 South edge (95 pins):
@@ -191,38 +195,39 @@ South edge (95 pins):
 =============================================  =====  ======================
 pins                                           count  x
 =============================================  =====  ======================
-``test_mode``, ``scan_en``                     2      1,767.84 to 1,768.80
-``scan_in[0:7]``                               8      1,769.76 to 1,776.48
-``scan_out[0:7]``                              8      1,777.44 to 1,784.16
-``bist_done``, ``bist_fail``, ``bist_mode``    3      1,785.12 to 1,787.04
-``scan_clk``                                   1      1,788.00
-``rst_core_n``                                 1      1,788.96
-``clu_tlast``, ``clu_tready``, ``clu_tvalid``  3      1,789.92 to 1,791.84
-``clu_tdata[0:63]``                            64     1,792.80 to 1,853.28
-``spi_cs_n``, ``spi_miso``, ``spi_mosi``       3      1,854.24 to 1,856.16
-``clk_reg``                                    1      1,857.12
-``rst_reg_n``                                  1      1,858.08
+``test_mode``, ``scan_en``                     2      1,773.12 to 1,774.08
+``scan_in[0:7]``                               8      1,775.04 to 1,781.76
+``scan_out[0:7]``                              8      1,782.72 to 1,789.44
+``bist_done``, ``bist_fail``, ``bist_mode``    3      1,790.40 to 1,792.32
+``scan_clk``                                   1      1,793.28
+``rst_core_n``                                 1      1,794.24
+``clu_tlast``, ``clu_tready``, ``clu_tvalid``  3      1,795.20 to 1,797.12
+``clu_tdata[0:63]``                            64     1,798.08 to 1,858.56
+``spi_cs_n``, ``spi_miso``, ``spi_mosi``       3      1,859.52 to 1,861.44
+``clk_reg``                                    1      1,862.40
+``rst_reg_n``                                  1      1,863.36
 =============================================  =====  ======================
 
 The partition has its 430 pins on one edge on Metal3, 1.68 um apart: the
 east edge as drawn, which is the west edge of the mirrored ``u_part_ne`` and
 ``u_part_se``, so every partition faces the spine. From north to south, with
-y in the partition's own frame (height 1,270.08 um):
+y of the pin centres in the partition's own frame, in the LEF of Partition
+sign-off 10 (height 1,266.30 um):
 
 ==============  ===================================================================  =====  ======================
 group           pins                                                                 count  y
 ==============  ===================================================================  =====  ======================
-ingress         ``ing_valid``, ``ing_ready``, ``ing_data[0:31]``, ``ing_last``,      36     1,112.58 to 1,053.78
+ingress         ``ing_valid``, ``ing_ready``, ``ing_data[0:31]``, ``ing_last``,      36     1,101.66 to 1,042.86
                 ``ing_abort``
-configuration   ``cfg_valid``, ``cfg_write``, ``cfg_addr[0:11]``,                    80     1,032.78 to 900.06
+configuration   ``cfg_valid``, ``cfg_write``, ``cfg_addr[0:11]``,                    80     1,024.80 to 892.08
                 ``cfg_wdata[0:31]``, ``cfg_ready``, ``cfg_rvalid``,
                 ``cfg_rdata[0:31]``
-sequence        ``seq_start``, ``seq_room``, ``seq_changed``, ``seq_done``           4      879.06 to 874.02
-halo north      ``halo_out_data[0:63]``, ``halo_in_data[0:63]``                      128    853.44 to 640.08
-clock, reset    ``halo_out_valid``, ``clk_core``, ``rst_n``, ``halo_in_valid``       4      638.40 to 633.36
-halo south      ``halo_out_data[64:127]``, ``halo_in_data[64:127]``                  128    631.68 to 418.32
-egress          ``egr_valid``, ``egr_ready``, ``egr_data[0:31]``, ``egr_last``       35     328.44 to 271.32
-test, identity  ``test_mode``, ``scan_en``, ``scan_in[0:3]``, ``scan_out[0:3]``,     15     181.02 to 157.50
+sequence        ``seq_start``, ``seq_room``, ``seq_changed``, ``seq_done``           4      874.02 to 868.98
+halo north      ``halo_out_data[0:63]``, ``halo_in_data[0:63]``                      128    851.76 to 638.40
+clock, reset    ``halo_out_valid``, ``clk_core``, ``rst_n``, ``halo_in_valid``       4      636.72 to 631.68
+halo south      ``halo_out_data[64:127]``, ``halo_in_data[64:127]``                  128    630.00 to 416.64
+egress          ``egr_valid``, ``egr_ready``, ``egr_data[0:31]``, ``egr_last``       35     330.96 to 273.84
+test, identity  ``test_mode``, ``scan_en``, ``scan_in[0:3]``, ``scan_out[0:3]``,     15     188.16 to 164.64
                 ``bist_mode``, ``bist_done``, ``bist_fail``, ``part_id[0:1]``
 ==============  ===================================================================  =====  ======================
 
@@ -234,17 +239,19 @@ slow corner). A ring runs round the core, 13 um of TopMetal1 for each rail on
 the west and east sides and 5.5 um of TopMetal2 on the north and south sides,
 with VDD outside and VSS inside. Each rail enters at five taps on the ring,
 which are the block's only supply pins. A tap is 80 um of its rail on
-TopMetal1, the width of the kit's supply pad, centred at the y below. The
-chip's supply pad for each tap should land on the ring across that length.
+TopMetal1, the width of the kit's supply pad, centred at the y below, at
+1/6, 1/2 and 5/6 of the die height on the west edge and 1/4 and 3/4 on the
+east edge. The positions are those of the LEF of Top sign-off 10. The chip's
+supply pad for each tap should land on the ring across that length.
 
 =====  =====  =========================  =====================  =====================
-tap    edge   y, of die height 2,581.74  VDD x                  VSS x
+tap    edge   y, of die height 2,574.18  VDD x                  VSS x
 =====  =====  =========================  =====================  =====================
-W1     west   430.29 (1/6)               0.24 to 13.24          15.24 to 28.24
-W2     west   1,290.87 (1/2)             0.24 to 13.24          15.24 to 28.24
-W3     west   2,151.45 (5/6)             0.24 to 13.24          15.24 to 28.24
-E1     east   645.44 (1/4)               3,612.20 to 3,625.20   3,597.20 to 3,610.20
-E2     east   1,936.31 (3/4)             3,612.20 to 3,625.20   3,597.20 to 3,610.20
+W1     west   429.03                     0.24 to 13.24          15.24 to 28.24
+W2     west   1,287.09                   0.24 to 13.24          15.24 to 28.24
+W3     west   2,145.15                   0.24 to 13.24          15.24 to 28.24
+E1     east   643.545                    3,622.76 to 3,635.76   3,607.76 to 3,620.76
+E2     east   1,930.635                  3,622.76 to 3,635.76   3,607.76 to 3,620.76
 =====  =====  =========================  =====================  =====================
 
 W2 lines up with the channel and the spine centre. From the ring, TopMetal2
@@ -293,24 +300,20 @@ E2       3.30        3.19
 The partitions' supply pins stood at 1.94 to 2.20 mV, and inside each copy
 the worst drop was 1.40 to 1.46 mV. The worst copy, ``u_part_ne``, reaches
 3.66 mV (0.305%) from the taps to its cells, or 0.38% at 1.25 times virus
-power against the 2%. These maps come from the project's
-own solver, with each copy at its own activity. On the layouts of Top
-sign-off 10 they read the top's worst drop 0.13 mV above sign-off's (3.82
-against 3.69 mV on VDD), on those of Top sign-off 9 0.08 mV above it (3.56
-against 3.48 mV), on those of Top sign-off 8 0.01 mV below it (3.43
-against 3.44 mV), on those of Top sign-off 7 0.32 mV above it (3.67
-against 3.35 mV), on those of Top sign-off 6 0.10 mV above it (3.31
-against 3.21 mV), on those of Top sign-off 5 0.12 mV below it (3.71 against
-3.83 mV), and on those of Top sign-off 4 the same as sign-off (4.20 mV).
-Taps of 20 um in place of 80 read every spot about 0.4 mV higher (IR hot
-spots 4). The before and after of each spot is in IR hot spots 5 and Top
-sign-off 8 to 10. The worst spot, 3.82 mV on VDD in region E1, is a leaf
-clock buffer beside the accumulator tables.
+power against the 2%. These maps come from the project's own solver, with
+each copy at its own activity. On the layouts of Top sign-off 10 they read
+the top's worst drop 0.13 mV above sign-off's (3.82 against 3.69 mV on VDD);
+on earlier layouts they read from 0.12 mV below to 0.32 mV above it (Top
+sign-off 4 to 9). Taps of 20 um in place of 80 read every spot about 0.4 mV
+higher (IR hot spots 4). The before and after of each spot is in IR hot
+spots 5 and Top sign-off 8 to 10. The worst spot, 3.82 mV on VDD in region
+E1, is a leaf clock buffer beside the accumulator tables.
 
-The current at each tap at virus power was not reported. At 171.5 mW the
-block draws about 143 mA on each rail, and with each tap's share in Top
-static drop 1 (E1 22%, E2 22%, W1 20%, W3 19%, W2 18%, solved at an estimated
-390 mW) that is about 25 to 32 mA a tap.
+The current at each tap at virus power was not reported. At the 164.8 mW
+of Top sign-off 10 the block draws about 137 mA on each rail, and with each
+tap's share in Top static drop 1 (E1 22%, E2 22%, W1 20%, W3 19%, W2 18%,
+solved at an estimated 390 mW on an earlier layout) that is about 25 to 30
+mA a tap.
 
 Resets
 ------
@@ -360,28 +363,30 @@ placement.
   chain starts on the register nearest its ``scan_in`` pin and ends on the
   register nearest its ``scan_out`` pin, whatever the placement (Scan chains
   1), and the floorplan check holds those registers within 100 um of their
-  pins (36 um at most on the closing layout). Between its ends a chain takes
-  all registers of one clock gate's branch before it moves to the nearest
-  next branch, and a lockup latch (``sg13g2_dllrq_1``, clocked by the branch
-  that the chain leaves) stands at each change of branch, 163 in all on the
-  closing layout. The chains hold 1,722 or 1,723 registers each. The port
-  buffers of the chains are kept from repair.
-- The top has eight chains. Top chain ``2p + h`` enters at ``scan_in[2p+h]``,
-  runs through partition ``p``'s chains ``2h`` and ``2h+1``, which the RTL
-  joins, and then through a share of the top's own registers to
-  ``scan_out[2p+h]``. Each share starts on the ``clk_core`` register nearest
-  the partition pin that it leaves and ends on the ``clk_core`` register
-  nearest its port (54 um at most on the closing layout); the other
-  registers are ordered branch by branch and cut into eight pieces of 678 or
-  679. The 206 ``clk_reg`` registers lie inside chains, so no ``clk_reg``
-  register drives a ``scan_out`` port. A lockup latch stands after each
-  partition and at every change of branch, 119 in all on the closing layout.
-- A top chain is 4,124 registers (one of 4,118), so one load takes 4,124
-  ``scan_clk`` cycles, 165 us at 25 MHz (Top route 5). The scan shift check
-  shifted 160 bits through each of the eight chains of the final netlists
-  without error, with all 32,985 scan registers on a chain (Partition
-  sign-off 1). No chain ends on a register that feeds only other registers'
-  data pins, which could be a synchroniser's first stage.
+  pins (33.5 um at most on the layout of Partition sign-off 10). Between its
+  ends a chain takes all registers of one clock gate's branch before it
+  moves to the nearest next branch, and a lockup latch (``sg13g2_dllrq_1``,
+  clocked by the branch that the chain leaves) stands at each change of
+  branch, 162 in all on that layout. The chains hold 1,726 or 1,727
+  registers each. The port buffers of the chains are kept from repair.
+- The top has eight chains. Top chain ``2p + h`` enters at
+  ``scan_in[2p+h]``, runs through partition ``p``'s chains ``2h`` and
+  ``2h+1``, which the RTL joins, and then through a share of the top's own
+  registers to ``scan_out[2p+h]``. Each share starts on the ``clk_core``
+  register nearest the partition pin that it leaves and ends on the
+  ``clk_core`` register nearest its port (55.5 um at most on the layout of
+  Top sign-off 10); the other registers are ordered branch by branch and cut
+  into eight pieces, so that each share holds 679 or 680. The 206
+  ``clk_reg`` registers lie inside chains, so no ``clk_reg`` register drives
+  a ``scan_out`` port. A lockup latch stands after each partition and at
+  every change of branch, 120 in all on that layout.
+- A top chain is 4,132 or 4,133 registers, so one load takes 4,133
+  ``scan_clk`` cycles, 165 us at 25 MHz. In Top sign-off 10 the scan shift
+  check shifted 160 bits through each of the eight chains of the final
+  netlists without error, and the floorplan check found all 33,061 scan
+  registers (6,906 in each copy and 5,437 in the top) on a chain. No chain
+  ends on a register that feeds only other registers' data pins, which could
+  be a synchroniser's first stage.
 
 Memory BIST
 ~~~~~~~~~~~
@@ -469,16 +474,16 @@ clu_top    2      29,412                 680,467 um2, without partitions and mac
 Known limits
 ------------
 
-- Global routing of the top's closing layout ends 354 tracks over its
-  adjusted capacity after its repairs (225 after the first pass), at its
-  south edge beside the spine, where the cluster stream, SPI and scan pins
-  meet (RTL repairs 1). Other placements of earlier netlists ended 7 to 204
-  over, at the accumulator tables' north corners, where the links between
-  the spine's columns turn (Top route 8). Detailed routing is clean, and DRC
-  and LVS pass. The partition
-  ends with none over after its repairs on the closing layout and three
-  other placements, and one over after the first pass on two of them
-  (Partition route 5).
+- Global routing of the top's layout of Top sign-off 10 ends 354 tracks
+  over its adjusted capacity after its repairs (225 after the first pass), at
+  its south edge beside the spine, where the cluster stream, SPI and scan
+  pins meet (RTL repairs 1). Other placements of earlier netlists ended 7 to
+  204 over, at the accumulator tables' north corners, where the links
+  between the spine's columns turn (Top route 8). The partition's layout of
+  Partition sign-off 10 ends one track over on Metal3, after the first pass
+  and after the repairs; on the netlist before it, four placements ended
+  with none over after the repairs (Partition route 5). Detailed routing is
+  clean at both levels, and DRC and LVS pass.
 - Flat timing read a path inside a partition copy 0.08 ns worse than the
   partition's own sign-off, in the mbist mode at the slow corner, and why was
   not found; the partition's ECO keeps 0.1 ns of setup beyond its extraction

@@ -55,6 +55,10 @@ Closed in this release:
   accworst, unsettled and spi runs of the bench, and the reset skew check, which is a CI step.
 - The layout was built anew from the repaired RTL by the flow. No metal or functional ECO of the
   release 1.1 layout was made, so no ECO script or patch stands for it.
+- The integration notes and the floorplan give the size, supply taps, pin positions, copy and table
+  positions and scan chain figures of this release's layouts, read from the views and placed layouts
+  of Partition sign-off 10 and Top sign-off 10, and the floorplan's die derivation gives the figures
+  that its scripts computed for the current cell area.
 - The documents were corrected against the RTL: the three-lane address map, lane ownership, split
   and event length (455 cycles from start to start, which misses 427), the fixed schedule latency
   and the ports' latency with its bounds, the accumulator's worst-case interval, the cycles of the
@@ -67,7 +71,8 @@ Open:
   the first pass) on the closing layout, against 7 in release 1.1. The overflow now stands at the
   die's south edge beside the spine, where the cluster stream, SPI and scan pins meet, not at the
   accumulator tables' north corners. Other placement draws of release 1.1's netlist ended 117 and
-  204 over. Detailed routing is clean, and DRC and LVS pass (RTL repairs 1).
+  204 over. The partition's global route ends one track over on Metal3 (Partition sign-off 10).
+  Detailed routing is clean at both levels, and DRC and LVS pass (RTL repairs 1).
 - Flat clock skew with SRAM clock pins is 0.677 ns at slow against the limit of 0.7 ns (0.597 ns in
   release 1.1); over registers alone it is 0.431 ns.
 - Flat timing can read a path inside a copy up to 0.08 ns worse than the partition's own sign-off,
@@ -87,9 +92,10 @@ Open:
 
 RTL freeze: the RTL is frozen at commit 0c5fd7a. At that commit the partition synthesizes to
 47,666 cells, 0.72 mm2 of standard cells (1.02 mm2 with its four SRAMs), and the top's own logic to
-29,087 cells, 0.49 mm2 (0.59 mm2 with its two SRAMs). At 63% partition utilisation and 40 um channels
-the partition is 1,500 x 1,270 um and the die 3,560 x 2,627 um (3,636 x 2,574 um at this release, with a
-10 um channel, narrower north and south margins and a wider spine). A later RTL change needs a reason from
+29,087 cells, 0.49 mm2 (0.59 mm2 with its two SRAMs), and the floorplan then computed, at 63% partition
+utilisation and 40 um channels, a partition of 1,500 x 1,270 um and a die of 3,560 x 2,627 um. The
+layouts of this release are 1,499.52 x 1,266.30 um and 3,636.00 x 2,574.18 um (Targets and results), with
+a 10 um channel, narrower north and south margins and a wider spine. A later RTL change needs a reason from
 a report, a review or a failing test, written in its commit. Three changes came after the freeze: six
 of the top's clock gates also run during reset (commit 54dc412, for gate simulation that failed from
 a random start), the distributor starts an event only after two cycles in which every partition
