@@ -34,7 +34,8 @@ and passed every step in that one invocation, in 41 minutes. Rows that name anot
   report, power of the three workloads, the virus report and the IR maps. The extraction gap of
   each level is within its ECO's margin. The reset skew check passes on the RTL.
 - CI (`make ci`) passed on a clean clone with an empty HOME at ee192ea: 20 of 20 steps, the reset
-  skew check among them, in 11 minutes (Release 8). The last commit adds the release record and this line.
+  skew check among them, in 11 minutes (Release 8), and again at 7b6b27b, after the corrections of
+  the integration notes and the floorplan (20 of 20, 11 minutes). The last commit changes only this line.
 - The commits after c38dbaf change only documents, run records, the README, the layout pictures,
   the drop maps and the recorded figures.
 
