@@ -17,11 +17,12 @@ foreach inst [$block getInsts] {
 # DIE
 # The ring and margins are rounded up to whole sites and rows, so that the partitions
 # sit exactly on the core's edges. The north and south margins hold the ring's two
-# TopMetal2 rails, each 2 um off the one inside it (pdn.tcl).
+# TopMetal2 rails, each 2 um off the one inside it and narrower than the 5.0 um above which
+# the kit's rule TM2.bR asks 5.0 um of space beside it (pdn.tcl).
 set site_width 0.48
 set row_height 3.78
 set ring [expr {ceil(30.0 / $site_width) * $site_width}]
-set ns_ring_width 5.5
+set ns_ring_width 4.8
 set margin [expr {ceil((2 * (2.0 + $ns_ring_width)) / $row_height) * $row_height}]
 set channel $::env(TOP_CHANNEL)
 set core_height [expr {ceil((2 * $part_height + $channel) / $row_height) * $row_height}]

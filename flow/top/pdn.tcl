@@ -12,10 +12,12 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # The ring stands 2 um off the core, because the partitions' abstract blocks TopMetal1 up
 # to their edge and an inner rail closer than TopMetal1 spacing is dropped. Every tap lands
 # on the west and east sides, and the TopMetal2 straps carry the current across the die, so
-# the north and south sides only close the ring: 5.5 um of TopMetal2 each, in margins of
-# four rows (floorplan.tcl), which left the spine 21 um more of the die's goal.
+# the north and south sides only close the ring: 4.8 um of TopMetal2 each, in margins of
+# four rows (floorplan.tcl), which left the spine 21 um more of the die's goal. The kit asks
+# 5.0 um of space beside a TopMetal2 line wider than 5.0 um over a run of more than 50 um
+# (rule TM2.bR), and the two rails run the die's width 2.0 um apart, so each stays narrower.
 define_pdn_grid -name top -voltage_domains CORE
-add_pdn_ring -grid top -layers {TopMetal2 TopMetal1} -widths {5.5 13.0} -spacings {2.0 2.0} \
+add_pdn_ring -grid top -layers {TopMetal2 TopMetal1} -widths {4.8 13.0} -spacings {2.0 2.0} \
   -core_offsets {2.0 2.0}
 # TopMetal2 carries the whole die's current from the rings to the spine, and no signal uses
 # it, so each rail takes 20 um of every 50.
