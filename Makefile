@@ -196,7 +196,7 @@ signoff-top: $(clu_top_final) $(clu_top_gds)
 # with one verdict line for each step. SIGNOFF_RECORD=--record records the figures, which a
 # release then compares with.
 SIGNOFF_RECORD ?=
-SIGNOFF_STEPS := signoff-part signoff-top extraction-gap-clu_part extraction-gap-clu_top fourstate scan-shift bist-netlist clock-report flat-timing power virus-report \
+SIGNOFF_STEPS := signoff-part signoff-top wide-space extraction-gap-clu_part extraction-gap-clu_top fourstate scan-shift bist-netlist clock-report flat-timing power virus-report \
     ir-maps
 SIGNOFF_STAGES := FOURSTATE_STAGE=6_final SCAN_STAGE=6_final BIST_STAGE=6_final TIMING_STAGE=6_final \
     POWER_STAGE=6_final
@@ -332,7 +332,7 @@ CI_STEPS := signoff-lock synth-clu_part function-clu_top synth-clu_top function-
     check-cases floorplan-rejects reset-skew \
     $(call layout_stage,clu_part)-clu_part views-clu_part layout-check-clu_part early-clu_part \
     $(call layout_stage,clu_top)-clu_top layout-check-clu_top early-clu_top \
-    floorplan-check equivalence-clu_part equivalence-clu_top equivalence-rejects-inverted-port
+    wide-space floorplan-check equivalence-clu_part equivalence-clu_top equivalence-rejects-inverted-port
 
 .PHONY: function-clu_top function-clu_part coverage-clu_top floorplan-rejects equivalence-rejects-inverted-port
 function-clu_top function-clu_part: function-%:
@@ -352,6 +352,7 @@ $(foreach level,$(ROUTED) $(PLACED),$(foreach step,layout-check-$(level) early-$
     $(call ci_after,$(step),$(call layout_stage,$(level))-$(level))))
 $(call ci_after,views-clu_part,$(call layout_stage,clu_part)-clu_part)
 $(call ci_after,$(call layout_stage,clu_top)-clu_top,views-clu_part)
+$(call ci_after,wide-space,$(call layout_stage,clu_top)-clu_top)
 $(call ci_after,floorplan-check,$(foreach level,$(ROUTED) $(PLACED),$(call layout_stage,$(level))-$(level)))
 $(call ci_after,equivalence-rejects-inverted-port,equivalence-clu_part)
 

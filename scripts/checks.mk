@@ -197,6 +197,24 @@ reset-skew:
 	    echo "reset-skew: failed (exit $$status, log $(SKEW)/run.log)"; exit 1; \
 	fi
 
+# WIDE-METAL SPACE
+# The kit's rule on space beside wide TopMetal2, which its own deck cannot see, on the top's final
+# GDS, which holds the partitions' too (scripts/wide_space_check).
+.PHONY: wide-space wide-space-rejects-wide-rails
+wide-space: $(clu_top_gds)
+	python3 scripts/wide_space_check $(clu_top_gds) --top clu_top
+
+# The case's groups a and f break the rule, and the others stand at or just past its edges.
+check-cases: wide-space-rejects-wide-rails
+wide-space-rejects-wide-rails:
+	@mkdir -p $(CHECKS)/cases
+	python3 tests/cases/wide_space/make_case.py $(CHECKS)/cases/wide_space.gds
+	$(call rejects,wide_space,WIDE SPACE FAIL TM2.bR: 2 markers,python3 scripts/wide_space_check \
+	    $(CHECKS)/cases/wide_space.gds --top case)
+	@grep -q 'marker at (100.00, 6.50) ' $(CHECKS)/cases/wide_space.log \
+	    && grep -q 'marker at (1122.45, 30.00) ' $(CHECKS)/cases/wide_space.log \
+	    || { echo "$@: the markers are not those of groups a and f"; exit 1; }
+
 # IR MAPS
 # Drop maps of the top and of each partition copy at its own virus activity, which the power check
 # writes for the final netlists (make power POWER_STAGE=6_final).
