@@ -232,7 +232,7 @@ whole sites and rows. The floorplan script computes, for that partition
 The die is 9.36 mm2 (9,359,718 um2): 7.595 in partitions, 1.467 in the spine
 and 0.298 in the ring, the channel and the edge margins. Each north and
 south margin is four rows (15.12), which holds the ring's two TopMetal2
-rails of 5.5 with their 2 of spacing and offset; the spine takes the rest of
+rails of 4.8 with their 2 of spacing and offset; the spine takes the rest of
 the goal. The channel between the north and south partitions holds no cells,
 and no signal crosses it, since every partition's ports face the spine. Of
 the 40 that the floorplan rules allow, 10 are kept, and the 30 saved widened
@@ -329,7 +329,7 @@ partition  TopMetal1             vertical    straps, also the supply pins       
                                                                                  5 inside the east
                                                                                  edge
 top        TopMetal1             vertical    ring at west and east, each rail    13
-top        TopMetal2             horizontal  ring at north and south, each rail  5.5
+top        TopMetal2             horizontal  ring at north and south, each rail  4.8
 top        TopMetal2             horizontal  straps across the die               20 / 50
 top        Metal1                horizontal  spine rails                         0.44 / 7.56
 top        TopMetal1             vertical    spine straps in VSS and VDD pairs   4 / at most 75.6
@@ -353,8 +353,11 @@ west column, and in the east column the wide stacks of the buffers round the
 clock root cut the gcells at the tables' north-east corner, where the routes
 round the tables' north end turn, from 27 tracks to 18 (Top route 8). The ring is
 2 + 13 + 2 + 13 = 30 with the edge gap at the west and east, where every tap
-lands, and 2 + 5.5 + 2 + 5.5 = 15 at the north and south, which only close it:
-the TopMetal2 straps carry the current across the die. The SRAMs' supply pins
+lands, and 2 + 4.8 + 2 + 4.8 = 13.6 at the north and south, which only close it:
+the TopMetal2 straps carry the current across the die. The kit asks 5.0 of
+space beside a TopMetal2 line wider than 5.0 over a run of more than 50 (rule
+TM2.bR): the north and south rails, which run the die's width 2 apart, are
+narrower than that, and the 20 straps stand 5.0 apart. The SRAMs' supply pins
 (``VDD!``, ``VDDARRAY!``, ``VSS!``) run north-south on Metal4, and the Metal5
 straps cross them. Turned by 90 degrees, the accumulator tables have these
 pins running east-west, so TopMetal1 straps every 20 cross them instead,

@@ -236,7 +236,7 @@ Power
 
 The block runs from one supply, VDD and VSS at 1.20 V nominal (1.08 V at the
 slow corner). A ring runs round the core, 13 um of TopMetal1 for each rail on
-the west and east sides and 5.5 um of TopMetal2 on the north and south sides,
+the west and east sides and 4.8 um of TopMetal2 on the north and south sides,
 with VDD outside and VSS inside. Each rail enters at five taps on the ring,
 which are the block's only supply pins. A tap is 80 um of its rail on
 TopMetal1, the width of the kit's supply pad, centred at the y below, at

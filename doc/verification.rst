@@ -318,6 +318,13 @@ missing tool or input, a crash or a timeout counts as a failure.
        scan targets (utilisation, keep-outs, pin sides, macro orientation,
        routing layers, channels, chains).
      - every item within its target
+   * - wide-metal space
+     - Reads the top's final GDS, the partitions' in it, and finds each
+       TopMetal2 space under 5.0 um beside a part of a line wider than
+       5.0 um where the two run side by side for more than 50 um (the kit's
+       rule TM2.bR, with the values of its rule table). The kit's deck, which
+       sign-off's drc runs, writes this rule so that it reports nothing.
+     - no marker
    * - reset skew
      - Runs ``+test=reset_skew``, which is not one of sign-off's runs, on the
        RTL built with Verilator's semantics, where a force on a port acts on
