@@ -74,6 +74,10 @@ rtl_repairs_1     both       GDS, views     +0.113    0        +0.085    354    
 part_signoff_10   clu_part   sign-off       +0.161    0        +0.063    1         0      1,251,031      66%
 top_signoff_10    clu_top    sign-off       +0.112    0        +0.059    354       0      8,376,814      92%
 release_8         both       release        +0.112    0        +0.059    354       0      --             --
+wide_space_1      clu_top    GDS            --        --       --        --        --     --             --
+part_signoff_11   clu_part   sign-off       +0.161    0        +0.063    1         0      1,251,031      66%
+top_signoff_11    clu_top    sign-off       +0.119    0        +0.059    354       0      8,376,832      92%
+release_9         both       release        +0.119    0        +0.059    354       0      --             --
 ================  =========  =============  ========  =======  ========  ========  =====  =============  ====
 
 The WNS of 0.000 ns in top_route_7, top_signoff_8 and release_6 is a lockup latch at a

@@ -26,16 +26,16 @@ clu_top,bench_sustained_end_ns,297094
 clu_top,bench_sustained_start_ns,273929
 clu_top,bench_virus_end_ns,1.5905e+06
 clu_top,bench_virus_start_ns,1.56634e+06
-clu_top,cell_area_um2,680467
+clu_top,cell_area_um2,680485
 clu_top,core_area_um2,1.46653e+06
 clu_top,die_area_um2,9.35972e+06
 clu_top,excepted_endpoints,420
 clu_top,exceptions,23
-clu_top,hold_slack_ns,0.058599
+clu_top,hold_slack_ns,0.059037
 clu_top,max_delays_ns,46.666
 clu_top,period_ns,6.666
-clu_top,power_mw,164.813
-clu_top,setup_slack_ns,0.111784
+clu_top,power_mw,164.84
+clu_top,setup_slack_ns,0.119224
 clu_top,synth_cells,29412
 clu_top,timed_endpoints,52093
-clu_top,wire_length_um,3.24289e+06
+clu_top,wire_length_um,3.24392e+06
