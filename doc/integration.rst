@@ -483,7 +483,16 @@ Known limits
   Partition sign-off 10 ends one track over on Metal3, after the first pass
   and after the repairs; on the netlist before it, four placements ended
   with none over after the repairs (Partition route 5). Detailed routing is
-  clean at both levels, and DRC and LVS pass.
+  clean at both levels, and DRC and LVS pass. Top sign-off 11 and Partition
+  sign-off 11 gave the same figures.
+- Sign-off's DRC runs the kit's KLayout deck, which writes the wide-metal
+  space rules (TM2.bR, and M1.e, M1.f, Mn.e, Mn.f on Metal1 to Metal5) so
+  that they report nothing. The project's ``make wide-space`` checks TM2.bR
+  on the top's GDS; the Metal rules were only probed once, by a scratch copy
+  of that check, and gave no marker on the partition and on the top's
+  Metal2 to Metal5; the top's Metal1 was not probed (Wide space 1). A chip that places the
+  block should check these rules itself where its own metal meets the
+  block's.
 - Flat timing read a path inside a partition copy 0.08 ns worse than the
   partition's own sign-off, in the mbist mode at the slow corner, and why was
   not found; the partition's ECO keeps 0.1 ns of setup beyond its extraction

@@ -11,23 +11,26 @@ project cover what sign-off does not measure.
 
 Status at this commit: the twelve runs pass on the RTL, and in sign-off's
 gate simulation of both netlists from random starts and from all ones. At
-the partition's sign-off in the closing run they took 37.9 s of simulation
-together (sign-off's ``rtl_simulation_s``; 28.3 s at the top's), and
-sign-off's bench check 103 s with the bench's build, with the rest of the
-closing run on the other cores. The closing run (run records Partition
-sign-off 10 and Top sign-off 10) gave SIGNOFF PASS at both levels, with
-93% of mutants at the partition (80% in control logic) and 90% at the top
-(90% in control logic), and coverage of 99.69% of lines and 99.64% of
-branches at the partition and 99.80% and 99.42% at the top. The four-state,
-scan shift, BIST, power, clock, flat timing (func, shift and mbist), virus
-and IR map scripts pass on the final netlists in that run. The reset skew
+the partition's sign-off in the closing run they took 52.4 s of simulation
+together (sign-off's ``rtl_simulation_s``; 51.6 s at the top's), and
+sign-off's bench check 102 s with the bench's build, with the rest of the
+closing run on eight threads and a CI run on the same machine. The closing
+run (run records Partition sign-off 11 and Top sign-off 11) gave SIGNOFF PASS
+at both levels, with 93% of mutants at the partition (80% in control logic)
+and 90% at the top (90% in control logic), and coverage of 99.69% of lines
+and 99.64% of branches at the partition and 99.80% and 99.42% at the top.
+The four-state, scan shift, BIST, power, clock, flat timing (func, shift and
+mbist), virus and IR map scripts pass on the final netlists in that run, and
+the wide-metal space check on its layout, run afterwards. The reset skew
 check, which the closing run does not include, passes on the RTL in CI.
 Earlier records set the bench check's 48 to 51 s on
 a loaded machine (Partition sign-off 3 and 6), 85.9 s in Partition sign-off
 8 and 61 s in Partition sign-off 9, against the 40 s aim below; the runs'
 own simulation time, which the aim is about, was 22.4 s in Partition
-sign-off 6, 16.8 s in Partition sign-off 8, 27.5 s in Partition sign-off 9
-and 37.9 s here, after the runs' new backlog and busy cases.
+sign-off 6, 16.8 s in Partition sign-off 8, 27.5 s in Partition sign-off 9,
+37.9 s in Partition sign-off 10, after the runs' new backlog and busy cases,
+and 52.4 s here, with the same bench and RTL, while a CI run shared the
+machine.
 
 Reference model
 ---------------

@@ -8,7 +8,7 @@ clusters, largest first, on a second stream. It is built on IHP SG13G2 at 150 MH
 
 ![The routed top: four partitions, two per side of the spine, the east pair mirrored](doc/images/clu_top.png)
 
-The picture is written by `scripts/layout_picture` from the top's final DEF, layout of commit c38dbaf.
+The picture is written by `scripts/layout_picture` from the top's final DEF, layout of commit d76ef4a.
 
 The Killinite-CLU specification, the interface, the floorplan, clocking and power plan, the design
 review and the integration notes are in `doc/`. The installed `signoff` command is the project's
@@ -17,29 +17,41 @@ and the step each runs are listed in the Tools notes in `tools/`.
 
 ## Status
 
-This is **release 1.2**. Figures in this README come from the closing run at commit c38dbaf (run
-records Partition sign-off 10 and Top sign-off 10): `make signoff THREADS=8 SIGNOFF_RECORD=--record`
+This is **release 1.3**. Figures in this README come from the closing run at commit d76ef4a (run
+records Partition sign-off 11 and Top sign-off 11): `make signoff THREADS=8 SIGNOFF_RECORD=--record`
 on a clean clone, which built both levels from the committed files to GDS and views, ran the
 partition's whole sign-off, the top's, the extraction gap of each level and every project check,
-and passed every step in that one invocation, in 41 minutes. Rows that name another run say so.
+and passed every step in that one invocation, in 77 minutes. Rows that name another run say so.
 
-- The partition is **signed off**: SIGNOFF PASS, 28 checks (Partition sign-off 10).
-- The top is **signed off**: SIGNOFF PASS, 29 checks (Top sign-off 10).
-- The locked limits were not compared in that run, whose clone had no copy of them beside it; the
-  lock check passes on its own (`make signoff-lock`) and in the release run (Release 8).
-- **Release 1.2**: `make release` on the same clone and layouts gave SIGNOFF PASS with the release
-  bars at both levels (30 and 31 checks), the lock and the record check included (run record Release 8).
+- The partition is **signed off**: SIGNOFF PASS, 29 checks, the lock check among them (Partition
+  sign-off 11).
+- The top is **signed off**: SIGNOFF PASS, 30 checks (Top sign-off 11).
+- **Release 1.3**: `make release` on the same clone and layouts gave SIGNOFF PASS with the release
+  bars at both levels, the lock and the record check included (run record Release 9).
 - Every project check passes on the final netlists: four-state, scan shift through every chain, the
   BIST with stuck bits, flat timing in the func, shift and mbist modes at slow and fast, the clock
   report, power of the three workloads, the virus report and the IR maps. The extraction gap of
-  each level is within its ECO's margin. The reset skew check passes on the RTL.
-- CI (`make ci`) passed on a clean clone with an empty HOME at ee192ea: 20 of 20 steps, the reset
-  skew check among them, in 11 minutes (Release 8), and again at 7b6b27b, after the corrections of
-  the integration notes and the floorplan (20 of 20, 11 minutes). The last commit changes only this line.
-- The commits after c38dbaf change only documents, run records, the README, the layout pictures,
+  each level is within its ECO's margin. The wide-metal space check (TM2.bR), which joined
+  `make signoff` after d76ef4a, passes on the same layout, run afterwards in the clone (Top
+  sign-off 11). The reset skew check passes on the RTL.
+- CI (`make ci`) passed on a clean clone with an empty HOME at b05dc9b: 21 of 21 steps, the
+  wide-space check and its case among them, in 28 minutes with two steps of three threads side by
+  side while the closing run used eight (Release 9).
+- The commits after b05dc9b change only documents, run records, the README, the layout pictures,
   the drop maps and the recorded figures.
 
-Closed in this release:
+Closed in release 1.3:
+
+- The top's supply ring no longer breaks the kit's rule TM2.bR (`clu_top:drc:rule/TM2.bR`: 5.0 um
+  of space beside a TopMetal2 line wider than 5.0 um over a run of more than 50 um). Its north and
+  south sides were two 5.5 um TopMetal2 rails 2.0 um apart along the die's width, which broke it
+  at (1818.00, 6.62) and (1818.00, 2567.56); the rails are now 4.8 um wide, with the same margins,
+  die and core. Sign-off's drc passed both layouts, because the kit's KLayout deck writes the rule
+  so that it reports nothing, so `make wide-space` checks it on the top's final GDS in `make
+  signoff` and in CI, and `make wide-space-rejects-wide-rails` shows it failing on a case. On
+  release 1.2's layout, built again, it finds the two markers above (Wide space 1).
+
+Closed in release 1.2:
 
 - A backlog of events with few contributions no longer hangs the block or loses an unsettled
   flag. The block holds at most eight events that were taken and not yet sent, and `evt_tready`
@@ -68,18 +80,24 @@ Closed in this release:
 
 Open:
 
+- Sign-off's drc cannot see the kit's other wide-metal space rules (M1.e, M1.f, Mn.e, Mn.f on
+  Metal1 to Metal5), which its deck writes as TM2.bR: on a case of two 0.5 um Metal2 lines 0.21 um
+  apart, where Mn.e asks 0.24 um, the deck reports nothing. The project's check holds only TM2.bR.
+  A scratch copy of the check with those rules found no marker on the partition (Metal1 to
+  Metal5) or on the top (Metal2 to Metal5) of the closing run; the top's Metal1 was not probed
+  (Wide space 1).
 - The top's global route ends 354 tracks over its adjusted capacity after the repairs (225 after
   the first pass) on the closing layout, against 7 in release 1.1. The overflow now stands at the
   die's south edge beside the spine, where the cluster stream, SPI and scan pins meet, not at the
   accumulator tables' north corners. Other placement draws of release 1.1's netlist ended 117 and
-  204 over. The partition's global route ends one track over on Metal3 (Partition sign-off 10).
-  Detailed routing is clean at both levels, and DRC and LVS pass (RTL repairs 1).
-- Flat clock skew with SRAM clock pins is 0.677 ns at slow against the limit of 0.7 ns (0.597 ns in
-  release 1.1); over registers alone it is 0.431 ns.
+  204 over. The partition's global route ends one track over on Metal3. Detailed routing is clean
+  at both levels, and DRC and LVS pass (Partition sign-off 11, Top sign-off 11).
+- Flat clock skew with SRAM clock pins is 0.675 ns at slow against the limit of 0.7 ns (0.597 ns in
+  release 1.1); over registers alone it is 0.429 ns.
 - Flat timing can read a path inside a copy up to 0.08 ns worse than the partition's own sign-off,
   at two gates, and why was not found (Flat timing 2).
 - The accumulator's table data input is computed after a register, through the cache's sum, not
-  registered at the SRAM's pins as the plan has it. It is the top's worst setup path, +0.112 ns.
+  registered at the SRAM's pins as the plan has it. It is the top's worst setup path, +0.119 ns.
 - The reset skew check skews one unit at a time, over a window that holds one clock edge. That a
   strobe loaded at an edge inside the reset's spread is cleared before the next edge rests on the
   reset reaching every flop within a clock period, which its timed release implies; the spread of
@@ -88,8 +106,9 @@ Open:
   undefined, as the specification states.
 - The bench's table check refuses export flags toward a missing partition and bits 63:62 set,
   which the specification allows; no run loads such a table.
-- The bench's twelve runs took 37.9 s of simulation at the partition's sign-off (28.3 s at the
-  top's), close to the 40 s aim, after the new backlog and busy cases.
+- The bench's twelve runs took 52.4 s of simulation at the partition's sign-off (51.6 s at the
+  top's), over the 40 s aim, with a CI run on the same machine; at release 1.2's closing run, on
+  another machine, the same bench and RTL took 37.9 s (Partition sign-off 11).
 
 RTL freeze: the RTL is frozen at commit 0c5fd7a. At that commit the partition synthesizes to
 47,666 cells, 0.72 mm2 of standard cells (1.02 mm2 with its four SRAMs), and the top's own logic to
@@ -108,27 +127,28 @@ failing tests above). The partition now synthesizes to 47,237 cells and the top 
 
 | figure | target | measured | run |
 | --- | --- | --- | --- |
-| clock `clk_core`, setup at slow | 150 MHz, no negative slack | partition +0.161 ns, top +0.112 ns (the accumulator's table data input) | part_signoff_10, top_signoff_10 |
-| hold at fast, every mode | no negative slack | partition +0.063 ns, top +0.059 ns | part_signoff_10, top_signoff_10 |
-| flat timing across both levels | no negative slack, every mode | setup +0.111 ns (func and mbist, slow), hold +0.062 ns (every mode, fast) | closing run, `make flat-timing` |
-| event interval, virus run | 640 cycles at most | 604.2 cycles | part_signoff_10, `+test=virus` |
-| cells per partition | 29,000 planned, 87,000 at most | 47,237 at synthesis | part_signoff_10 |
-| cells at the top | 20,000 planned, 60,000 at most | 29,412 at synthesis | top_signoff_10 |
+| clock `clk_core`, setup at slow | 150 MHz, no negative slack | partition +0.161 ns, top +0.119 ns (the accumulator's table data input) | part_signoff_11, top_signoff_11 |
+| hold at fast, every mode | no negative slack | partition +0.063 ns, top +0.059 ns | part_signoff_11, top_signoff_11 |
+| flat timing across both levels | no negative slack, every mode | setup +0.117 ns (func and mbist, slow), hold +0.062 ns (every mode, fast) | closing run, `make flat-timing` |
+| event interval, virus run | 640 cycles at most | 604.2 cycles | part_signoff_11, `+test=virus` |
+| cells per partition | 29,000 planned, 87,000 at most | 47,237 at synthesis | part_signoff_11 |
+| cells at the top | 20,000 planned, 60,000 at most | 29,412 at synthesis | top_signoff_11 |
 | LANES | 2 planned, 1 to 3 accepted | 2 | specification, Sizing |
-| die area, partition | 1,905,000 um2 at most | 1,898,842 um2 (1,499.52 x 1,266.30 um) | part_signoff_10 |
-| die area, top | 9,360,000 um2 at most | 9,359,718 um2 (3,636.00 x 2,574.18 um) | top_signoff_10 |
-| insertion delay | 6.0 ns at most | 4.141 ns flat at slow, 1.747 ns at fast | closing run, `make clock-report` |
-| clock skew | 0.7 ns at most | 0.677 ns at slow with SRAM clock pins (0.343 fast); 0.431 ns over registers (0.246 fast) | closing run, `make clock-report` |
-| idle standard-cell power | 15% of sustained at most | 8.5% (6.77 of 79.59 mW) | closing run, `make power` on the final netlists with wires, typical |
-| virus standard-cell power | 1.3 times sustained at least | 1.350 times (107.47 mW) | the same |
+| die area, partition | 1,905,000 um2 at most | 1,898,842 um2 (1,499.52 x 1,266.30 um) | part_signoff_11 |
+| die area, top | 9,360,000 um2 at most | 9,359,718 um2 (3,636.00 x 2,574.18 um) | top_signoff_11 |
+| insertion delay | 6.0 ns at most | 4.140 ns flat at slow, 1.746 ns at fast | closing run, `make clock-report` |
+| clock skew | 0.7 ns at most | 0.675 ns at slow with SRAM clock pins (0.342 fast); 0.429 ns over registers (0.245 fast) | closing run, `make clock-report` |
+| idle standard-cell power | 15% of sustained at most | 8.5% (6.79 of 79.62 mW) | closing run, `make power` on the final netlists with wires, typical |
+| virus standard-cell power | 1.3 times sustained at least | 1.350 times (107.50 mW) | the same |
 | virus activity | every lane changes state each iteration, every SRAM cycles | 8 of 8 lanes in 51 of 51 iterations, 18 SRAMs enabled on every port | closing run, `make virus-report` |
-| static IR drop, partition | 0.48% at virus power | 0.119% (1.43 mV) | part_signoff_10 |
-| static IR drop, top | 1.12% at virus power | 0.308% (3.69 mV) | top_signoff_10 |
+| static IR drop, partition | 0.48% at virus power | 0.119% (1.43 mV) | part_signoff_11 |
+| static IR drop, top | 1.12% at virus power | 0.308% (3.69 mV) | top_signoff_11 |
 | drop from the taps to a copy's cells | 2% at 1.25 times virus power | 3.66 mV at most (19.1% of the budget, u_part_ne VDD) | closing run, `make ir-maps` |
-| mutants | 26 of 30, 14 of 20 in control | partition 93% and 80% in control, top 90% and 90% | part_signoff_10, top_signoff_10 |
-| coverage | 90% lines and branches | partition 99.69% and 99.64%, top 99.80% and 99.42% | part_signoff_10, top_signoff_10 |
+| mutants | 26 of 30, 14 of 20 in control | partition 93% and 80% in control, top 90% and 90% | part_signoff_11, top_signoff_11 |
+| coverage | 90% lines and branches | partition 99.69% and 99.64%, top 99.80% and 99.42% | part_signoff_11, top_signoff_11 |
 | scan shift through every chain | all chains shift | 8 chains of 4,132 or 4,133 flops, no bit wrong | closing run, `make scan-shift` |
 | BIST on the final netlists | passes clean, fails on a stuck bit | clean pass, 3 of 3 stuck bits caught | closing run, `make bist-netlist` |
+| TopMetal2 space beside wide lines (TM2.bR) | the kit's rule: 5.0 um beside a line over 5.0 um wide, over a run of more than 50 um | no marker (the ring's rails 4.8 um wide, 2.0 um apart; straps 5.0 um apart) | top_signoff_11, `make wide-space` |
 
 The die is larger than the plan's estimate because each lane selects six neighbor states a cycle from
 128 candidates, and the partition's flops (arrays, snapshot, halo caches and pipelines) alone take
@@ -155,6 +175,7 @@ its inputs changes.
 | `make extraction-gap-<level>` | the worst endpoints timed with the ECO's extraction and with sign-off's, after the level's sign-off |
 | `make checks` | the project's own checks: four-state, scan shift, clock latency, flat timing in every mode, power, BIST and the virus report |
 | `make ir-maps` | static drop maps of the top and each partition copy at its own virus activity, into `doc/images/ir` |
+| `make wide-space` | the kit's rule TM2.bR on the top's final GDS, which sign-off's drc cannot see |
 | `make check-cases` | shows each project check failing on a bad input |
 | `make reset-skew` | the bench's reset_skew run with one unit's reset forced early or late around each core reset, watching every SRAM port |
 | `make signoff-part`, `make signoff-top` | the whole sign-off of one level, into `build/signoff/<level>` |
