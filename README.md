@@ -36,7 +36,8 @@ and passed every step in that one invocation, in 77 minutes. Rows that name anot
   sign-off 11). The reset skew check passes on the RTL.
 - CI (`make ci`) passed on a clean clone with an empty HOME at b05dc9b: 21 of 21 steps, the
   wide-space check and its case among them, in 28 minutes with two steps of three threads side by
-  side while the closing run used eight (Release 9).
+  side while the closing run used eight (Release 9), and again at 2cc02dc, after the run records
+  and documents of this release (21 of 21, 15 minutes). The last commit changes only this line.
 - The commits after b05dc9b change only documents, run records, the README, the layout pictures,
   the drop maps and the recorded figures.
 
